@@ -1,0 +1,25 @@
+# Mirfak-HIF block build
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+
+.PHONY: all bench early lock-check signoff-fast ci clean
+
+all: place
+
+include tools/*.mk
+-include model/model.mk
+
+# SIGN-OFF CHECKS
+bench:
+	signoff run signoff/hif.toml --only lock,design,bench
+
+early: $(BUILD)/flow/place/hif_placed.def
+	signoff run signoff/hif.toml --early $<
+
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/*
