@@ -231,7 +231,6 @@ module hif #(
     ) u_window (
         .clk          (clk),
         .reset        (reset),
-        .scan_en      (scan_en),
         .desc_wr_valid(desc_wr_valid),
         .desc_wr_bank (desc_wr_bank),
         .desc_wr_line (desc_wr_line),
