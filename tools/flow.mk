@@ -1,0 +1,98 @@
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME   ?= /opt/orfs/flow
+LAYPNR      ?= /usr/local/bin/laypnr
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+
+RUN         ?= main
+WORK        ?= $(ROOT)/build/flow/$(RUN)
+NETLIST     ?= $(ROOT)/build/synth/hif_synth.v
+SDC         ?= $(ROOT)/constraints/hif.sdc
+VIEWS       ?= $(ROOT)/views
+OUTLINE_MK  ?= $(ROOT)/flow/outline.mk
+
+RESULTS     := $(WORK)/results/asap7/hif/base
+REPORTS     := $(WORK)/reports/asap7/hif/base
+LOGS        := $(WORK)/logs/asap7/hif/base
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+# The netlist and constraints are copied in as the flow's synthesis results, and make is told
+# that they are current, so the synthesis stage is never run.
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place cts route final outline place-def place-report check-floorplan clean-run
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	cp $(NETLIST) $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(RESULTS)
+	cp $(SDC) $@
+
+SYNTH_RESULTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+
+# Each stage starts from the databases that the run folder holds. After a change to a hook,
+# FROM=3_3 (say) drops the results of that step and of all after it, so they are made again.
+ifdef FROM
+DROPPED := $(shell for result in $(RESULTS)/[2-6]_*; do \
+	step=$$(basename $$result | cut -c1-3); \
+	if [ "$$step" \> "$(FROM)" ] || [ "$$step" = "$(FROM)" ]; then rm -f $$result; echo $$result; fi; done)
+$(info Dropped $(words $(DROPPED)) results from step $(FROM) on)
+endif
+
+# STAGES
+floorplan: $(SYNTH_RESULTS)
+	$(ORFS) floorplan
+
+place: $(SYNTH_RESULTS)
+	$(ORFS) place
+
+cts: $(SYNTH_RESULTS)
+	$(ORFS) cts
+
+route: $(SYNTH_RESULTS)
+	$(ORFS) route
+
+final: $(SYNTH_RESULTS)
+	$(ORFS) finish
+
+# VIEWS
+LEFS = $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef) \
+	$(VIEWS)/hif_sensor.lef
+
+# OUTLINE
+outline:
+	$(PYTHON) $(ROOT)/flow/outline.py --netlist $(NETLIST) --config $(ROOT)/flow/config.mk \
+		--lef $(LEFS) --write $(OUTLINE_MK)
+
+# PLACED DEF AND PICTURE
+# The open tools cannot read laypnr's database, so the layout leaves it as DEF.
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	echo 'read_db $<; write_def $@' > $(WORK)/write_place_def.tcl
+	$(LAYPNR) -exit $(WORK)/write_place_def.tcl > $(LOGS)/3_place_def.log
+
+$(REPORTS)/3_place.png: $(RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen HIF_DEF=$< HIF_IMAGE=$@ HIF_VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+		$(OPENROAD) -no_init -exit $(ROOT)/flow/picture.tcl > $(LOGS)/3_place_picture.log
+
+place-def: $(RESULTS)/3_place.def $(REPORTS)/3_place.png
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(RESULTS)/3_place.def
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $< --config $(ROOT)/flow/config.mk \
+		--outline $(OUTLINE_MK) --netlist $(NETLIST) --lef $(LEFS)
+
+# PLACED TIMING AND CONGESTION
+place-report: $(SYNTH_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+clean-run:
+	rm -rf $(WORK)
