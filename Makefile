@@ -15,7 +15,7 @@ include tools/*.mk
 bench:
 	signoff run signoff/hif.toml --only lock,design,bench
 
-early: $(BUILD)/flow/place/hif_placed.def
+early: $(RESULTS)/3_place.def
 	signoff run signoff/hif.toml --early $<
 
 ci:

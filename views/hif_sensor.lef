@@ -198,7 +198,7 @@ MACRO hif_sensor
     LAYER M4 ;
       RECT 0.000 0.000 24.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 24.000 30.000 ;
+      RECT 0.000 0.000 24.000 29.520 ;
     LAYER M6 ;
       RECT 0.000 0.000 24.000 30.000 ;
     LAYER M7 ;

@@ -1,0 +1,7 @@
+# Port delays count from the mean clock arrival at the port registers, which exists only once
+# the tree is built, so the constraints are read again here before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(HIF_SDC_PATH)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
