@@ -4,7 +4,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/hif_synth.v
 SYNTH_INPUTS := tools/synth.tcl constraints/hif.sdc views/hif_sensor.lib $(wildcard rtl/*.sv)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -18,5 +18,5 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= build/eqcheck
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	python3 tools/eqcheck/run.py --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) --threads $(THREADS)
