@@ -37,8 +37,9 @@ module hif_window #(
     output logic [NUM_CLASSES-1:0][15:0]  oldest_tag
 );
 
-    // Tags more than this far behind next_tag stop tag assignment
-    localparam logic [15:0] TAG_SPREAD = 16'd32752;
+    // Stop tag assignment at this distance behind next_tag. It lies four under 2^15 - 16, since
+    // next_tag and tag_room are registered and up to three more writes start before the stall.
+    localparam logic [15:0] TAG_SPREAD = 16'd32748;
 
     // WINDOW MEMORIES
     logic [7:0]                          window_enable;

@@ -1,0 +1,606 @@
+// Completion and interrupt queue, ordered release and the MSI-X table.
+module hif_completion #(
+    parameter int NUM_CLASSES = 8
+) (
+    input  logic                         clk,
+    input  logic                         reset,
+    input  logic                         scan_en,
+
+    input  logic                         cpl_push_valid,
+    input  logic                         cpl_push_kind,
+    input  logic [15:0]                  cpl_push_tag,
+    input  logic [2:0]                   cpl_push_tc,
+    input  logic [63:0]                  cpl_push_addr,
+    input  logic [4:0]                   cpl_push_len,
+    input  logic [127:0]                 cpl_push_data,
+    output logic                         cpl_room,
+
+    input  logic [NUM_CLASSES-1:0]       oldest_valid,
+    input  logic [NUM_CLASSES-1:0][15:0] oldest_tag,
+
+    output logic                         cpl_req_valid,
+    output logic [2:0]                   cpl_req_class,
+    output logic [2:0]                   cpl_req_tc,
+    output logic [63:0]                  cpl_req_addr,
+    output logic [4:0]                   cpl_req_bytes,
+    input  logic                         cpl_grant,
+    output logic [127:0]                 cpl_data,
+    input  logic                         cpl_done,
+
+    output logic                         accept_enable,
+
+    input  logic                         tbl_req,
+    input  logic                         tbl_write,
+    input  logic                         tbl_pba,
+    input  logic [7:0]                   tbl_index,
+    input  logic [1:0]                   tbl_dword,
+    input  logic [31:0]                  tbl_wdata,
+    output logic                         tbl_ack,
+    output logic [31:0]                  tbl_rdata
+);
+
+    localparam int QUEUE_DEPTH = 128;
+
+    // The stage may hold this many accepted writes that it has not pushed yet
+    localparam int ROOM_MARGIN = 8;
+
+    // Address and data zero, mask bit set
+    localparam logic [127:0] INIT_VECTOR = 128'd1 << 96;
+
+    typedef enum logic [1:0] {
+        OUT_IDLE,
+        OUT_REQUEST,
+        OUT_WAIT_DONE
+    } out_state_t;
+
+    typedef enum logic [2:0] {
+        TABLE_IDLE,
+        TABLE_READ,
+        TABLE_DATA,
+        TABLE_WRITE,
+        TABLE_REPLY
+    } table_state_t;
+
+    function automatic logic [2:0] class_of(input logic [2:0] tc);
+        if ({1'b0, tc} >= 4'(NUM_CLASSES)) begin
+            return 3'(tc - 3'(NUM_CLASSES));
+        end
+        return tc;
+    endfunction
+
+    // QUEUE POINTERS AND ENTRY MEMORIES
+
+    logic [7:0]   write_pointer;   // entry index with wrap bit
+    logic [7:0]   fetch_pointer;
+    logic [7:0]   entry_count;
+    logic         head_leave;
+    logic         head_leave_delayed;
+    logic [7:0]   entry_count_next;
+    logic         fetch_pending;
+    logic         fetch_bank;
+    logic         fetch_valid;
+    logic         fetch_start;
+    logic         fetch_taken;
+    logic [1:0]   entry_enable;
+    logic [1:0]   entry_write;
+    logic [5:0]   entry_address [2];
+    logic [255:0] entry_read_data [2];
+    logic [255:0] push_entry;
+
+    // Entry word
+    assign push_entry = {39'd0, cpl_push_kind, cpl_push_tag, cpl_push_tc, cpl_push_len, cpl_push_addr,
+                         cpl_push_data};
+
+    assign fetch_start = !fetch_valid
+                      && !fetch_pending
+                      && (fetch_pointer != write_pointer)
+                      && !(cpl_push_valid && (write_pointer[0] == fetch_pointer[0]));
+
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            entry_write[bank] = cpl_push_valid && (write_pointer[0] == 1'(bank));
+            entry_enable[bank] = entry_write[bank] || (fetch_start && (fetch_pointer[0] == 1'(bank)));
+            entry_address[bank] = entry_write[bank] ? write_pointer[6:1] : fetch_pointer[6:1];
+        end
+    end
+
+    hif_sram_64x256 u_entry_m0 (
+        .clk       (clk),
+        .enable    (entry_enable[0]),
+        .write     (entry_write[0]),
+        .address   (entry_address[0]),
+        .write_data(push_entry),
+        .read_data (entry_read_data[0])
+    );
+
+    hif_sram_64x256 u_entry_m1 (
+        .clk       (clk),
+        .enable    (entry_enable[1]),
+        .write     (entry_write[1]),
+        .address   (entry_address[1]),
+        .write_data(push_entry),
+        .read_data (entry_read_data[1])
+    );
+
+    // Entries leave the count a cycle late, which only delays cpl_room
+    assign entry_count_next = entry_count + 8'(cpl_push_valid) - 8'(head_leave_delayed);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 8'd0;
+            fetch_pointer <= 8'd0;
+            entry_count <= 8'd0;
+            head_leave_delayed <= 1'b0;
+            cpl_room <= 1'b0;
+            fetch_pending <= 1'b0;
+            fetch_bank <= 1'b0;
+            fetch_valid <= 1'b0;
+        end else begin
+            if (cpl_push_valid) begin
+                write_pointer <= write_pointer + 8'd1;
+            end
+            if (fetch_start) begin
+                fetch_pointer <= fetch_pointer + 8'd1;
+            end
+            entry_count <= entry_count_next;
+            head_leave_delayed <= head_leave;
+            cpl_room <= (entry_count_next <= 8'(QUEUE_DEPTH - ROOM_MARGIN));
+            fetch_pending <= fetch_start;
+            fetch_bank <= fetch_pointer[0];
+            if (fetch_pending) begin
+                fetch_valid <= 1'b1;
+            end else if (fetch_taken) begin
+                fetch_valid <= 1'b0;
+            end
+        end
+    end
+
+    // FETCHED ENTRY
+
+    logic         fetch_clk;
+    logic [216:0] fetch_read_data;
+    logic         fetch_kind;
+    logic [15:0]  fetch_tag;
+    logic [2:0]   fetch_tc;
+    logic [4:0]   fetch_len;
+    logic [63:0]  fetch_addr;
+    logic [127:0] fetch_data;
+
+    hif_clock_gate u_fetch_gate (
+        .clk      (clk),
+        .enable   (fetch_pending),
+        .scan_en  (scan_en),
+        .gated_clk(fetch_clk)
+    );
+
+    assign fetch_read_data = fetch_bank ? entry_read_data[1][216:0] : entry_read_data[0][216:0];
+
+    always_ff @(posedge fetch_clk) begin
+        fetch_data <= fetch_read_data[127:0];
+        fetch_addr <= fetch_read_data[191:128];
+        fetch_len <= fetch_read_data[196:192];
+        fetch_tc <= fetch_read_data[199:197];
+        fetch_tag <= fetch_read_data[215:200];
+        fetch_kind <= fetch_read_data[216];
+    end
+
+    // MSI-X TABLE PORT
+
+    table_state_t table_state;
+    logic         init_active;
+    logic [7:0]   init_index;
+    logic         lookup_start;
+    logic         lookup_pending;
+    logic         table_write_go;
+    logic         table_port_busy;
+    logic         msix_enable;
+    logic         msix_write;
+    logic [7:0]   msix_address;
+    logic [127:0] msix_write_data;
+    logic [127:0] msix_read_data;
+    logic [127:0] table_merged;
+    logic [31:0]  table_word;
+
+    assign table_port_busy = init_active || (table_state == TABLE_READ) || (table_state == TABLE_WRITE);
+
+    always_comb begin
+        msix_enable = 1'b0;
+        msix_write = 1'b0;
+        msix_address = fetch_data[7:0];
+        msix_write_data = table_entry;
+        if (init_active) begin
+            msix_enable = 1'b1;
+            msix_write = 1'b1;
+            msix_address = init_index;
+            msix_write_data = INIT_VECTOR;
+        end else if (table_state == TABLE_READ) begin
+            msix_enable = 1'b1;
+            msix_address = tbl_index;
+        end else if (table_write_go) begin
+            msix_enable = 1'b1;
+            msix_write = 1'b1;
+            msix_address = tbl_index;
+        end else if (lookup_start) begin
+            msix_enable = 1'b1;
+        end
+    end
+
+    hif_sram_256x128 u_msix (
+        .clk       (clk),
+        .enable    (msix_enable),
+        .write     (msix_write),
+        .address   (msix_address),
+        .write_data(msix_write_data),
+        .read_data (msix_read_data)
+    );
+
+    // Table initialisation
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            init_active <= 1'b1;
+            init_index <= 8'd0;
+            accept_enable <= 1'b0;
+        end else if (init_active) begin
+            init_index <= init_index + 8'd1;
+            if (init_index == 8'hFF) begin
+                init_active <= 1'b0;
+                accept_enable <= 1'b1;
+            end
+        end
+    end
+
+    // HEAD REGISTER
+
+    out_state_t   out_state;
+    logic         out_select;      // 1 while the deferred interrupt owns the request
+    logic         head_clk;
+    logic         head_enable;
+    logic         head_valid;
+    logic         head_locked;
+    logic         head_load_completion;
+    logic         head_load_interrupt;
+    logic         head_kind;
+    logic [15:0]  head_tag;
+    logic [2:0]   head_tc;
+    logic [2:0]   head_class;
+    logic [63:0]  head_addr;
+    logic [4:0]   head_bytes;
+    logic [127:0] head_data;
+    logic [7:0]   head_vector;
+    logic         head_mask;
+    logic         head_kind_next;
+    logic [15:0]  head_tag_next;
+    logic [2:0]   head_tc_next;
+    logic [2:0]   head_class_next;
+    logic [63:0]  head_addr_next;
+    logic [4:0]   head_bytes_next;
+    logic [127:0] head_data_next;
+    logic [7:0]   head_vector_next;
+    logic         head_mask_next;
+
+    assign head_load_completion = fetch_valid && !fetch_kind && !head_valid;
+    assign lookup_start = fetch_valid && fetch_kind && !head_valid && !lookup_pending && !table_port_busy;
+    assign head_load_interrupt = lookup_pending;
+    assign fetch_taken = head_load_completion || head_load_interrupt;
+    assign head_locked = (out_state != OUT_IDLE) && !out_select;
+
+    // Next head, with a table write to its vector applied in the same cycle
+    always_comb begin
+        head_kind_next = head_kind;
+        head_tag_next = head_tag;
+        head_tc_next = head_tc;
+        head_class_next = head_class;
+        head_addr_next = head_addr;
+        head_bytes_next = head_bytes;
+        head_data_next = head_data;
+        head_vector_next = head_vector;
+        head_mask_next = head_mask;
+        if (head_load_completion || head_load_interrupt) begin
+            head_kind_next = fetch_kind;
+            head_tag_next = fetch_tag;
+            head_tc_next = fetch_tc;
+            head_class_next = class_of(fetch_tc);
+            head_vector_next = fetch_data[7:0];
+        end
+        if (head_load_completion) begin
+            head_addr_next = fetch_addr;
+            head_bytes_next = fetch_len;
+            head_data_next = fetch_data;
+            head_mask_next = 1'b0;
+        end
+        if (head_load_interrupt) begin
+            head_addr_next = {msix_read_data[63:2], 2'b00};
+            head_bytes_next = 5'd4;
+            head_data_next = {96'd0, msix_read_data[95:64]};
+            head_mask_next = msix_read_data[96];
+        end
+        if (table_write_go && head_kind_next && !head_locked && (head_vector_next == tbl_index)) begin
+            if (table_dword_select[0]) begin
+                head_addr_next[31:0] = table_word;
+            end
+            if (table_dword_select[1]) begin
+                head_addr_next[63:32] = table_word;
+            end
+            if (table_dword_select[2]) begin
+                head_data_next[31:0] = table_word;
+            end
+            if (table_dword_select[3]) begin
+                head_mask_next = table_word[0];
+            end
+        end
+    end
+
+    assign head_enable = head_load_completion || head_load_interrupt || table_write_go;
+
+    hif_clock_gate u_head_gate (
+        .clk      (clk),
+        .enable   (head_enable),
+        .scan_en  (scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_kind <= head_kind_next;
+        head_tag <= head_tag_next;
+        head_tc <= head_tc_next;
+        head_class <= head_class_next;
+        head_addr <= head_addr_next;
+        head_bytes <= head_bytes_next;
+        head_data <= head_data_next;
+        head_vector <= head_vector_next;
+        head_mask <= head_mask_next;
+    end
+
+    // DEFERRED INTERRUPT OF AN UNMASKED VECTOR
+
+    logic        deferred_valid;
+    logic        deferred_locked;
+    logic        deferred_load;
+    logic [7:0]  deferred_vector;
+    logic [63:0] deferred_addr;
+    logic [31:0] deferred_data;
+    logic        deferred_mask;
+    logic        deferred_patch;
+
+    assign deferred_locked = (out_state != OUT_IDLE) && out_select;
+    assign deferred_patch = table_write_go && deferred_valid && !deferred_locked
+                         && (deferred_vector == tbl_index);
+
+    always_ff @(posedge clk) begin
+        if (deferred_load) begin
+            deferred_vector <= tbl_index;
+            deferred_addr <= table_entry[63:0];
+            deferred_data <= table_entry[95:64];
+            deferred_mask <= 1'b0;
+        end else if (deferred_patch) begin
+            if (table_dword_select[0]) begin
+                deferred_addr[31:0] <= table_word;
+            end
+            if (table_dword_select[1]) begin
+                deferred_addr[63:32] <= table_word;
+            end
+            if (table_dword_select[2]) begin
+                deferred_data <= table_word;
+            end
+            if (table_dword_select[3]) begin
+                deferred_mask <= table_word[0];
+            end
+        end
+    end
+
+    // RELEASE
+
+    logic [NUM_CLASSES-1:0][15:0] tag_distance;
+    logic [NUM_CLASSES-1:0] head_blocked;
+    logic                   head_go;
+    logic                   head_drop;
+    logic                   head_release;
+    logic                   deferred_go;
+    logic                   deferred_drop;
+    logic                   deferred_release;
+    logic                   deferred_leave;
+    logic                   out_finish;
+    logic [255:0]           pending_bits;
+    logic                   pending_set;
+    logic [7:0]             pending_set_vector;
+    logic                   pending_clear;
+
+    // A class blocks the head while its oldest write has an earlier tag
+    always_comb begin
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+            tag_distance[c] = oldest_tag[c] - head_tag;
+            head_blocked[c] = oldest_valid[c] && tag_distance[c][15];
+        end
+    end
+
+    // The deferred interrupt goes ahead of the head
+    assign deferred_go = (out_state == OUT_IDLE) && deferred_valid && !table_write_go;
+    assign deferred_drop = deferred_go && deferred_mask;
+    assign deferred_release = deferred_go && !deferred_mask;
+
+    assign head_go = (out_state == OUT_IDLE) && !deferred_valid && head_valid && !table_write_go
+                  && !(|head_blocked);
+    assign head_drop = head_go && head_kind && head_mask;
+    assign head_release = head_go && !(head_kind && head_mask);
+
+    assign out_finish = ((out_state == OUT_REQUEST) && cpl_grant && cpl_done)
+                     || ((out_state == OUT_WAIT_DONE) && cpl_done);
+    assign head_leave = head_drop || (out_finish && !out_select);
+    assign deferred_leave = deferred_drop || (out_finish && out_select);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            out_state <= OUT_IDLE;
+            out_select <= 1'b0;
+            cpl_req_valid <= 1'b0;
+            head_valid <= 1'b0;
+            lookup_pending <= 1'b0;
+            deferred_valid <= 1'b0;
+        end else begin
+            case (out_state)
+                OUT_IDLE: begin
+                    if (deferred_release || head_release) begin
+                        out_state <= OUT_REQUEST;
+                        out_select <= deferred_release;
+                        cpl_req_valid <= 1'b1;
+                    end
+                end
+                OUT_REQUEST: begin
+                    if (cpl_grant) begin
+                        cpl_req_valid <= 1'b0;
+                        out_state <= cpl_done ? OUT_IDLE : OUT_WAIT_DONE;
+                    end
+                end
+                default: begin
+                    if (cpl_done) begin
+                        out_state <= OUT_IDLE;
+                    end
+                end
+            endcase
+
+            if (head_load_completion || head_load_interrupt) begin
+                head_valid <= 1'b1;
+            end else if (head_leave) begin
+                head_valid <= 1'b0;
+            end
+            lookup_pending <= lookup_start;
+
+            if (deferred_load) begin
+                deferred_valid <= 1'b1;
+            end else if (deferred_leave) begin
+                deferred_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Requester outputs
+    assign cpl_req_class = out_select ? 3'd0 : head_class;
+    assign cpl_req_tc = out_select ? 3'd0 : head_tc;
+    assign cpl_req_addr = out_select ? deferred_addr : head_addr;
+    assign cpl_req_bytes = out_select ? 5'd4 : head_bytes;
+    assign cpl_data = out_select ? {96'd0, deferred_data} : head_data;
+
+    // PENDING BITS
+
+    assign pending_set = head_drop || deferred_drop;
+    assign pending_set_vector = deferred_drop ? deferred_vector : head_vector;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending_bits <= 256'd0;
+        end else begin
+            for (int vector = 0; vector < 256; vector++) begin
+                if (pending_set && (pending_set_vector == 8'(vector))) begin
+                    pending_bits[vector] <= 1'b1;
+                end else if (pending_clear && (tbl_index == 8'(vector))) begin
+                    pending_bits[vector] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // TABLE AND PBA ACCESS
+
+    logic [127:0] table_entry;
+    logic [3:0]   table_dword_select;   // one-hot, held for the access
+    logic         table_unmask_write;   // the access clears a mask bit
+    logic         table_pending;        // pending bit of tbl_index, one cycle ahead
+    logic         table_unmask;
+    logic         table_stall;
+
+    // Access decode, taken once when the request arrives
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            table_dword_select <= 4'd0;
+            table_unmask_write <= 1'b0;
+        end else if ((table_state == TABLE_IDLE) && tbl_req) begin
+            table_dword_select <= 4'd1 << tbl_dword;
+            table_unmask_write <= tbl_write && (tbl_dword == 2'd3) && !tbl_wdata[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((table_state == TABLE_IDLE) && tbl_req) begin
+            case (tbl_dword)
+                2'd0: table_word <= {tbl_wdata[31:2], 2'b00};
+                2'd3: table_word <= {31'd0, tbl_wdata[0]};
+                default: table_word <= tbl_wdata;
+            endcase
+        end
+    end
+
+    always_comb begin
+        table_merged = msix_read_data;
+        for (int dword = 0; dword < 4; dword++) begin
+            if (table_dword_select[dword]) begin
+                table_merged[32 * dword +: 32] = table_word;
+            end
+        end
+    end
+
+    // The 256-way lookup is registered, with this cycle's set folded in, to keep it off the write path
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            table_pending <= 1'b0;
+        end else begin
+            table_pending <= (pending_bits[tbl_index] || (pending_set && (pending_set_vector == tbl_index)))
+                          && !pending_clear;
+        end
+    end
+
+    // Clearing a mask over a pending bit needs the deferred slot free
+    assign table_unmask = table_unmask_write && table_pending;
+    assign table_stall = table_unmask && deferred_valid;
+    assign table_write_go = (table_state == TABLE_WRITE) && !table_stall;
+    assign deferred_load = table_write_go && table_unmask;
+    assign pending_clear = deferred_load;
+
+    // A write keeps the merged entry, ready for the write and the deferred slot
+    always_ff @(posedge clk) begin
+        if (table_state == TABLE_DATA) begin
+            table_entry <= tbl_write ? table_merged : msix_read_data;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            table_state <= TABLE_IDLE;
+            tbl_ack <= 1'b0;
+            tbl_rdata <= 32'd0;
+        end else begin
+            tbl_ack <= 1'b0;
+            case (table_state)
+                TABLE_IDLE: begin
+                    if (tbl_req) begin
+                        table_state <= tbl_pba ? TABLE_REPLY : TABLE_READ;
+                    end
+                end
+                TABLE_READ: begin
+                    if (!init_active) begin
+                        table_state <= TABLE_DATA;
+                    end
+                end
+                TABLE_DATA: begin
+                    table_state <= tbl_write ? TABLE_WRITE : TABLE_REPLY;
+                end
+                TABLE_WRITE: begin
+                    if (!table_stall) begin
+                        table_state <= TABLE_REPLY;
+                    end
+                end
+                default: begin
+                    tbl_ack <= 1'b1;
+                    if (tbl_pba) begin
+                        tbl_rdata <= pending_bits[32 * tbl_index[2:0] +: 32];
+                    end else if (tbl_write) begin
+                        tbl_rdata <= table_word;
+                    end else begin
+                        tbl_rdata <= table_entry[32 * tbl_dword +: 32];
+                    end
+                    table_state <= TABLE_IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
