@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn and ends with a pass/fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== ${name}: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ${name}: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# SPECIFICATION MODEL
+step model-tests "${PYTHON:-python3}" -m pytest -q model
+
+# FUNCTION
+step signoff-function signoff run signoff/hif.toml --only lock,design,bench,mutants
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step synthesis make synth THREADS="${THREADS}"
+step placement make place THREADS="${THREADS}"
+step equivalence make equivalence
+step signoff-early make early
+step floorplan-targets make check-floorplan
+
+for name in "${failures[@]}"; do
+    echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
