@@ -105,6 +105,7 @@ module hif_arbiter #(
     logic                         previous_open;    // previous grant was a non-last data TLP
     logic [INDEX_BITS-1:0]        previous_class;
     logic [INDEX_BITS-1:0]        pointer;
+    localparam logic signed [10:0] DEBT_LIMIT = 11'sd128;
     logic signed [10:0]           deficit [NUM_CLASSES];
 
     // HEAD SETUP AND NEXT TLP
@@ -280,6 +281,14 @@ module hif_arbiter #(
             deficit_next[c] = refill ? refilled[c] : deficit[c];
             if (granted[c]) begin
                 deficit_next[c] = deficit_next[c] - signed'({8'd0, tlp_beats[c]});
+            end
+
+            // An empty class forgets its balance, and debt stops at DEBT_LIMIT beats. Otherwise a class
+            // that ran alone, or sent long writes back to back, would be starved once others return.
+            if (!loaded[c] && !head_valid[c]) begin
+                deficit_next[c] = 11'sd0;
+            end else if (deficit_next[c] < -DEBT_LIMIT) begin
+                deficit_next[c] = -DEBT_LIMIT;
             end
 
             // The head was popped at the first TLP, so the last TLP of a longer write loads the next head at once
