@@ -259,9 +259,11 @@ module hif_arbiter #(
             end
         end
 
-        // A new round starts when no ready class has deficit left, and its first grant goes in the same cycle
+        // A new round starts when no ready class has deficit left, and its first grant goes in the same cycle.
+        // While a class with deficit loads its next write the round stays open, but a ready class is still
+        // granted on credit, so the output never waits for the load.
         refill = round_try && !hungry_found && !(|holding) && ready_found;
-        round_pick = round_try && (hungry_found || refill);
+        round_pick = round_try && (hungry_found || ready_found);
         data_pick = continue_pick || round_pick;
         if (continue_pick) begin
             data_class = continue_class;

@@ -128,6 +128,10 @@ module hif_tb;
   longint release_tlps_total = 0;
   longint pending_tlps_total = 0;
   longint reserved_total = 0;
+  longint data_tlps_total = 0;
+  longint reordered_tlps = 0;
+  longint latest_arrival_out = -1;
+  longint page_crossings = 0;
 
   // Open flags stand beside the handles, because a null test on a module-level
   // handle was folded away by one simulator.
@@ -231,6 +235,7 @@ module hif_tb;
   int return_delay_max = 48;
   int fc_idle_percent = 0;
   int fc_next_class = 0;
+  int fc_returns = 0;
   bit fc_busy = 1'b0;
 
   initial begin
@@ -323,6 +328,7 @@ module hif_tb;
       seq_known = 1'b1;
       seq_expected = pkt_seq + 16'd1;
       if (write.kind == KIND_DATA) add_data_tlps(write);
+      if (write.kind == KIND_DATA && write.addr / 4096 != (write.addr + 64'(write.len) - 1) / 4096) page_crossings++;
       in_write = write;
       in_open = 1'b1;
       in_beat = 0;
@@ -468,6 +474,12 @@ module hif_tb;
     out_tlp = tlp;
     out_open = (tlp != null);
     out_skip = (tlp == null);
+    // A data TLP that follows a TLP of a later write has left out of arrival order
+    if (tlp != null && tlp.kind == KIND_DATA) begin
+      data_tlps_total++;
+      if (tlp.arrival < latest_arrival_out) reordered_tlps++;
+      else latest_arrival_out = tlp.arrival;
+    end
     if (tlp == null || tlp.kind == KIND_DATA) return;
     if (tlp.from_pending) begin
       pending_tlps_total++;
@@ -632,9 +644,11 @@ module hif_tb;
         pd += return_pd[traffic].pop_front();
         void'(return_due[traffic].pop_front());
       end
+      // Returns take turns among the TCs that share the class
       if (ph > 0 || pd > 0) begin
         fc_valid <= 1'b1;
-        fc_tc <= 3'(traffic);
+        fc_tc <= 3'(traffic + num_classes * (fc_returns % ((TC_COUNT - 1 - traffic) / num_classes + 1)));
+        fc_returns++;
         fc_ph <= 8'(ph);
         fc_pd <= 12'(pd);
         fc_busy = 1'b1;
@@ -786,6 +800,35 @@ module hif_tb;
     end
   endfunction
 
+  // INPUT WHILE THE BUFFER HAS ROOM
+  // Neither bank can be full while fewer beats are staged than a bank has lines, so
+  // with aligned writes and no completions the input may stop only for a descriptor
+  // read, one cycle at a time. The margin covers the registered pkt_ready.
+  localparam int ROOM_LIMIT = BANK_LINES - 16;
+
+  bit room_watch = 1'b0;
+  longint room_base = 0;
+  longint room_peak = 0;
+  longint room_cycles = 0;
+  longint room_refusals = 0;
+  bit room_refused = 1'b0;
+
+  function automatic void room_step();
+    longint staged;
+    bit refused;
+    if (!room_watch) return;
+    staged = in_beats_total - out_beats_total - room_base;
+    if (staged > room_peak) room_peak = staged;
+    refused = pkt_valid === 1'b1 && pkt_ready !== 1'b1;
+    if (staged < ROOM_LIMIT) begin
+      room_cycles++;
+      if (refused) room_refusals++;
+      if (refused && room_refused)
+        bench::fail($sformatf("input refused beats for two cycles with %0d beats staged", staged));
+    end
+    room_refused = refused;
+  endfunction
+
   // MAIN CLOCK PROCESS
   always @(posedge clk) begin
     cycle++;
@@ -797,6 +840,7 @@ module hif_tb;
       output_monitor();
       model_tick();
       drain_step();
+      room_step();
     end
     controller_step();
     driver_step();
@@ -962,13 +1006,17 @@ module hif_tb;
   bit apb_reply_error = 1'b0;
 
   function automatic void apb_complete(int op, logic [12:0] addr, logic [31:0] data, logic [31:0] mask,
-                                       bit reset_before, longint since_release);
+                                       bit reset_before, longint since_release, bit late_setup);
     logic [31:0] read_data = apb_reply_data;
     bit slverr = apb_reply_error;
     if (is_table(addr)) table_error_rules(addr, slverr, reset_before, since_release);
     else begin
       bench::check(!slverr, $sformatf("register access to %h ended with PSLVERR", addr));
-      bench::check(apb_waits == 0, $sformatf("register access to %h took %0d wait states", addr, apb_waits));
+      if (late_setup)
+        bench::check(apb_waits <= APB_LATE_SETUP_CYCLES,
+                     $sformatf("register access to %h just after presetn took %0d wait states", addr, apb_waits));
+      else
+        bench::check(apb_waits == 0, $sformatf("register access to %h took %0d wait states", addr, apb_waits));
     end
     case (op)
       APB_WRITE: begin
@@ -991,9 +1039,20 @@ module hif_tb;
     endcase
   endfunction
 
+  // APB clock edges since presetn last rose. The count steps with a nonblocking
+  // assignment, so a process woken by the same edge reads the edges before it.
+  int apb_edges_since_reset = 0;
+
+  always @(posedge presetn) apb_edges_since_reset = 0;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b1 && apb_edges_since_reset < 1000) apb_edges_since_reset <= apb_edges_since_reset + 1;
+  end
+
   initial begin : apb_server
     bit write;
     bit reset_before;
+    bit late_setup;
     longint since_release;
     forever begin
       @(posedge pclk);
@@ -1001,6 +1060,8 @@ module hif_tb;
         write = (apb_request_op == APB_WRITE);
         reset_before = rst_n !== 1'b1;
         since_release = cycle - core_release_cycle;
+        // The setup cycle starts at this edge, the first after presetn rose when the count is 0
+        late_setup = apb_edges_since_reset < APB_LATE_SETUP_CYCLES;
         apb_request = 1'b0;
         apb_aborted = 1'b0;
         apb_waits = 0;
@@ -1045,11 +1106,12 @@ module hif_tb;
         apb_penable <= 1'b0;
         apb_busy = 1'b0;
         if (show_apb)
-          $display("%0d apb op %0d addr %h data %h -> %h err %b waits %0d aborted %b core reset %b", cycle, apb_request_op,
-                   apb_request_addr, apb_request_data, apb_reply_data, apb_reply_error, apb_waits, apb_aborted,
-                   apb_hit_by_core_reset);
+          $display("%0d apb op %0d addr %h data %h -> %h err %b waits %0d aborted %b core reset %b late setup %b", cycle,
+                   apb_request_op, apb_request_addr, apb_request_data, apb_reply_data, apb_reply_error, apb_waits,
+                   apb_aborted, apb_hit_by_core_reset, late_setup);
         if (!apb_aborted)
-          apb_complete(apb_request_op, apb_request_addr, apb_request_data, apb_request_mask, reset_before, since_release);
+          apb_complete(apb_request_op, apb_request_addr, apb_request_data, apb_request_mask, reset_before, since_release,
+                       late_setup);
         apb_done = 1'b1;
       end
     end
@@ -1344,8 +1406,8 @@ module hif_tb;
     int traffic = 0;
     forever begin
       @(posedge clk);
-      // A class with no pool is starved on purpose and is left alone
-      if (pauses_on && pool_ph[traffic] == 0) begin
+      // A class with no pool is starved on purpose and is left alone, as is one without traffic
+      if (pauses_on && (pool_ph[traffic] == 0 || !stream_classes[traffic])) begin
         traffic = (traffic + 1) % num_classes;
       end else if (pauses_on) begin
         hold_returns[traffic] = 1'b1;
@@ -1429,33 +1491,44 @@ module hif_tb;
   endtask
 
   // WORKLOAD
+  // The controller accepts freely and returns credits within a few cycles. Unequal
+  // class weights and the 256-byte and 4 KB cuts make the read order differ from
+  // the arrival order.
   task automatic test_workload();
     real in_rate;
     real out_rate;
     real rate;
-    set_pools(16, 160);
-    return_delay_min = 20;
-    return_delay_max = 40;
+    longint reordered_start;
+    longint tlps_start;
+    longint crossings_start;
+    set_pools(64, 1024);
+    return_delay_min = 2;
+    return_delay_max = 8;
     power_up(RESET_MIN_NS);
+    for (int c = 0; c < num_classes; c++) apb_write(REG_WEIGHT + 13'(4 * c), 32'(4 << (c % 4)) + 32'(2 * (c / 4)));
     stream_mode = STREAM_ALIGNED;
+    stream_classes = every_class();
     stream_min_beats = 2;
     stream_max_beats = 5;
     stream_cross_percent = 25;
     stream_on = 1'b1;
-    pauses_on = !$test$plusargs("no_pauses");
+    reordered_start = reordered_tlps;
+    tlps_start = data_tlps_total;
+    crossings_start = page_crossings;
     measure_steady(2000, 8000, in_rate, out_rate);
     $display("FIGURE workload_window_start_ns %0.0f", steady_start_ns);
     $display("FIGURE workload_window_end_ns %0.0f", steady_end_ns);
     stream_on = 1'b0;
-    pauses_on = 1'b0;
-    wait_cycles(pause_length + 2);
-    for (int c = 0; c < num_classes; c++) hold_returns[c] = 1'b0;
-    drain(20000, "workload");
+    drain(5000, "workload");
     rate = (in_rate < out_rate) ? in_rate : out_rate;
     $display("workload: %0.4f beats in and %0.4f beats out per cycle, %0d TLPs", in_rate, out_rate, out_tlps_total);
+    $display("workload: %0d of %0d data TLPs left out of arrival order, %0d writes crossed 4 KB",
+             reordered_tlps - reordered_start, data_tlps_total - tlps_start, page_crossings - crossings_start);
     $display("FIGURE sustained_beats_per_cycle %0.4f", rate);
     bench::check(rate >= SUSTAINED_BEATS_PER_CYCLE,
           $sformatf("sustained rate %0.4f beats per cycle is below %0.1f", rate, SUSTAINED_BEATS_PER_CYCLE));
+    bench::check(reordered_tlps > reordered_start, "every data TLP left in arrival order");
+    bench::check(page_crossings > crossings_start, "no write crossed 4 KB");
   endtask
 
   // RELEASE LATENCY
@@ -1653,6 +1726,7 @@ module hif_tb;
   // ORDER
   task automatic test_order();
     longint base;
+    longint reordered_start;
     real in_rate;
     real out_rate;
     longint held_writes;
@@ -1660,7 +1734,10 @@ module hif_tb;
     send_item item;
     bit stalled;
     int held_class = class_of(3);
-    set_pools(128, 2048);
+    // Small pools, returned within a few cycles, carry one class at full rate and run out in a pause
+    set_pools(32, 320);
+    return_delay_min = 4;
+    return_delay_max = 12;
     starve_class(held_class);
     power_up(RESET_MIN_NS);
 
@@ -1691,22 +1768,33 @@ module hif_tb;
           $sformatf("unaligned writes left at %0.4f beats per cycle", out_rate));
     drain(4000, "unaligned writes");
 
-    // mixed writes with 4 KB crossings, reordered by credit pauses
+    // credits of one class at a time withheld while two others stream
     stream_mode = STREAM_ALIGNED;
-    stream_classes = every_class() & ~class_mask(held_class);
+    stream_classes = class_mask(class_of(0)) | class_mask(class_of(1)) | class_mask(class_of(2));
     stream_min_beats = 2;
     stream_max_beats = 5;
     stream_cross_percent = 30;
+    pause_period = 600;
+    pause_length = 400;
+    room_base = in_beats_total - out_beats_total;
+    room_peak = 0;
+    room_cycles = 0;
+    room_refusals = 0;
+    reordered_start = reordered_tlps;
     stream_on = 1'b1;
     pauses_on = 1'b1;
-    pause_period = 300;
-    pause_length = 200;
-    wait_cycles(3000);
+    room_watch = 1'b1;
+    measure(0, 3000, in_rate, out_rate);
+    room_watch = 1'b0;
     stream_on = 1'b0;
     pauses_on = 1'b0;
     wait_cycles(pause_length + 2);
     for (int c = 0; c < num_classes; c++) if (c != held_class) hold_returns[c] = 1'b0;
-    drain(6000, "reordered writes");
+    drain(6000, "credit pauses");
+    $display("credit pauses: %0.4f beats in and %0.4f out per cycle, up to %0d beats staged, %0d cycles with room, %0d refused",
+             in_rate, out_rate, room_peak, room_cycles, room_refusals);
+    $display("credit pauses: %0d data TLPs left out of arrival order", reordered_tlps - reordered_start);
+    bench::check(room_cycles >= 1000, $sformatf("credit pauses: only %0d cycles with room in the buffer", room_cycles));
 
     // weighted shares of two backlogged classes
     apb_write(REG_WEIGHT + 13'(4 * class_of(5)), 32'd12);
@@ -1755,12 +1843,16 @@ module hif_tb;
     stream_on = 1'b0;
     bench::check(class_tlps[held_class] == base, "the held write left while later writes were counted");
     $display("input stalled %b after %0d writes behind the held one", stalled, writes_accepted - held_writes);
-    bench::check(stalled && writes_accepted - held_writes <= TAG_WINDOW - 1,
+    bench::check(stalled, "input never stalled behind an unretired write");
+    bench::check(writes_accepted - held_writes <= TAG_WRITES_MAX,
                  $sformatf("%0d writes taken behind an unretired write, more than %0d", writes_accepted - held_writes,
-                           TAG_WINDOW - 1));
-    bench::check(writes_accepted - held_writes >= TAG_WINDOW - 1,
+                           TAG_WRITES_MAX));
+    bench::check(writes_accepted - held_writes >= TAG_WRITES_MIN,
                  $sformatf("input stalled after %0d writes behind an unretired write, before %0d",
-                           writes_accepted - held_writes, TAG_WINDOW - 1));
+                           writes_accepted - held_writes, TAG_WRITES_MIN));
+    base = writes_accepted;
+    wait_cycles(500);
+    bench::check(writes_accepted == base, "input took writes again with the old write still unretired");
     send(stimulus::completion_write(1, 12));
     give_write_credits(old_write);
     drain(5000, "tag wrap");

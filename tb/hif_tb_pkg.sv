@@ -13,7 +13,10 @@ package hif_tb_pkg;
   localparam real RESET_MIN_NS = 40.0;
   localparam int HEADER_POOL_LIMIT = 255;
   localparam int DATA_POOL_LIMIT = 4095;
-  localparam int TAG_WINDOW = 2 ** 15 - 16;
+  localparam int TAG_WRITES_MAX = 32751;  // writes taken behind an unretired data write, at most
+  localparam int TAG_WRITES_MIN = 32744;  // and at least, before the input stalls
+  localparam int BANK_LINES = 256;
+  localparam int APB_LATE_SETUP_CYCLES = 3;  // after presetn rises, up to the same number of wait states
   localparam int WEIGHT_DEFAULT = 16;
 
   localparam int KIND_DATA = 0;

@@ -26,7 +26,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final outline place-def place-report check-floorplan clean-run
+.PHONY: floorplan place cts route final outline place-def place-netlist place-report check-floorplan clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -84,6 +84,13 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.def
 		$(OPENROAD) -no_init -exit $(ROOT)/flow/picture.tcl > $(LOGS)/3_place_picture.log
 
 place-def: $(RESULTS)/3_place.def $(REPORTS)/3_place.png
+
+# PLACED NETLIST, for the equivalence check
+$(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+	echo 'read_db $<; write_verilog $@' > $(WORK)/write_place_netlist.tcl
+	$(LAYPNR) -exit $(WORK)/write_place_netlist.tcl > $(LOGS)/3_place_netlist.log
+
+place-netlist: $(RESULTS)/3_place.v
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(RESULTS)/3_place.def
