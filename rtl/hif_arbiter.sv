@@ -82,6 +82,8 @@ module hif_arbiter #(
     logic [4:0]                   debit_data;
     logic [NUM_CLASSES-1:0]       cover_one;        // covers the head TLP
     logic [NUM_CLASSES-1:0]       cover_two;        // covers it and a maximal TLP
+    logic [4:0]                   completion_span;  // DWs of the completion TLP
+    logic [4:0]                   completion_need;  // data credits that it uses
     logic [NUM_CLASSES-1:0]       completion_one;
     logic [NUM_CLASSES-1:0]       completion_two;
 
@@ -236,6 +238,10 @@ module hif_arbiter #(
         // priority: the open write, then the completion, then round robin
         continue_pick = grant_room && continue_valid && data_ready[continue_class];
         completion_class = cpl_req_class[INDEX_BITS-1:0];
+        // The check asks for two data credits, the most that 16 bytes can span, but the debit is what
+        // the TLP uses, since the controller returns no more than that
+        completion_span = 5'((7'(cpl_req_addr[1:0]) + 7'(cpl_req_bytes) + 7'd3) >> 2);
+        completion_need = (completion_span > 5'd4) ? 5'd2 : 5'd1;
         completion_ready = debit_here[completion_class] ? completion_two[completion_class]
                                                         : completion_one[completion_class];
         completion_pick = grant_room && !continue_pick && cpl_req_valid && !cpl_grant && completion_ready;
@@ -395,7 +401,7 @@ module hif_arbiter #(
     always_ff @(posedge clk) begin
         if (completion_pick) begin
             debit_class <= completion_class;
-            debit_data <= 5'd2;
+            debit_data <= completion_need;
             grant_class <= cpl_req_class;
             grant_tc <= cpl_req_tc;
             grant_addr <= cpl_req_addr;
