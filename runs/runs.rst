@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in function mode, with scan flops, clock gates, 5%
+derates and 30 ps of uncertainty, and ideal clocks before the tree.
+Overflow is that of a trial global route on the placed design. Area is the
+standard-cell area of the synthesized netlist. Figures that involve the
+SRAMs rest on their abstract models and are estimates.
+
+===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+run  commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
+===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+s1   -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
+s2   -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
+s3   -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes (sizing.rst)
+s4   -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
+p1   -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
+p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
+p3   331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
+===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+
+[1] RTL of the units as first written, before they were committed; the
+committed versions differ in fixes found by the bench, not in structure.
+
+[2] The synthesis tool's own layout estimate.
