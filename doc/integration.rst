@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+The engine sits in a 4:1 strip between the packet core (north edge) and the
+PCIe controller (south edge). The NIC carries two copies, one for each host
+port. These notes list what the chip top and the neighbouring blocks must do
+for the engine to meet its specification.
+
+Neighbours
+----------
+
+- The packet core drives the ``pkt_`` channel in the pin order of the north
+  pin file, so that byte lane *k* of ``pkt_data`` lies directly above byte
+  lane *k* of ``tx_data``. Its sideband pins sit in the middle of the edge.
+- The controller's transmit interface is reset with ``rst_n``. It drops a TLP
+  that the reset cut short and, after the reset, returns its whole credit pool
+  on ``fc_``.
+- The controller holds credit returns while ``fc_ready`` is low. ``fc_ready``
+  stays low until the engine's credit counters are out of reset, so no return
+  is lost however soon the controller leaves its own reset.
+- The controller's credit pool per class is at most 255 header and 4,095 data
+  credits.
+- APB, ``pclk``, ``presetn`` and ``sensor_alarm`` leave on the east edge;
+  ``pclk`` is asynchronous to ``clk``.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+the engine's own synchronizers. Each must stay low for at least 40 ns, which
+is four periods of the 100 MHz APB clock. Either may be asserted alone.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at the middle of the south edge. Port delays are
+budgeted against the mean clock arrival at the port registers, so the chip
+top balances its tree to that arrival. ``pclk`` (100 MHz) enters on the east
+edge.
+
+Supplies
+--------
+
+The core runs from VDD. The sensor macro ``hif_sensor`` runs from its own
+quiet 0.7 V supply ``VDD_SNS``, fed from two dedicated bumps beside it, and
+shares VSS with the core. The block's power grid tops out on M9, with M8 and
+M9 reserved for power; signals use M1 to M7.
+
+Scan
+----
+
+Twenty chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge,
+with ``scan_en`` and ``test_mode`` high in shift. Both clocks run at 10 ns in
+shift. ``test_mode`` also bypasses the reset synchronizers.
