@@ -9,9 +9,11 @@ for the engine to meet its specification.
 Neighbours
 ----------
 
-- The packet core drives the ``pkt_`` channel in the pin order of the north
-  pin file, so that byte lane *k* of ``pkt_data`` lies directly above byte
-  lane *k* of ``tx_data``. Its sideband pins sit in the middle of the edge.
+- The packet core drives the ``pkt_`` channel in the engine's north pin
+  order, so that byte lane *k* of ``pkt_data`` lies directly above byte lane
+  *k* of ``tx_data``. Its sideband pins sit in the middle of the edge.
+- After ``rst_n`` the packet core starts with a new write (``pkt_first``).
+  A write that it had in progress when the reset came is lost whole.
 - The controller's transmit interface is reset with ``rst_n``. It drops a TLP
   that the reset cut short and, after the reset, returns its whole credit pool
   on ``fc_``.
@@ -20,8 +22,20 @@ Neighbours
   is lost however soon the controller leaves its own reset.
 - The controller's credit pool per class is at most 255 header and 4,095 data
   credits.
-- APB, ``pclk``, ``presetn`` and ``sensor_alarm`` leave on the east edge;
+- ``tx_hdr`` always carries the 4-DW memory write header. The controller
+  converts a TLP whose address is below 4 GB to the 3-DW form before it
+  leaves the port, as the PCIe base specification requires.
+- APB, ``pclk``, ``presetn`` and ``sensor_alarm`` leave on the east edge.
   ``pclk`` is asynchronous to ``clk``.
+
+======  =====  ==============================================================
+edge    pins   signals
+======  =====  ==============================================================
+north   615    ``pkt_``
+south   735    ``tx_`` (708), ``fc_`` with ``fc_ready`` (25), ``clk``, ``rst_n``
+east    85     ``apb_``, ``pclk``, ``presetn``, ``sensor_alarm``
+west    42     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+======  =====  ==============================================================
 
 Resets
 ------
@@ -42,9 +56,12 @@ Supplies
 --------
 
 The core runs from VDD. The sensor macro ``hif_sensor`` runs from its own
-quiet 0.7 V supply ``VDD_SNS``, fed from two dedicated bumps beside it, and
-shares VSS with the core. The block's power grid tops out on M9, with M8 and
-M9 reserved for power; signals use M1 to M7.
+quiet 0.7 V supply ``VDD_SNS`` and shares VSS with the core. The block takes
+the chip's bumps as a 40 um grid from its corner, with VDD in the columns at
+x = 20 + 80 *k* um and VSS in those between, and ``VDD_SNS`` takes the two
+VDD sites at x = 260 um, y = 60 and 100 um, beside the sensor. The chip's
+bump map must match this grid. The block's power grid tops out on M9, with
+M8 and M9 reserved for power, and signals use M1 to M7.
 
 Scan
 ----

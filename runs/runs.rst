@@ -13,7 +13,7 @@ run  commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   ar
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 s1   -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
 s2   -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
-s3   -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes (sizing.rst)
+s3   -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
 s4   -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
 p1   -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
 p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+the micro-architecture that followed was reviewed again. Every finding was
+shown with a failing case. Rows R1 to R10 come from the plan, rows C1 to C6
+from the micro-architecture. Testbench runs are named by their ``+test``
+value, and layout runs by their name in the run table. Cases P1 to P4 and M1
+to M5 are the counterexamples of the protocol models (see the specification,
+section Protocol models), each checked in the testbench run named with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Stage A did not see the grant made by stage B in the same cycle. A class
+       with credits for exactly one more TLP and two TLPs ready (a split write,
+       or a completion then an interrupt) was granted twice, and its header
+       counter went to -1.
+     - serious, stale credits overrun the controller
+     - Two stage A bits per class (covers the head TLP, covers it plus a
+       maximal TLP), the second used for the class granted in the cycle
+       before, and a debit register that stage A subtracts.
+     - ``credits`` (each class starved to one TLP's header or data credits
+       with counters never below zero in cases P3 and P4, completions on a
+       small pool that must stay whole in case M5), pipeline model
+   * - R2
+     - Beats were placed in banks by slot parity. Odd-length writes of two
+       classes, issued in another order than they arrived, put 7 of 12 reads
+       in one bank, and the output fell to 0.5 to 0.86 beats per cycle.
+     - serious, one beat per cycle missed
+     - The reader reads in TLP order and has its bank first. The writer uses
+       the other bank's free list, and a link table chains each write's
+       slots.
+     - ``workload`` (2 to 5 beat writes over every class, 4 KB crossings,
+       unequal weights, some TLPs out of arrival order), ``order`` (credit
+       pauses that reorder classes, input running while the buffer has room)
+   * - R3
+     - One class streaming 128-byte writes needed a push, an issue read and a
+       retire read of its single-ported window memory every two cycles, which
+       capped it at 0.67 beats per cycle.
+     - serious, one beat per cycle missed for one class
+     - Issued tags wait in a flop FIFO per class. Push and prefetch read share
+       the port through a one-entry write buffer with bypass.
+     - ``order`` (one class alone at one beat per cycle)
+   * - R4
+     - An interrupt waiting for earlier data held a copy of its MSI-X entry.
+       Software masked or moved the vector, and the interrupt went to the old
+       address or while masked.
+     - serious, MSI-X forbids a masked message
+     - APB writes update the held copy in the same cycle as the table, also
+       while its read is in flight, until the grant. The mask is tested at
+       release and at the grant.
+     - ``msix`` (held vector rewritten, masked and unmasked, vector masked or
+       moved after release and before the grant in case M1, vector rewritten
+       while its entry is read in case M2), messages model
+   * - R5
+     - Unaligned 1 KB writes of two classes, cut into TLPs by round robin,
+       read each shared slot twice. The output ran at 0.85 and the input at
+       0.8 beats per cycle.
+     - serious for unaligned traffic
+     - TLPs are cut at 256-byte boundaries, the TLPs of one write are granted
+       back to back while credits last, the merge register carries the shared
+       slot, and weights count output beats.
+     - ``order`` (unaligned 1 KB writes of two classes, output beats per
+       cycle), ``workload``
+   * - R6
+     - A core reset alone cleared the credit counters while the controller
+       held no TLP to return credits for, so the engine deadlocked. A reset in
+       mid-TLP left the controller without an end of packet, and ``pkt_ready``
+       took a beat at the reset edge.
+     - serious, a reset of one domain undefined or deadlocked
+     - The controller's transmit interface is reset with ``rst_n`` and
+       returns its pool. The reset synchronizer's output forces ``pkt_ready``,
+       ``tx_valid`` and ``fc_ready`` low.
+     - ``reset`` (each reset alone in mid-traffic and mid-TLP, an access in
+       the first cycle after)
+   * - R7
+     - A gap in ``pkt_seq`` (a completion with sequence 40,000 after data with
+       100) made the waiting data look later, and the completion left first.
+     - serious, a completion passes earlier data
+     - Ordering uses internal arrival tags. ``pkt_seq`` only feeds the check
+       and STATUS.
+     - ``order`` (sequence gap and step back)
+   * - R8
+     - Slots were reclaimed in arrival order. A class without credits held the
+       oldest slots, and after 512 more beats the input stopped for every
+       class.
+     - serious, out-of-order issue lasted 512 beats
+     - Per-bank free lists. A slot is freed when the reader has taken its last
+       byte.
+     - ``credits`` (one class without credits for 5,000 cycles while the
+       others stream)
+   * - R9
+     - The cluster's macros needed 184 to 244 um against 180 um planned, and
+       the rotator's wrap wires crossed the strip in every stage (1,008 wires
+       up to 520 um).
+     - serious, pin and lane positions follow from it
+     - The x plan comes from the macro list (lanes 0 to 137.7 and 380.0 to
+       517.7 um on the fixed outline, cluster between, sensor column in the
+       middle third). Each 32-byte half
+       is rotated locally, and one cross stage of 512 wires spans the strip.
+     - run p3 (macro and sensor positions, cross stage timed with every path
+       at +42.2 ps or better with ideal clocks, an estimate). Its trial route
+       overflows by 1,425 tracks at the middle of the south edge, which
+       routing must still clear.
+   * - R10
+     - The sensor's 2 % was judged on ``VDD_SNS`` alone, while sign-off lets
+       VSS rise 21 mV, more than the sensor's whole 14 mV.
+     - serious, the sensor can fail while its check passes
+     - A project script holds the ``VDD_SNS`` drop plus the VSS rise at the
+       sensor's pins to 14 mV. The sensor's supply bumps take the two VDD
+       sites of the bump column that it is centred on.
+     - IR run with the bump sources and project IR script, not yet run
+   * - C1
+     - Arrival tags wrapped while a class without credits held an old write.
+       After enough writes of other classes the old write looked later than a
+       new completion, which left first.
+     - serious, a completion passes earlier data
+     - 16-bit tags, and the input stalls before a new tag lies 32,752
+       (2^15 - 16) ahead of the oldest unretired data write, and 4 tags
+       earlier still because the flag is registered.
+     - ``order`` (one class held while the others stream, stall after 32,744
+       to 32,751 writes, case P2), pipeline model
+   * - C2
+     - A masked interrupt at the head of the completion queue waited for its
+       unmask and blocked every completion behind it.
+     - serious, completions held indefinitely
+     - The masked interrupt sets its pending bit and leaves the queue. Unmask
+       sends one interrupt with TC 0.
+     - ``msix`` (held interrupt masked with a completion behind it, case
+       M3), messages model
+   * - C3
+     - A write whose next TLP was not yet staged could be granted, and the
+       reader either waited for the input or read a stale slot.
+     - serious, hang or corrupt payload
+     - A write is eligible only when all its beats are staged.
+     - ``full`` (a beat 400 cycles late, gaps inside long writes, case M4),
+       ``random``, messages model
+   * - C4
+     - The window and completion memories had no full condition, so a class
+       without credits or a long run of completions overwrote entries.
+     - serious, overflow
+     - The input stalls when a class window or the completion queue is
+       nearly full. The registered flags keep a margin of 8 entries.
+     - ``full`` (completion queue, class window and buffer full, case P1),
+       pipeline model
+   * - C5
+     - Credits returned in the cycles right after a reset, before the counters
+       left reset, were lost for good.
+     - serious, a class starves after reset
+     - ``fc_ready``, low while the core is in reset.
+     - ``reset`` (a return offered in the first cycle after the reset)
+   * - C6
+     - A pipeline register in the reader's next-slot loop would let it follow
+       a write's chain only every other cycle and halve the read rate.
+     - none while the loop closes in one cycle
+     - No register in the loop. The link table has a one-cycle lookup and is
+       placed with the reader's slot register.
+     - ``workload`` (beats per cycle), run p3 (loop timed with every path at
+       +42.2 ps or better with ideal clocks, an estimate)

@@ -1,0 +1,804 @@
+Mirfak-HIF specification
+========================
+
+The engine takes placement, completion and interrupt writes from the packet
+core on one 512-bit channel, stages their payload and sends them to the PCIe
+controller as memory write TLPs. Data writes of different traffic classes
+leave out of order. A completion or interrupt write leaves only once every
+earlier data write has been accepted by the controller. The block ``hif`` is
+one flat level in ASAP7 at 1.0 GHz with 21 SRAMs and the sensor macro, in a
+4:1 strip between the packet core (north) and the controller (south).
+
+What is seen at the ports and registers is given in the interface
+specification (Mirfak-HIF interface). These notes cover how we build it and
+why the sizes and margins are what they are.
+
+
+Units
+-----
+
+===================  ==================================  ==========================================
+unit                 memories                            job
+===================  ==================================  ==========================================
+``hif_stage``        buffer, 8 x fakeram_256x128         input skid, sequence check, arrival tags,
+                                                         slot allocation, payload writes, link table
+``hif_window``       window, 8 x fakeram7_256x32;        per-class queues of data writes, head
+                     descriptors, 2 x fakeram_256x128    prefetch, issued tags, oldest tags
+``hif_arbiter``      none                                credit counters, two-stage credit check,
+                                                         weighted round robin, TLP cutting
+``hif_tlp``          none                                reader, read register, rotation, merge,
+                                                         header, output skid, retire events
+``hif_completion``   completions, 2 x fakeram7_64x256;   completion queue, head register, MSI-X
+                     MSI-X, 1 x fakeram_256x128          table and pending bits, release
+``hif_regs``         none                                APB registers, sensor, alarm, crossings
+===================  ==================================  ==========================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``hif_sram_*``,
+``hif_clock_gate``, ``hif_sync``, ``hif_reset_sync``). Window memory *m*
+serves class *m* mod ``NUM_CLASSES``, so all 21 SRAMs stay in use at any class
+count from 4 to 8. We build four classes (see Size), so every class has two
+window memories and 512 window entries, and a write's class is its TC
+modulo 4.
+
+Every write gets a 16-bit arrival tag in input order. Ordering inside the
+engine uses only these tags and serial arithmetic. ``pkt_seq`` feeds the
+sequence check and nothing else.
+
+
+Size
+----
+
+The number of traffic classes moves the size most. The RTL takes 4 to 8, and
+we chose the value whose synthesized netlist comes nearest the planned 50,000
+standard cells. The counts are with clock gating on every register enable of
+four bits or more, at the slow corner:
+
+=======  ======  =========  ====
+classes  cells   area um²   run
+=======  ======  =========  ====
+4        49,342  8,190      s3
+6        54,903  9,161      s4
+8        61,853  10,095     s2
+=======  ======  =========  ====
+
+So ``NUM_CLASSES`` = 4. The netlist of commit 331a7ae, which fixed the
+outline (run p3), has 48,604 cells and 8,196 um² of cells. These counts are
+taken before placement, clock tree and repair, which add buffers.
+
+
+Pipeline
+--------
+
+The input path is a two-entry skid. Its enables come from ``pkt_ready`` and
+internal state only, so ``pkt_valid`` drives no wide enable. There are no
+separate write registers per bank: the head entry of the skid drives the
+macro write pins of both banks. In the head's cycle the writer parses the
+beat, checks the room flags, picks its bank and takes that bank's next free
+line, which is held ready in a register, and the beat is written at the
+clock edge that ends the cycle. The writer can only choose its bank in that
+cycle, because the reader's bank is known no earlier, so the clock gates sit
+on the skid entries. The descriptor write and the push into the window are
+registered and reach the window in the next cycle.
+
+A data write is pushed into its class window when its last beat has been
+written, so it is eligible for issue only when all its beats are staged.
+Completions and interrupts enter the completion queue no earlier than the
+push of the data write before them would, so a completion never reaches the
+release compare before an earlier write shows in the oldest tags.
+
+Output path, one stage each after the grant:
+
+- grant queue (four entries), whose head the reader decodes
+- read address from the reader's slot register (the R stage)
+- SRAM read into the read queue (two entries), which serves as the read
+  register
+- rotation of each 32-byte half by the write offset modulo 32
+- cross stage that takes each byte from its own or the other half (the only
+  stage whose 512 wires cross the strip), merged with the previous rotated
+  beat of the write, into the two-entry output skid on ``tx_ready``
+
+Completions and interrupts need no buffer read. Their payload (completion
+bytes 0 to 15, or the interrupt's message data in bytes 0 to 3) enters the
+read queue on lanes 0 to 15 with a rotation of the address modulo 64, skips
+the R stage and passes the rotator like data. With the pipeline empty, a
+completion grant reaches ``tx_valid`` in 4 cycles.
+
+Throughput is one beat per cycle in and out for writes of 128 bytes or more.
+A write that is not 64-byte aligned leaves in one beat more than it arrived
+in, so the sustained figure is measured on aligned writes.
+
+
+Buffer and bank schedule
+------------------------
+
+The 32 KB buffer holds 512 beat slots, each a line of one of two banks. Macro
+*k* of a bank holds bytes 16 *k* to 16 *k* + 15 of a beat. The macros are
+single-ported, and one beat in and one beat out per cycle keeps every macro
+busy in every cycle, so no fixed placement of beats survives an arbitrary
+read order. We therefore give the reader its bank first:
+
+- The reader reads strictly in TLP order. The bank of its slot is busy.
+- The writer puts each beat in the other bank, at a line from that bank's
+  free list. With the reader idle it takes the bank with more free lines.
+- If the writer's bank has no free line, the input stalls for that cycle.
+- A slot is freed once the reader has taken its last byte, so a class
+  without credits holds only its own slots.
+
+The link table (512 x 9 flops) chains the slots of each write,
+``link[s(n)] = s(n+1)``. The reader follows it with a one-cycle lookup and
+no register in the loop, which keeps the read rate at one beat per cycle.
+The table is placed beside the reader's slot register. In the first placement
+of the four-class netlist (run p3) every path, this loop and the rotator's
+cross stage included, met timing at SS with at least 42.2 ps to spare, with
+ideal clocks (an estimate, as it rests on the SRAMs' abstract timing).
+
+The descriptor of a data write is stored in the descriptor memory of its
+first slot's bank, at that slot's line, so the 512 descriptors need no
+allocator of their own. The window's head prefetch copies it into flops
+before the first TLP of the write is granted, so the slot can be reused as
+soon as it is freed.
+
+
+Credit loop
+-----------
+
+Each class has posted header and data counters (12 and 16 bits), filled by
+``fc_`` returns through an input register. A TLP needs one header credit and
+``ceil(DW/4)`` data credits. Arbitration has two stages.
+
+Stage A
+  registers two bits per class from its counters less the debit register,
+  which holds the grant of the cycle before: the counters cover the head TLP,
+  and they cover the head TLP plus a maximal TLP (1 header and 16 data
+  credits). For the completion requester stage A keeps a pair of bits of its
+  own for every class, with a need of 1 header and 2 data credits. A class
+  with no eligible head write gets two zero bits.
+
+Stage B
+  grants one TLP per cycle. Priority goes to the next TLP of the write granted
+  last, then to the completion requester, then to weighted round robin over
+  the classes. For the class granted in the cycle before, stage B uses the
+  second bit.
+
+Weighted round robin keeps a deficit per class in output beats, and a grant
+subtracts its TLP's beats. When no ready class has deficit left, a new round
+starts and its first grant goes in the same cycle: every class adds its
+weight (0 acts as 1), and a class that kept deficit without being ready
+starts again from its weight. The search starts at the class granted last.
+Three rules keep the shares fair and the output busy:
+
+- A class with no write, neither open in the arbiter nor at its window head,
+  forgets its balance, and its deficit returns to 0.
+- Debt stops at 128 beats. Without the limit a class that had run alone
+  built up debt and was starved once the others returned (117 to 12 beats
+  for weights of 12 and 4).
+- While a class with deficit left loads its next write, or waits only for
+  issue room, the round stays open. A ready class is still granted in that
+  cycle, against its next share, so the output does not wait for the load.
+  Without this rule a run of one-beat TLPs left the output idle now and then
+  (0.9998 beats per cycle at eight classes).
+
+In every cycle the counters subtract the debit register and add the return
+register. Stage A subtracts the debit register as well, so every grant sees
+every earlier debit while one class can still be granted in every cycle. The
+head TLP's need is a register that changes in the cycle after each grant, so
+stage A always sees the head that the next grant will use.
+
+A completion is checked against 2 data credits, the most that 16 bytes can
+span, but debited with the credits that its TLP uses (1 or 2, and 1 for every
+interrupt), because the controller returns exactly what a TLP used. A debit
+of 2 for every completion would leak a credit on each one-credit TLP until
+the class stopped (model case M5). Any other grant ends the continuation of
+a write, and the next TLP of that write then reads its shared beat again.
+
+
+Window and release
+------------------
+
+Each class window is an in-order queue of data writes (first slot, tag,
+kind) in its window memories. A push and the prefetch read share the single
+port through a one-entry write buffer with bypass. Three head entries per
+class sit in flops, and the window presents the head through a 2:1
+multiplexer behind them, selected by ``head_pop``, so one class alone gets a
+new write every two cycles and sustains a stream of 2-beat writes.
+
+The arbiter pops the head write with its first TLP. It keeps its own copy of
+the open write's fields for the later TLPs, so the window can present the
+next write at once. A popped write enters its class's issued FIFO (8 tags in
+flops), and ``issue_room`` is checked at the first TLP only. Retirement reads
+no SRAM. A write retires when ``tx_`` accepts the last beat of its last TLP.
+
+For each class the window keeps the tag of its oldest unretired data write
+in flops. A completion or interrupt is released when no class holds an
+unretired data write with an earlier tag. The release path is counted from
+the cycle in which the controller accepts the last beat of the last earlier
+data write. Each row names what the registers hold in that cycle and the
+work done on it:
+
+=====  ===========================================================
+cycle  step
+=====  ===========================================================
+1      retire event
+2      oldest tag of that class, compare across classes
+3      release request, arbitration with its credit check
+4      grant
+5      grant queue head, payload sent into the read queue
+6      read queue, half rotation
+7      rotated beat, cross stage and merge
+8      output skid, ``tx_valid`` high
+9-12   spare
+=====  ===========================================================
+
+The testbench measured 8 cycles as the worst case (run ``+test=latency``).
+
+For an interrupt, the head register also holds the MSI-X entry. The held copy
+follows every table write to its vector until the grant, also one that lands
+while the table read that loads the head is still in flight (model case M2).
+The mask bit is tested at release and again at the grant: an interrupt that
+was released but not yet granted is withdrawn to its pending bit if software
+masks its vector meanwhile (model case M1). A table write in core cycle *T*
+affects grants from cycle *T* + 1 on, and after the grant the TLP's address
+and data are fixed.
+
+A masked interrupt sets its pending bit and leaves the queue, so completions
+behind it go on. Clearing the mask of a vector with its pending bit set
+loads one interrupt with TC 0, which is offered ahead of the queue head's
+next release and waits for the credits of class 0. Completions of other
+classes wait behind it meanwhile. That cannot deadlock, because the
+controller returns every credit.
+
+The input stalls when a class window or the completion queue is nearly full,
+and when a new tag would lie too far ahead of the oldest unretired data
+write. These flags are registered where they are computed (window,
+completion unit) and reach the stage a cycle late, and writes that have
+passed the check by then still enter. Each flag therefore keeps a margin:
+
+- ``class_room`` is asserted while the class holds at most its capacity less
+  8 writes: 504 with two window memories, as every class has at four
+  classes, and 248 with one. A write counts as held from its push until its
+  first TLP is granted. Run ``+test=full`` stalled the input at 508 held
+  writes.
+- ``cpl_room`` is asserted while the completion queue holds at most 120 of
+  its 128 entries. Run ``+test=full`` stalled the input at 124 held
+  completions.
+- ``tag_room`` is deasserted once the registered next tag is 32,748 or more
+  ahead of the oldest unretired data write's tag. The stall point is
+  2^15 - 16 (32,752), which leaves room for writes still in the pipeline,
+  and ``tag_room`` stops tag assignment 4 tags earlier because it is
+  registered. The window's oldest tag may lag behind the true oldest, never
+  run ahead of it, so the distance is never underestimated. At the ports the
+  input takes at most 32,751 writes behind an unretired data write and
+  stalls after at least 32,744 of them (run ``+test=order`` stalled it after
+  32,749).
+
+With these margins, every live data tag is less than 2^15 behind the newest
+one, and serial arithmetic orders every completion correctly against every
+earlier data write. A completion that waits long for credits may then see
+data written more than 2^15 tags after it as earlier and wait for it as well.
+That costs latency, never order.
+
+
+Resets
+------
+
+Each domain has its own synchronizer (asynchronous assertion, synchronous
+release in two stages). Units use the synchronizer output as a synchronous
+reset, because the scan flops have no asynchronous reset. ``test_mode``
+bypasses the synchronizers.
+
+Core reset alone (``rst_n``)
+  ``pkt_ready``, ``tx_valid`` and ``fc_ready`` are forced low by the
+  synchronizer output from the assertion on. All core state is cleared,
+  including staged writes, credit counters, pending bits and the core copy of
+  the class weights (back to 16). After the release the core writes every
+  MSI-X entry (256 cycles, address 0, data 0, masked) and only then raises
+  ``pkt_ready``. The APB side sees the core's reset level through a
+  synchronizer, ends a pending table access with PSLVERR, and sends all class
+  weights again when the core leaves reset. The controller's transmit
+  interface is reset with ``rst_n`` (integration rule). It drops a TLP that
+  the reset cut and returns its whole pool once ``fc_ready`` is high. A
+  write that the reset cuts on ``pkt_`` is lost whole, and the packet core
+  starts with a new write after the reset (integration rule).
+
+APB reset alone (``presetn``)
+  The APB registers return to their defaults, ``sensor_alarm`` falls and an
+  access in progress is abandoned. The core keeps running with the weights it
+  last received, until the next WEIGHT write sends the whole set again. The
+  data registers of each crossing are not reset, so a transfer that the
+  reset cuts delivers either the old or the new value. The APB side leaves
+  reset through its own synchronizer, so an access whose setup cycle falls
+  within 3 ``pclk`` cycles after ``presetn`` rises is taken up once that
+  reset ends and may see up to 3 wait states. Every other register access
+  answers in its first access cycle.
+
+Both together
+  Either may be released first. After both, the core's weights equal the
+  APB registers (the defaults, unless software has written them since),
+  because the core resets its copy and the APB side resends on seeing the
+  core leave reset.
+
+Minimum lengths:
+
+- ``rst_n`` at least 40 ns. The APB side must see the core's reset level so
+  that a pending table access ends with PSLVERR. That takes up to three pclk
+  edges through a two-flop synchronizer (one edge may be lost to
+  metastability) and one more for the APB state machine, so four pclk
+  periods. The core's own pipelines need two clk edges, which the
+  synchronizer gives at any length.
+- ``presetn`` at least 40 ns. The APB side drops every request at the first
+  pclk edge of the reset, and the core side drops its acknowledge within three
+  clk cycles of seeing that. Four pclk periods hold the APB side in reset well
+  past that point, so its synchronized acknowledges start from the true low
+  level when it leaves reset.
+
+Either reset may be asserted at any time, alone or with the other.
+
+
+Clock domain crossings
+----------------------
+
+``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous.
+
+===========================  ===========  =========================================
+crossing                     direction    scheme
+===========================  ===========  =========================================
+class weights                APB to core  bundle held under a request, 4-phase
+                                          handshake through ``hif_sync``
+MSI-X table and PBA access   APB to core  same, with read data returned under
+                                          the acknowledge
+STATUS clear                 APB to core  same
+STATUS flags                 core to APB  ``hif_sync`` on each sticky level
+core reset level             core to APB  ``hif_sync`` on a level
+sensor codes                 none         registered on ``pclk`` inside the macro
+===========================  ===========  =========================================
+
+A side starts a new request only when its synchronized acknowledge is low.
+The bundle is stable for the whole request, so the receiving side samples it
+once it sees the request. Each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period. The request needs
+at least two cycles of the receiving clock to pass the synchronizer, so a
+bundle that settles within one core period is stable before it is sampled.
+
+The STATUS error bits are sticky in the core, where the events occur. A
+write of ones sends a clear to the core, and the APB side hides the bits
+being cleared from the next access on, until the core has taken the clear
+and its flags have come back through their synchronizers. So software never
+reads a bit that it has just cleared, and an event that the core sees at or
+after the clear shows again once the clear is done.
+
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist at 46 % utilization,
+counting cells, taps and macros, at 4:1. Before synthesis we planned with
+22,090 um² of macros and sensor and about 9,500 um² of cells (about 50,000
+cells), which gave about 520 x 130 um. The four-class netlist of commit
+331a7ae (48,604 cells, 8,196 um²) gives a die of 517.7 x 131.5 um with a
+core of 515.5 x 129.3 um (run p3). It is fixed from here on. Utilization is
+46.0 % at the start and 48.7 % after placement. These figures rest on the
+SRAMs' abstract views and are estimates.
+
+Macro list (sizes from the kit's abstracts):
+
+===============  ===================  ===============  =====  ===========
+memory           macro                size (um)        count  area (um²)
+===============  ===================  ===============  =====  ===========
+buffer           fakeram_256x128      16.72 x 84.0     8      11,236
+descriptors      fakeram_256x128      16.72 x 84.0     2      2,809
+MSI-X table      fakeram_256x128      16.72 x 84.0     1      1,404
+window           fakeram7_256x32      8.36 x 42.0      8      2,809
+completions      fakeram7_64x256      33.25 x 46.8     2      3,112
+sensor           ``hif_sensor``       24 x 30          1      720
+total                                                  22     22,090
+===============  ===================  ===============  =====  ===========
+
+In y we use three bands. The macros stand in the middle band (84 um, the
+height of a 256x128 macro). A north band of 23 um holds the input registers
+in lane order, and a south band of 23 um holds the read registers, rotator
+and output registers in lane order. Macros keep R0 or MY, so their M4 pins
+on one side face a 12 um channel.
+
+The cluster in the middle of the strip holds every memory but the buffer, in
+one row of the middle band:
+
+- descriptor pair facing one channel: 2 x 16.72 + 12 = 45.4 um
+- window, two macros stacked per column (2 x 42 = 84 um), four columns as two
+  pairs with two channels: 4 x 8.36 + 2 x 12 = 57.4 um
+- completion pair facing one channel: 2 x 33.25 + 12 = 78.5 um
+- MSI-X table with its own channel: 16.72 + 12 = 28.7 um
+- sensor with its 5 um halo: 24 + 10 = 34 um
+
+That is 184 um of macros and 244 um with channels. The buffer needs two pairs
+per side (a bank 0 and a bank 1 macro of one lane group facing a channel),
+2 x 45.4 = 90.9 um, which leaves 47 um per side for the write and read
+registers beside the pairs. Centering the cluster puts the lane spans at
+26.5 % and 73.5 % of the core width, which on the fixed outline gives:
+
+===============  ========================================================
+x (um)           contents
+===============  ========================================================
+0 to 137.7       byte lanes 0 to 31, buffer lane groups 0 and 1
+137.7 to 380.0   cluster: descriptor, window, completion and MSI-X memories,
+                 arbiter, window and completion logic, sensor column
+380.0 to 517.7   byte lanes 32 to 63, buffer lane groups 2 and 3, APB
+                 registers at the east end
+===============  ========================================================
+
+Byte *k* of ``pkt_data`` and byte *k* of ``tx_data`` share an x position
+along their edges (about 4.3 um per byte, 0.54 um per ``pkt_`` pin and 0.48
+um per ``tx_`` pin with the strobes), so a beat travels straight down through
+its lane group. Only the rotator's cross stage spans the strip, as bytes *k*
+and *k* + 32 lie about 380 um apart. The sideband pins sit in the middle of
+the north edge above the cluster. ``tx_hdr``, the ``tx_`` controls, ``fc_``,
+``clk`` and ``rst_n`` sit in the middle of the south edge. APB and
+``sensor_alarm`` leave on the east edge, scan on the west edge. The pin
+counts per edge are given in the integration notes.
+
+The south edge is the tightest. In run p3 the trial global route overflowed
+by 1,425 tracks, all on horizontal layers and 0.1 % of the die above
+capacity, worst at the middle of the south edge, where the header, transmit
+controls and credit pins meet the builder's output registers (an estimate,
+since the macros are abstracts). That pin band is the place to widen before
+detailed routing.
+
+The sensor sits in a column of its own at the middle of the strip (243.0 to
+277.0 um with its halo in run p3), inside the middle third of the long axis
+(172.6 to 345.1 um). It is centred on the VDD bump column at 260 um, between
+the bump rows at 60 and 100 um, whose two sites feed ``VDD_SNS`` (see
+Power). It has a 5 um placement halo and a routing blockage on M1 to M7 over
+its outline, and its pins face north. Macros obstruct M1 to M4 only, so M5 to M7 cross them.
+
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. The tree is balanced across
+the strip so that port registers on both long edges lie within 30 ps of the
+mean arrival, which the port budgets are taken against. Clock slew at
+register pins is at most 60 ps at TT.
+
+SRAM clock pins are clocked about 60 ps early. This covers most of the SRAMs'
+50 ps hold at SS and TT. The early arrival shrinks to 30 to 45 ps at FF, so we
+leave room beside the SRAM pins for hold buffers.
+
+``pclk`` has a small tree for the APB registers and the sensor. Clock gates
+(ICG with SE on ``scan_en``) are instantiated on the input skid entries, the
+read queue entries, the rotation and merge registers, the output skid
+entries, the completion unit's fetch and head registers and the APB register
+bank. Synthesis turns every other register enable of four bits or more into
+a clock gate as well (1,068 gates in run s2), in place of a hold multiplexer
+on every bit. In ``shift`` both clocks run at 10 ns.
+
+
+Power
+-----
+
+Rails run on M1 and M2. M5 straps pick up the rails and the SRAMs' M4 supply
+pins. The mesh is M8 (horizontal) and M9 (vertical) with via stacks down to
+M5. Signals stay on M1 to M7.
+
+Bump assumption. We take the chip's bumps as a 40 um grid from the block's
+corner, columns at x = 20 + 40 *k* (13 columns) and rows at y = 20, 60 and
+100 um, with VDD in the columns at x = 20 + 80 *k* (seven, including both
+ends and the middle at 260 um) and VSS in the columns at x = 60 + 80 *k*
+(six). Each bump feeds a 16 um pad on M9, and the IR analysis is fed only
+there. The two sites of the middle VDD column nearest the sensor (x = 260,
+y = 60 and 100 um) feed ``VDD_SNS``, and the core mesh is built around them.
+That leaves 19 VDD and 18 VSS bumps.
+
+Straps. M5 straps are 0.12 um wide at a 5.4 um pitch per net. M8 straps are
+1.6 um wide at a 10.8 um pitch per net, so each net has 15 % of the layer.
+M9 straps lie on the bump columns of their net.
+
+Currents. The SRAMs draw 64 mW (4 mW per 256x128, 2 mW for each other), the
+cells about 45 mW and the sensor 0.5 mW from its own supply. The core draws
+about 110 mW, or 157 mA at 0.7 V. That is 8.3 mA for each of the 19 VDD
+bumps and 8.7 mA for each of the 18 VSS bumps. The densest part of the macro
+band carries about 4 uA/um² averaged over a strap span.
+
+IR budget. The limit is 3 % (21 mV) on VDD drop and on VSS rise, and 2 %
+(14 mV) on ``VDD_SNS`` less VSS at the sensor's pins. The flow's kit data
+gives no resistance for M8 and M9, so we take M7's 0.40 ohm per square for
+both until the IR run reports its own. For a strap layer carrying a uniform
+density *j* over a length *L* from its feed, with a fraction *d* of the layer
+given to the net, the drop is *j* x 0.40 x *L*² / (2 *d*). The table gives
+each net at its worst point, at the densest current:
+
+======================================  ==========  ==========
+segment                                 VDD (mV)    VSS (mV)
+======================================  ==========  ==========
+M9 pads and straps to M8                2           2
+M8, 15 % of the layer per net           8.6         19.4
+via stacks M8 to M5, two cuts a level   2           2
+M5 straps (0.12 um, 5.4 um pitch)       1.0         1.0
+M1 and M2 rails                         0.1         0.1
+sum                                     13.7        24.5
+limit                                   21          21
+======================================  ==========  ==========
+
+The M8 figures follow from the formula. VDD has a column at both ends, so
+its worst point is 40 um from a column. VSS's worst points are the strip
+ends, 60 um past the outermost VSS column, which is why the VSS share is
+larger. On paper VSS at the strip ends is over its limit.
+
+The sensor draws 0.71 mA. Its ``VDD_SNS`` strap runs on M9 between its two
+pads across the sensor, about 40 um, and M8 bars over the sensor's M7 supply
+pins take the place of the core's M8 VDD straps there, with a drop well
+under 1 mV. The core's M8 VSS straps pass over the sensor's VSS pins. The
+sensor stands midway between the VSS columns at 220 and 300 um, where the
+core's VSS rises by up to 13.7 mV on the same count, so the sum comes to
+about 14.7 mV against 14 mV.
+
+Both misses rest on M7's sheet resistance and on the densest current at the
+worst point, and the IR run, which has not been run yet, decides. If it
+confirms them, the M8 straps must widen. Straps of 2.2 um (20 % of the layer
+per net) bring both within their limits on paper. Sign-off judges 3 % on
+every net, so a project script holds the sum of the ``VDD_SNS`` drop and the
+VSS rise at the sensor's pins to 14 mV from the IR report's voltages.
+
+
+Scan
+----
+
+Every flop except the reset synchronizers is a scan flop (SDFH, which has no
+asynchronous reset). Flops are swapped after the floorplan and stitched by
+location after the first global placement into 20 chains balanced within
+10 % in length. A chain that passes from ``clk`` to ``pclk`` flops has a
+lockup latch, and no chain ends on a synchronizer's first stage. A project
+script shifts a pattern through every chain in simulation. In ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and every port
+is held to 2 ns.
+
+
+Timing budget
+-------------
+
+At SS a flop-to-flop path has 1000 ps less 30 ps uncertainty and 25 ps setup,
+derated by 5 %, less 94 ps of clock to output (SDFH, slowest), which is about
+806 ps. About 20 ps of derate on the unshared part of the clock tree leaves
+about 785 ps of logic and wire per stage.
+
+============================  =========================================  ===========
+path                          budget                                     logic, wire
+============================  =========================================  ===========
+flop to flop                  (1000 - 30 - 25) / 1.05 - 94 - 20          785 ps
+SRAM read to read register    218 ps + 10 %, early clock not counted     670 ps
+flop to SRAM write pin        60 ps early clock, 50 ps setup + 10 %      720 ps
+``pkt_`` input to register    400 ps outside, 25 ps setup                545 ps
+register to ``pkt_`` output   400 ps outside, 94 ps clock to output      476 ps
+``tx_``, ``fc_`` input        450 ps outside                             495 ps
+register to ``tx_`` output    450 ps outside                             426 ps
+APB and ``sensor_alarm``      5 ns outside, on a 10 ns ``pclk``          about 4.9 ns
+============================  =========================================  ===========
+
+We register every SRAM output before logic of any depth. The long wires are
+the rotator's cross stage (up to about 380 um) and the control broadcast to
+the lane groups, each given a register of its own, and the reader's
+next-slot loop through the link table, which stays one cycle and is placed
+together with the reader. No ready or valid input fans out to a 512-bit
+enable in the same cycle. Placed timing at SS with scan flops, clock gates,
+derates and uncertainty must be within 5 % of the period before routing.
+
+
+Testbench
+---------
+
+The self-checking testbench is written from the interface specification. It
+compares every TLP with what it expects from the writes that it sent, checks
+the port and register rules in every cycle, and is run once for each
+``+test`` value below (``random`` with three seeds). It reads the class count from CONFIG and
+passes at four and at eight classes.
+
+=============  ==============================================================
+run            what it drives and checks
+=============  ==============================================================
+``workload``   the sustained workload defined below, ``FIGURE
+               sustained_beats_per_cycle`` (at least 1.0)
+``latency``    24 trials of one or two held data writes with a completion or
+               interrupt behind them, credits given so that nothing contends,
+               ``FIGURE release_latency_cycles`` (at most 12)
+``order``      one class alone at one beat per cycle, unaligned 1 KB writes
+               of two classes, credit pauses, weighted shares, a sequence gap
+               and step back, and the tag-distance stall
+``credits``    each class starved to exactly one TLP's header or data
+               credits, completions and interrupts of one class, completions
+               on a small pool that must stay whole, one class without
+               credits while the others stream
+``msix``       held interrupts whose vector is rewritten, masked and
+               unmasked, also after release and before the grant and while
+               the entry is read, pending bits in every PBA word, interrupt
+               lanes
+``full``       full completion queue, class window and buffer, a beat that
+               comes 400 cycles late, gaps inside long writes
+``reset``      each reset alone in mid-traffic and mid-TLP, both together,
+               each reset in each cycle of a table access, scan-mode resets
+``apb``        every register, unmapped addresses, STATUS and ALARM clears,
+               sensor samples, table and PBA accesses
+``random``     mixed traffic with random credits, ready, bubbles, reserved
+               kinds, sequence glitches and APB traffic
+``cases``      two directed cases written by the reference model (lanes and
+               vectors), compared beat by beat
+=============  ==============================================================
+
+The sustained workload has the controller accept freely: ``tx_ready`` stays
+high, each class has a pool of 64 header and 1,024 data credits, and credits
+come back 2 to 8 cycles after use, with no pauses. The packet core sends
+64-byte aligned data writes of two to five beats over every class without a
+gap, and about a quarter of them cross 4 KB. The class weights are unequal (4, 8,
+16 and 32 beats at four classes). Weighted round robin and the 4 KB cuts
+make the read order differ from the arrival order, and the run checks that
+some data TLPs leave out of arrival order. The figure is the lower of beats
+in and beats out per cycle over a window of 8,000 cycles, stretched until
+the staged beats are back at their level at its start.
+
+A class whose credits are withheld while the input runs at one beat per
+cycle makes output idle unavoidable, so that scenario belongs to the order
+run. There one class at a time has its returns held for 400 of every 600
+cycles while three classes stream, and the run checks that nothing is lost
+and that the input never refuses beats for two cycles in a row while the
+buffer has room.
+
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering and credit protocol before the RTL. They
+run with ``make model`` (Debian package ``rumur``, C compiled with
+``-O2 -mcx16``), outside CI.
+
+==========================  ===========  ============  ========  ==========
+model                       states       rules fired   time      result
+==========================  ===========  ============  ========  ==========
+messages, three writes      4,555,915    19,657,005    5 s       no error
+pipeline                    2,673,105    14,586,606    30 s      no error
+messages, four writes       169,376,179  783,845,047   432 s     no error
+==========================  ===========  ============  ========  ==========
+
+Times are on the idle 15-core build machine (the pipeline model took 66 s
+while other jobs loaded it), the four-write run with 8 threads
+and 8 GB. That run is too long for ``make model``, which keeps three writes
+(``WRITES`` in the model).
+
+The messages model has the packet core, the staging unit, the class windows,
+the reader with its merge register, the completion unit with one MSI-X
+vector, software on APB and the controller as agents. A step that meets a
+message its state does not expect fails an assertion. It checks:
+
+- order: no completion or interrupt before every earlier data write is
+  accepted, data TLPs of a class in arrival order, completions in arrival
+  order
+- credits: conserved exactly, never below zero, and the controller never
+  receives a TLP beyond its pool
+- data: every TLP carries its own write's payload, read from the slots it
+  was staged in or from the merge register
+- MSI-X: no interrupt is presented while its vector is masked or with an
+  address that software has replaced, and no more interrupt messages than
+  interrupt writes
+- deadlock: every run ends with all writes done (deadlock detection
+  ``stuck`` with a final rule enabled only then)
+
+Its size is three writes (any mix of one- and two-beat data writes of either
+class, completions of either class, interrupts of class 1), three buffer
+slots, two window and two completion entries per queue, pools of 2 header
+and 3 data credits, and three APB accesses (mask, unmask, new address). Three
+writes are the fewest at which two data classes, a split write, a completion
+and a masked interrupt with a completion behind it all meet.
+
+The pipeline model runs the arbiter and release path one rule per clock
+cycle at two classes, with the credit counters, debit register, return
+register, stage A bits, the continuation and round-robin state, class
+windows with their issued part, the completion queue with head, compare and
+release registers, two TLPs between arbiter and ``tx_``, the retire
+register and the room flags. Tags are 3 bits (2^15 becomes 4), stored
+relative to the next tag, which is exact because the design only compares
+tag differences. Besides the credit and order checks it holds every live
+data tag within half the tag range. For deadlock it checks that from every
+reachable state, with no new writes, ``tx_ready`` high and every held credit
+returned, the work left (weighted so that no step raises it) never grows and
+falls within 16 cycles, so every state drains. Six cycles are enough, and
+five are not.
+
+What we decided in writing them:
+
+- Stage A bits are zero for a class with no eligible head, and the head TLP's
+  need changes in the cycle after each grant.
+- The completion requester has its own pair of stage A bits.
+- A completion is checked against 2 data credits and debited with what it
+  uses.
+- The mask bit is tested at the grant as well as at the release.
+- An APB write to the head's vector updates a table read in flight too.
+- The room flags keep margins, as given under Window and release.
+
+What they found. Each case below failed in the model with the change shown,
+and passes with the design as specified. Each is checked in the testbench
+run named in the last column.
+
+====  ===============================================  ===========  =====  =============================  ===========
+case  change to the model                              failure      steps  fix                            run
+====  ===============================================  ===========  =====  =============================  ===========
+P1    ``class_room`` meaning room for one more write   window       5      a reserve (two entries in the  ``full``
+                                                       overflow            model, 8 in the RTL)
+P2    ``tag_room`` stalling only at a distance of      completion   24     stall earlier (one tag in the  ``order``
+      2^15 from the registered next tag                passes an           model, 20 in the RTL)
+                                                       earlier
+                                                       write
+P3    stage B using the first bit for every class      counter      7      second bit for the class       ``credits``
+                                                       below zero          granted in the cycle before
+                                                                           (R1)
+P4    stage A not subtracting the debit register       counter      8      subtract the debit register    ``credits``
+                                                       below zero
+M1    mask tested at release only                      masked       16     test at the grant too          ``msix``
+                                                       interrupt
+                                                       sent
+M2    head copy updated only once loaded               replaced     7      update the read in flight as   ``msix``
+                                                       address             well
+                                                       sent
+M3    masked interrupt waiting at the head             deadlock     30     pending bit and drop (C2)      ``msix``
+M4    write eligible before its last beat is staged    second beat  7      eligible after push (C3)       ``full``
+                                                       finds the
+                                                       write
+                                                       issued
+M5    completion debited with its checked need         deadlock     24     debit what the TLP uses        ``credits``
+====  ===============================================  ===========  =====  =============================  ===========
+
+The steps are the rules (cycles in the pipeline model) of the shortest
+trace. In P1 three writes of one class arrive in consecutive cycles while its
+window has two free entries. In P2 a class-0 write waits for credits while
+class 1 streams. A completion tagged exactly 2^15 after it does not count it
+as earlier and is granted first. In M1 an interrupt is released
+while its class has no credits, software masks the vector, and the interrupt
+is granted when the credits return. In M2 software moves the vector in the
+cycle after the head's table read. In M5 every completion leaks one data
+credit until a later one never finds two.
+
+To see that the pipeline model reaches the cases that matter, we also ran it
+with properties that must fail. It reached a stall on the tag distance with a
+write waiting (5 cycles), grants of one class in consecutive cycles (7), a
+completion granted in the cycle after a grant of its class (7), a completion
+granted while the other class holds a write (7), two completions between
+arbiter and ``tx_`` (14) and a full class window with no header credits (8).
+
+What they leave out:
+
+- beats in the pipeline model (a write enters in one cycle) and the bank
+  schedule in both (the writer takes the lowest free slot)
+- the class weights (plain round robin) and the descriptor port stall
+- resets, the MSI-X table initialisation and APB reads
+- in the pipeline model, two-TLP writes and completions in class 0 only,
+  completions that need and are checked against one data credit (so that a
+  completion can follow a grant of its class with a pool of 3), and returns
+  of everything a class holds at once
+- the APB crossing, which the messages model takes as one step, so M1 is
+  checked against the table in the core rather than against the end of the
+  APB access
+
+
+Figures from later runs
+-----------------------
+
+Only the rows with a source that has run carry a figure. Figures that rest
+on the SRAMs' abstract views are estimates.
+
+==================================  ======================================  ====================
+figure                              value                                   source
+==================================  ======================================  ====================
+cells, 4, 6 and 8 classes           49,342, 54,903 and 61,853               runs s3, s4, s2
+``NUM_CLASSES`` for the hand-off    4                                       runs s2, s3, s4
+cells of the placed netlist         48,604 (commit 331a7ae)                 run p3
+outline                             517.7 x 131.5 um die, 46.0 % at the     run p3
+                                    start, 48.7 % placed (estimate)
+flops and chain length              16,223 flops in 20 chains of 811 to     run p3
+                                    812
+placed timing at SS, ideal clocks   WNS +42.2 ps, TNS 0, every path of      run p3
+                                    the rotator and the link-table loop
+                                    included (estimate)
+trial global route                  1,425 tracks of overflow, worst at the  run p3
+                                    middle of the south edge (estimate)
+clock tree, routing, hold at FF     not yet run
+static IR drop, sensor sum          not yet run                             IR run
+sustained beats per cycle           1.0000 at four classes                  testbench,
+                                                                            ``+test=workload``
+release latency (cycles)            8                                       testbench,
+                                                                            ``+test=latency``
+==================================  ======================================  ====================
