@@ -24,15 +24,15 @@ step() {
 }
 
 # SPECIFICATION MODEL
-step model-tests "${PYTHON:-python3}" -m pytest -q model
+step model-tests /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
 step signoff-function signoff run signoff/hif.toml --only lock,design,bench,mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"
-step placement make place THREADS="${THREADS}"
-step equivalence make equivalence
+step placement make place place-netlist THREADS="${THREADS}"
+step equivalence make equivalence NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step signoff-early make early
 step floorplan-targets make check-floorplan
 
