@@ -277,12 +277,28 @@ module hif_completion #(
     logic [127:0] head_data_next;
     logic [7:0]   head_vector_next;
     logic         head_mask_next;
+    logic         head_patch;
+    logic         head_index_hit;     // tbl_index equals head_vector
+    logic         fetch_index_hit;    // tbl_index equals the fetched vector
 
     assign head_load_completion = fetch_valid && !fetch_kind && !head_valid;
     assign lookup_start = fetch_valid && fetch_kind && !head_valid && !lookup_pending && !table_port_busy;
     assign head_load_interrupt = lookup_pending;
     assign fetch_taken = head_load_completion || head_load_interrupt;
-    assign head_locked = (out_state != OUT_IDLE) && !out_select;
+    // The builder takes the fields from the grant on, so they freeze there
+    assign head_locked = !out_select && ((out_state == OUT_WAIT_DONE) || ((out_state == OUT_REQUEST) && cpl_grant));
+
+    // tbl_index holds from the request to the reply, so its compares are registered to keep them off the
+    // patch enables
+    always_ff @(posedge clk) begin
+        head_index_hit <= (head_vector_next == tbl_index);
+        fetch_index_hit <= (fetch_data[7:0] == tbl_index);
+    end
+
+    // A write to the vector also lands on a table read in flight for the head
+    assign head_patch = table_write_go
+                     && ((head_valid && head_kind && !head_locked && head_index_hit)
+                      || (head_load_interrupt && fetch_index_hit));
 
     // Next head, with a table write to its vector applied in the same cycle
     always_comb begin
@@ -314,7 +330,7 @@ module hif_completion #(
             head_data_next = {96'd0, msix_read_data[95:64]};
             head_mask_next = msix_read_data[96];
         end
-        if (table_write_go && head_kind_next && !head_locked && (head_vector_next == tbl_index)) begin
+        if (head_patch) begin
             if (table_dword_select[0]) begin
                 head_addr_next[31:0] = table_word;
             end
@@ -361,10 +377,14 @@ module hif_completion #(
     logic [31:0] deferred_data;
     logic        deferred_mask;
     logic        deferred_patch;
+    logic        deferred_index_hit;  // tbl_index equals deferred_vector
 
-    assign deferred_locked = (out_state != OUT_IDLE) && out_select;
-    assign deferred_patch = table_write_go && deferred_valid && !deferred_locked
-                         && (deferred_vector == tbl_index);
+    always_ff @(posedge clk) begin
+        deferred_index_hit <= deferred_load || (deferred_vector == tbl_index);
+    end
+
+    assign deferred_locked = out_select && ((out_state == OUT_WAIT_DONE) || ((out_state == OUT_REQUEST) && cpl_grant));
+    assign deferred_patch = table_write_go && deferred_valid && !deferred_locked && deferred_index_hit;
 
     always_ff @(posedge clk) begin
         if (deferred_load) begin
@@ -400,6 +420,11 @@ module hif_completion #(
     logic                   deferred_release;
     logic                   deferred_leave;
     logic                   out_finish;
+    logic                   out_withdraw;
+    logic                   out_leave;
+    logic                   table_write_ahead;
+    logic                   head_write_ahead;
+    logic                   deferred_write_ahead;
     logic [255:0]           pending_bits;
     logic                   pending_set;
     logic [7:0]             pending_set_vector;
@@ -425,8 +450,18 @@ module hif_completion #(
 
     assign out_finish = ((out_state == OUT_REQUEST) && cpl_grant && cpl_done)
                      || ((out_state == OUT_WAIT_DONE) && cpl_done);
-    assign head_leave = head_drop || (out_finish && !out_select);
-    assign deferred_leave = deferred_drop || (out_finish && out_select);
+
+    // A requested interrupt whose vector gets masked before the grant leaves as if dropped at release
+    assign out_withdraw = (out_state == OUT_REQUEST) && !cpl_grant && (out_select ? deferred_mask : (head_kind && head_mask));
+    assign out_leave = out_finish || out_withdraw;
+    assign head_leave = head_drop || (out_leave && !out_select);
+    assign deferred_leave = deferred_drop || (out_leave && out_select);
+
+    // The arbiter picks on cpl_req_valid in the same cycle, so the request is lowered one cycle ahead of a
+    // table write to its vector and stays low in the reply cycle, when a new mask bit withdraws it
+    assign table_write_ahead = tbl_write && ((table_state == TABLE_DATA) || (table_state == TABLE_WRITE));
+    assign head_write_ahead = table_write_ahead && head_kind && head_index_hit;
+    assign deferred_write_ahead = table_write_ahead && deferred_index_hit;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -439,16 +474,25 @@ module hif_completion #(
         end else begin
             case (out_state)
                 OUT_IDLE: begin
-                    if (deferred_release || head_release) begin
+                    if (deferred_release) begin
                         out_state <= OUT_REQUEST;
-                        out_select <= deferred_release;
-                        cpl_req_valid <= 1'b1;
+                        out_select <= 1'b1;
+                        cpl_req_valid <= !deferred_write_ahead;
+                    end else if (head_release) begin
+                        out_state <= OUT_REQUEST;
+                        out_select <= 1'b0;
+                        cpl_req_valid <= !head_write_ahead;
                     end
                 end
                 OUT_REQUEST: begin
                     if (cpl_grant) begin
                         cpl_req_valid <= 1'b0;
                         out_state <= cpl_done ? OUT_IDLE : OUT_WAIT_DONE;
+                    end else if (out_withdraw) begin
+                        cpl_req_valid <= 1'b0;
+                        out_state <= OUT_IDLE;
+                    end else begin
+                        cpl_req_valid <= out_select ? !deferred_write_ahead : !head_write_ahead;
                     end
                 end
                 default: begin
@@ -482,8 +526,8 @@ module hif_completion #(
 
     // PENDING BITS
 
-    assign pending_set = head_drop || deferred_drop;
-    assign pending_set_vector = deferred_drop ? deferred_vector : head_vector;
+    assign pending_set = head_drop || deferred_drop || out_withdraw;
+    assign pending_set_vector = (deferred_drop || (out_withdraw && out_select)) ? deferred_vector : head_vector;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -578,16 +578,25 @@ module hif_tlp #(
 
         hif_clock_gate u_out_gate (
             .clk      (clk),
-            .enable   (out_push && (out_write_pointer == 1'(entry))),
+            .enable   (reset || (out_push && (out_write_pointer == 1'(entry)))),
             .scan_en  (scan_en),
             .gated_clk(entry_clk)
         );
 
+        // The packet marks are reset, so tx_sop and tx_eop are known while tx_valid is low
+        always_ff @(posedge entry_clk) begin
+            if (reset) begin
+                entry_sop <= 1'b0;
+                entry_eop <= 1'b0;
+            end else begin
+                entry_sop <= rotate_op.sop;
+                entry_eop <= rotate_op.eop;
+            end
+        end
+
         always_ff @(posedge entry_clk) begin
             entry_data <= merged;
             entry_strobe <= strobe;
-            entry_sop <= rotate_op.sop;
-            entry_eop <= rotate_op.eop;
             entry_retire <= rotate_op.retire;
             entry_class <= rotate_op.traffic_class;
             // Header fields are zero on beats without sop, so tx_hdr needs no gate
