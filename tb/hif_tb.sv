@@ -426,6 +426,12 @@ module hif_tb;
       expected = {expected, " release head: ", describe_header(tlp.header())};
       break;
     end
+    for (int v = 0; v < TABLE_ENTRIES; v++) begin
+      if (pending_bit[v] && header == make_header(header[22:20], 1'b0, table_address[v] & ~64'h3, 4)) begin
+        bench::fail($sformatf("interrupt on vector %0d sent while masked, after it was left pending", v));
+        return null;
+      end
+    end
     bench::fail($sformatf("unexpected TLP (%s);%s", describe_header(header), expected));
     return null;
   endfunction
@@ -605,6 +611,28 @@ module hif_tb;
   function automatic void give_credits(int traffic, int ph, int pd);
     gift_ph[traffic] += ph;
     gift_pd[traffic] += pd;
+  endfunction
+
+  // Credits that a class holds in the engine, with those still to be handed out.
+  // Valid for a class whose returns are held and which has no TLP on its way.
+  function automatic int balance_ph(int traffic);
+    return int'(granted_ph[traffic] - used_ph[traffic]) + gift_ph[traffic];
+  endfunction
+
+  function automatic int balance_pd(int traffic);
+    return int'(granted_pd[traffic] - used_pd[traffic]) + gift_pd[traffic];
+  endfunction
+
+  // Tops a class up to exactly the credits asked for
+  function automatic void give_exact(int traffic, int ph, int pd);
+    int have_ph = balance_ph(traffic);
+    int have_pd = balance_pd(traffic);
+    if (have_ph > ph || have_pd > pd) begin
+      bench::fail($sformatf("class %0d already holds %0d header and %0d data credits, more than %0d and %0d", traffic,
+                            have_ph, have_pd, ph, pd));
+      return;
+    end
+    give_credits(traffic, ph - have_ph, pd - have_pd);
   endfunction
 
   function automatic void credit_monitor();
@@ -855,6 +883,34 @@ module hif_tb;
     if (checks_on && apb_reset_edges >= 2) bench::check(sensor_alarm === 1'b0, "sensor_alarm high during presetn");
   end
 
+  // The APB side leaves reset at the second pclk edge after presetn rises, so
+  // pready cannot be high before the third. A rise within 0.2 ns of an edge, or
+  // in scan mode, is not judged.
+  localparam int APB_RELEASE_EDGES = 2;
+
+  int apb_release_edges = 1000;
+  realtime apb_release_time = 0.0;
+  realtime pclk_edge_time = 0.0;
+
+  always @(posedge presetn) begin
+    apb_release_time = $realtime;
+    apb_release_edges = ($realtime - pclk_edge_time < 0.2 || test_mode === 1'b1) ? 1000 : 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (presetn === 1'b1 && apb_release_edges <= APB_RELEASE_EDGES) begin
+      if ($realtime - apb_release_time < 0.2) begin
+        apb_release_edges = 1000;
+      end else begin
+        apb_release_edges++;
+        if (checks_on)
+          bench::check(apb_pready !== 1'b1,
+                       $sformatf("apb_pready high at pclk edge %0d after presetn rose", apb_release_edges));
+      end
+    end
+  end
+
   // APB MASTER
   logic [7:0] weight_shadow[MAX_CLASSES];
   logic [31:0] sensor_limit_shadow = SENSOR_LIMIT_DEFAULT;
@@ -1009,6 +1065,7 @@ module hif_tb;
                                        bit reset_before, longint since_release, bit late_setup);
     logic [31:0] read_data = apb_reply_data;
     bit slverr = apb_reply_error;
+    bench::check(!slverr || read_data == '0, $sformatf("access to %h ended with PSLVERR and read data %h", addr, read_data));
     if (is_table(addr)) table_error_rules(addr, slverr, reset_before, since_release);
     else begin
       bench::check(!slverr, $sformatf("register access to %h ended with PSLVERR", addr));
@@ -1614,9 +1671,11 @@ module hif_tb;
     real out_rate;
     int first_class = class_of(3);
     int second_class = class_of(5);
+    int pool_class = class_of(6);
     set_pools(32, 512);
     starve_class(first_class);
     starve_class(second_class);
+    starve_class(pool_class);
     power_up(RESET_MIN_NS);
     program_vector(9, stimulus::vector_address(), draw::word(), 1'b0);
 
@@ -1665,6 +1724,25 @@ module hif_tb;
     expect_class_tlps(second_class, base + 2, "interrupt after more credits");
     drain(500, "completion and interrupt");
 
+    // a completion and a data write of one class with credits for one of them,
+    // first short of data credits (either fits alone, both need 6), then of header credits
+    for (int pair = 0; pair < 2; pair++) begin
+      base = class_tlps[second_class];
+      item = stimulus::completion_write(tc_in_class(second_class), 16);
+      item.addr[5:0] = 6'd2;
+      send(item);
+      send(stimulus::aligned_write(tc_in_class(second_class), 1, 1'b0));
+      wait_accepted(writes_accepted + 2, 500, "completion and data write");
+      wait_cycles(50);
+      if (pair == 0) give_exact(second_class, 2, 5);
+      else give_exact(second_class, 1, 64);
+      expect_class_tlps(second_class, base + 1, "completion and data write, credits for one");
+      if (pair == 0) give_exact(second_class, 1, 4);
+      else give_credits(second_class, 1, 0);
+      expect_class_tlps(second_class, base + 2, "completion and data write, credits for both");
+      drain(500, "completion and data write");
+    end
+
     // header credits for exactly one of two TLPs, with data credits to spare
     base = class_tlps[second_class];
     for (int k = 0; k < 2; k++) send(stimulus::aligned_write(tc_in_class(second_class), 1, 1'b0));
@@ -1706,6 +1784,10 @@ module hif_tb;
     expect_class_tlps(first_class, base + 2, "second TLP of data credits");
     drain(500, "data credits with headers to spare");
 
+    // a pool of 2 header and 2 data credits, returned as used, carries 200 releases
+    // and is whole at the end
+    small_pool(pool_class);
+
     // one class starved for 5,000 cycles while the others stream
     base = class_tlps[first_class];
     for (int k = 0; k < 20; k++) send(stimulus::aligned_write(tc_in_class(first_class), 4, 1'b0));
@@ -1723,6 +1805,66 @@ module hif_tb;
     drain(10000, "starved class");
   endtask
 
+  task automatic small_pool(input int traffic);
+    longint base;
+    int vector;
+    send_item item;
+    logic [63:0] addr;
+    for (int k = 0; k < 8; k++) begin
+      addr = stimulus::vector_address();
+      addr[5:2] = 4'(2 * k + 1);
+      program_vector(40 + k, addr, draw::word(), 1'b0);
+    end
+    return_delay_min = 1;
+    return_delay_max = 40;
+    pool_ph[traffic] = 2;
+    pool_pd[traffic] = 2;
+    hold_returns[traffic] = 1'b0;
+    give_exact(traffic, 2, 2);
+    for (int k = 0; k < 200; k++) begin
+      if (k % 3 == 0) begin
+        vector = 40 + (k / 3) % 8;
+        send(stimulus::interrupt_write(tc_in_class(traffic), vector));
+      end else begin
+        send(stimulus::completion_write(tc_in_class(traffic), 4));
+      end
+    end
+    drain(20000, "small pool");
+    while (return_due[traffic].size() > 0 || gift_ph[traffic] > 0 || gift_pd[traffic] > 0 || fc_busy) @(posedge clk);
+    wait_cycles(4);
+    hold_returns[traffic] = 1'b1;
+    bench::check(balance_ph(traffic) == 2 && balance_pd(traffic) == 2,
+                 $sformatf("small pool: controller holds %0d and %0d credits back", 2 - balance_ph(traffic),
+                           2 - balance_pd(traffic)));
+
+    // the whole data pool for one completion
+    base = class_tlps[traffic];
+    item = stimulus::completion_write(tc_in_class(traffic), 16);
+    item.addr[5:0] = 6'd2;
+    send(item);
+    expect_class_tlps(traffic, base + 1, "small pool, completion needing both data credits");
+    hold_returns[traffic] = 1'b0;
+    drain(1000, "small pool, completion");
+    while (return_due[traffic].size() > 0 || fc_busy) @(posedge clk);
+    wait_cycles(4);
+
+    // the whole header pool for two data writes of one dword each
+    hold_returns[traffic] = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      addr = stimulus::region_address(REGION_DATA);
+      addr[1:0] = 2'd0;
+      send(stimulus::data_write(tc_in_class(traffic), addr, 4));
+    end
+    expect_class_tlps(traffic, base + 3, "small pool, two one-dword writes");
+    hold_returns[traffic] = 1'b0;
+    drain(1000, "small pool, writes");
+    return_delay_min = 16;
+    return_delay_max = 48;
+    pool_ph[traffic] = 32;
+    pool_pd[traffic] = 512;
+    give_credits(traffic, 30, 510);
+  endtask
+
   // ORDER
   task automatic test_order();
     longint base;
@@ -1734,6 +1876,7 @@ module hif_tb;
     send_item item;
     bit stalled;
     int held_class = class_of(3);
+    int stream_class = class_of(4);
     // Small pools, returned within a few cycles, carry one class at full rate and run out in a pause
     set_pools(32, 320);
     return_delay_min = 4;
@@ -1833,7 +1976,7 @@ module hif_tb;
     wait_accepted(writes_accepted + 1, 500, "old write");
     held_writes = writes_accepted;
     stream_mode = STREAM_ALIGNED;
-    stream_classes = every_class() & ~class_mask(held_class);
+    stream_classes = class_mask(stream_class);
     stream_min_beats = 1;
     stream_max_beats = 1;
     stream_cross_percent = 0;
@@ -1856,6 +1999,27 @@ module hif_tb;
     send(stimulus::completion_write(1, 12));
     give_write_credits(old_write);
     drain(5000, "tag wrap");
+
+    // The other classes last issued writes before the tags wrapped. Each now holds a
+    // long write that has sent some of its TLPs; a completion that came after it
+    // must wait for all of them, whatever old tags the class kept.
+    for (int k = 0; k < 200; k++) send(stimulus::aligned_write(tc_in_class(stream_class), 1, 1'b0));
+    drain(2000, "writes after the tag wrap");
+    for (int traffic = 0; traffic < num_classes; traffic++) begin
+      logic [63:0] addr = stimulus::region_address(REGION_DATA);
+      longint release_base = release_tlps_total;
+      if (traffic == stream_class || traffic == held_class) continue;
+      hold_returns[traffic] = 1'b1;
+      addr[11:0] = 12'd0;
+      send(stimulus::data_write(tc_in_class(traffic), addr, 16383));
+      send(stimulus::completion_write(tc_in_class(stream_class), 8));
+      wait_accepted(writes_accepted + 2, 1000, "long write and completion");
+      wait_cycles(300);
+      bench::check(release_tlps_total == release_base,
+                   $sformatf("completion left while class %0d still held an earlier long write", traffic));
+      hold_returns[traffic] = 1'b0;
+      drain(3000, "long write ahead of a completion");
+    end
     stream_classes = every_class();
     stream_min_beats = 2;
     stream_max_beats = 5;
@@ -1976,15 +2140,107 @@ module hif_tb;
     end
     drain(2000, "interrupt lanes");
     for (int v = 20; v < 36; v++) expect_vector(v);
+
+    // a vector rewritten while the engine reads it for an interrupt that has just
+    // reached the head, the interrupt arriving from 20 cycles before the APB write
+    // to 70 after it, and released once the write has completed
+    program_vector(11, stimulus::vector_address(), draw::word(), 1'b0);
+    for (int word = 0; word < 3; word++) begin
+      for (int offset = -20; offset <= 70; offset += (word == 0) ? 1 : 3) begin
+        logic [63:0] value = stimulus::vector_address();
+        longint target = writes_accepted + 2;
+        item = stimulus::aligned_write(tc_in_class(held_class), 1, 1'b0);
+        send(item);
+        wait_accepted(target - 1, 500, "data write ahead of the interrupt");
+        fork
+          begin
+            if (offset < 0) wait_cycles(-offset);
+            apb_write(REG_MSIX + 13'(16 * 11 + 4 * word), (word == 1) ? value[63:32] : value[31:0]);
+          end
+          begin
+            if (offset >= 0) begin
+              while (!apb_busy) @(posedge clk);
+              wait_cycles(offset);
+            end
+            send(stimulus::interrupt_write(open_tc(1, 0), 11));
+          end
+        join
+        wait_accepted(target, 500, "interrupt behind the data write");
+        give_write_credits(item);
+        drain(1000, $sformatf("vector word %0d rewritten %0d cycles before the interrupt came", word, offset));
+      end
+    end
+    expect_vector(11);
+
+    after_release(1'b1);
+    after_release(1'b0);
+  endtask
+
+  // An interrupt is released while its class has no credits, then software masks
+  // its vector or gives it a new address before the credits come.
+  task automatic after_release(input bit mask);
+    send_item item;
+    longint release_base;
+    longint pending_base;
+    int ph;
+    int pd;
+    int held_class = class_of(2);
+    int vector = mask ? 12 : 13;
+    string what = mask ? "masked after its release" : "rewritten after its release";
+    program_vector(vector, stimulus::vector_address(), draw::word(), 1'b0);
+    item = stimulus::aligned_write(tc_in_class(held_class), 1, 1'b0);
+    send(item);
+    send(stimulus::interrupt_write(tc_in_class(held_class), vector));
+    wait_accepted(writes_accepted + 2, 500, what);
+    release_base = release_tlps_total;
+    pending_base = pending_tlps_total;
+    stimulus::write_credits(item, ph, pd);
+    give_exact(held_class, ph, pd);
+    wait_cycles(100);
+    bench::check(unretired.num() == 0, {what, ": data write not retired"});
+    if (mask) apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h1);
+    else program_vector(vector, stimulus::vector_address(), draw::word(), 1'b0);
+    wait_cycles(50);
+    give_credits(held_class, 1, 2);
+    if (!mask) begin
+      drain(1000, what);
+      bench::check(release_tlps_total == release_base + 1, {what, ": interrupt not sent once"});
+      return;
+    end
+    wait_cycles(300);
+    bench::check(release_tlps_total == release_base, {what, ": interrupt sent"});
+    apb_expect(REG_PBA + 13'(4 * (vector / 32)), 32'(1 << (vector % 32)), 32'(1 << (vector % 32)));
+    apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h0);
+    drain(1000, what);
+    wait_cycles(200);
+    bench::check(pending_tlps_total == pending_base + 1 && release_tlps_total == release_base,
+                 $sformatf("%s: %0d interrupts from the pending bit and %0d released, expected 1 and 0", what,
+                           pending_tlps_total - pending_base, release_tlps_total - release_base));
+    apb_expect(REG_PBA + 13'(4 * (vector / 32)), 32'h0, 32'(1 << (vector % 32)));
   endtask
 
   // FULL
+  // Window memories are shared out by class number, so a class owns one or two of them.
+  localparam int WINDOW_MEMORIES = 8;
+  localparam int WINDOW_LINES = 256;
+  localparam int WINDOW_MARGIN = 8;
+
+  function automatic int window_size(int traffic);
+    return WINDOW_LINES * ((traffic < WINDOW_MEMORIES - num_classes) ? 2 : 1);
+  endfunction
+
+  function automatic int window_room(int traffic);
+    return window_size(traffic) - WINDOW_MARGIN;
+  endfunction
+
   task automatic test_full();
     send_item item;
     send_item big;
     send_item holders[$];
     bit stalled;
     longint start_count;
+    longint taken;
+    longint base;
     int first_class = class_of(2);
     int second_class = class_of(5);
     set_pools(32, 512);
@@ -1999,9 +2255,11 @@ module hif_tb;
     for (int k = 0; k < 300; k++) send(stimulus::completion_write(open_tc(k % 8, 1), draw::range(4, 16)));
     wait_stall(500, 3000, stalled);
     $display("completion queue: input stalled %b after %0d completions", stalled, writes_accepted - start_count - 1);
+    bench::check(stalled, "input never stalled with 300 completions behind a held data write");
     bench::check(release_tlps_total == 0, "completion left ahead of a held data write");
     give_write_credits(item);
     drain(5000, "completion queue full");
+    bench::check(release_tlps_total == 300, $sformatf("completion queue full: %0d of 300 completions sent", release_tlps_total));
 
     // window full of one class
     start_count = writes_accepted;
@@ -2012,11 +2270,17 @@ module hif_tb;
       send(item);
     end
     wait_stall(500, 3000, stalled);
-    $display("class window: input stalled %b after %0d writes", stalled, writes_accepted - start_count);
+    taken = writes_accepted - start_count;
+    $display("class window: input stalled %b after %0d writes", stalled, taken);
     bench::check(stalled, "input never stalled with 600 writes of a class without credits");
+    bench::check(taken > window_room(first_class) && taken <= window_size(first_class) + 2,
+                 $sformatf("class window of %0d entries took %0d writes", window_size(first_class), taken));
+    base = class_tlps[first_class];
     hold_returns[first_class] = 1'b0;
     give_credits(first_class, 32, 512);
     drain(5000, "window full");
+    bench::check(class_tlps[first_class] == base + 600,
+                 $sformatf("window full: %0d of 600 writes sent", class_tlps[first_class] - base));
 
     // a write whose later beats cannot enter
     holders.delete();
@@ -2036,6 +2300,25 @@ module hif_tb;
     $display("long write: %0d of 256 beats in when the input stalled, %0d TLPs out", in_beat, class_tlps[class_of(int'(big.tc))]);
     foreach (holders[k]) give_write_credits(holders[k]);
     drain(5000, "long write");
+
+    // the buffer and the input skid hold 512 and 2 beats of a class without
+    // credits, after every refill
+    for (int fill = 0; fill < 3; fill++) begin
+      longint in_start = in_beats_total;
+      bench::check(balance_ph(second_class) == 0 && balance_pd(second_class) == 0, "class to fill the buffer holds credits");
+      holders.delete();
+      for (int k = 0; k < 2 * BANK_LINES / 4 + 4; k++) begin
+        item = stimulus::aligned_write(tc_in_class(second_class), 4, 1'b0);
+        holders.push_back(item);
+        send(item);
+      end
+      wait_stall(200, 3000, stalled);
+      bench::check(stalled && in_beats_total - in_start == 2 * BANK_LINES + 2,
+                   $sformatf("buffer fill %0d: input took %0d beats without credits, expected %0d", fill,
+                             in_beats_total - in_start, 2 * BANK_LINES + 2));
+      foreach (holders[k]) give_write_credits(holders[k]);
+      drain(5000, "buffer fill");
+    end
 
     // a beat that comes late, with the input idle around it
     item = stimulus::aligned_write(open_tc(7, 7), 5, 1'b0);
@@ -2290,6 +2573,61 @@ module hif_tb;
     expect_vector(7);
     small_traffic("APB reset in a waiting table access");
 
+    // a read that waits for the table initialisation is cut by an APB reset, and a
+    // write to another vector follows at once; it must not change the cut read
+    fork
+      core_reset(RESET_MIN_NS);
+      begin
+        logic [31:0] data;
+        bit slverr;
+        logic [63:0] addr = stimulus::vector_address();
+        while (rst_n === 1'b1) @(posedge clk);
+        while (rst_n !== 1'b1) @(posedge clk);
+        repeat (50) @(posedge clk);
+        fork
+          apb_read(REG_MSIX + 13'd16 * 7 + 13'd8, data, slverr);
+          begin
+            while (!apb_busy) @(posedge clk);
+            repeat (20) @(posedge clk);
+            apb_reset(RESET_MIN_NS);
+          end
+        join
+        bench::check(core_out_cycles < TABLE_INIT_CYCLES - 50, "APB reset ended too late in the table initialisation");
+        apb_write(REG_MSIX + 13'd16 * 9, addr[31:0]);
+      end
+    join
+    wait_ready(TABLE_INIT_CYCLES + 200);
+    expect_vector(7);
+    expect_vector(9);
+
+    // a core reset ends a table access that waits for the table initialisation
+    fork
+      core_reset(RESET_MIN_NS);
+      begin
+        logic [31:0] data;
+        bit slverr;
+        while (rst_n === 1'b1) @(posedge clk);
+        while (rst_n !== 1'b1) @(posedge clk);
+        repeat (50) @(posedge clk);
+        fork
+          apb_read(REG_MSIX + 13'd16 * 7 + 13'd4, data, slverr);
+          begin
+            while (!apb_busy) @(posedge clk);
+            repeat (40) @(posedge clk);
+            bench::check(core_out_cycles < TABLE_INIT_CYCLES, "core reset came after the table initialisation");
+            #(0.3 * period_ns);
+            rst_n = 1'b0;
+            #(RESET_MIN_NS);
+            rst_n = 1'b1;
+          end
+        join
+        bench::check(slverr, "table access cut by a core reset ended without PSLVERR");
+      end
+    join
+    wait_ready(TABLE_INIT_CYCLES + 200);
+    expect_vector(7);
+    small_traffic("core reset in a waiting table access");
+
     // scan mode takes each reset straight from its pin
     test_mode = 1'b1;
     fork
@@ -2356,6 +2694,19 @@ module hif_tb;
     drain(1000, "status quiet");
     wait_cycles(100);
     apb_expect(REG_STATUS, 32'h0, 32'h103);
+
+    // two clears back to back, the second while the first crosses to the core
+    for (int order = 0; order < 2; order++) begin
+      item_with_seq(16'd9000 + 16'(100 * order));
+      send(stimulus::make_item(KIND_RESERVED, stimulus::region_address(REGION_DATA), 3, 3'd4, 1'b0));
+      drain(1000, "status events");
+      wait_cycles(100);
+      apb_expect(REG_STATUS, 32'h3, 32'h103);
+      apb_write(REG_STATUS, (order == 0) ? 32'h1 : 32'h2);
+      apb_write(REG_STATUS, (order == 0) ? 32'h2 : 32'h1);
+      repeat (30) @(posedge pclk);
+      apb_expect(REG_STATUS, 32'h0, 32'h103);
+    end
 
     // MSI-X table and PBA after initialisation
     for (int v = 0; v < TABLE_ENTRIES; v += 51) expect_vector(v);
