@@ -38,6 +38,23 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. In shift every gate must pass
+# the clock, so each gate's SE joins scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+  }
+}
+utl::info FLW 924 "Joined the test enable of $gates clock gates to scan_en."
+
 foreach inst $kept {
   set pins {}
   foreach iterm [$inst getITerms] {
