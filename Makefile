@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench early lock-check signoff-fast ci clean
+.PHONY: all bench early check-vt ci clean
 
 all: place
 
@@ -17,6 +17,10 @@ bench:
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/hif.toml --early $<
+
+# VT MIX
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(NETLIST)
 
 ci:
 	bash scripts/ci_checks.sh
