@@ -40,6 +40,7 @@ module hif_window #(
     // Stop tag assignment at this distance behind next_tag. It lies four under 2^15 - 16, since
     // next_tag and tag_room are registered and up to three more writes start before the stall.
     localparam logic [15:0] TAG_SPREAD = 16'd32748;
+    localparam int INDEX_BITS = $clog2(NUM_CLASSES);
 
     // WINDOW MEMORIES
     logic [7:0]                          window_enable;
@@ -182,7 +183,8 @@ module hif_window #(
             bank_found[b] = 1'b0;
             bank_winner[b] = bank_pointer[b];
             for (int i = 0; i < NUM_CLASSES; i++) begin
-                if (!bank_found[b] && bank_request_twice[b][int'(bank_pointer[b]) + i]) begin
+                // The pointer stays below NUM_CLASSES, so the index fits the doubled request vector
+                if (!bank_found[b] && bank_request_twice[b][(INDEX_BITS + 1)'(bank_pointer[b][INDEX_BITS-1:0]) + (INDEX_BITS + 1)'(i)]) begin
                     bank_found[b] = 1'b1;
                     bank_winner[b] = 3'(int'(bank_pointer[b]) + i >= NUM_CLASSES ? int'(bank_pointer[b]) + i - NUM_CLASSES
                                                                               : int'(bank_pointer[b]) + i);
@@ -194,7 +196,7 @@ module hif_window #(
             bank_blocked[b] = bank_found[b] && bank_busy[b];
             desc_enable[b] = bank_busy[b] || bank_issue[b];
             desc_write[b] = bank_busy[b];
-            desc_address[b] = bank_busy[b] ? desc_wr_line : request_slot[bank_winner[b]][7:0];
+            desc_address[b] = bank_busy[b] ? desc_wr_line : request_slot[bank_winner[b][INDEX_BITS-1:0]][7:0];
         end
         for (int c = 0; c < NUM_CLASSES; c++) begin
             desc_issue[c] = desc_request[c] && bank_issue[request_slot[c][8]] && int'(bank_winner[request_slot[c][8]]) == c;
