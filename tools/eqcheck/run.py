@@ -8,6 +8,7 @@ import shutil
 import string
 import subprocess
 import sys
+import time
 
 ROOT = os.path.realpath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
@@ -47,7 +48,7 @@ def main():
     parser.add_argument("--stages", required=True, help="the --stages folder of the synthesis run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=8)
-    parser.add_argument("--wall", type=int, default=3600, help="seconds")
+    parser.add_argument("--wall", type=int, default=600, help="seconds, after which the check fails")
     parser.add_argument("--sources", nargs="*", help="RTL files, by default rtl/*.sv")
     args = parser.parse_args()
 
@@ -67,11 +68,16 @@ def main():
         reference += ["--lib", library]
     subprocess.run(reference + sources, cwd=ROOT, check=True)
 
-    # The netlist must agree whatever an x of the reference holds, so list where the RTL leaves values open
+    # OPEN VALUES
+    # An x of the RTL (a read past the end of an array, a case without a match) lets the netlist hold
+    # any value there. Under golden_x free no netlist matches every value of such an x and the check
+    # ends without an answer, so free is kept only for RTL that leaves no value open.
     with open(os.path.join(inputs, "ref.findings")) as handle:
         open_values = [line.strip() for line in handle if line.split(" ", 1)[0] in ("x", "undriven", "full_case", "parallel_case")]
     for line in open_values:
         print(f"reference finding: {line}")
+    golden_x = "dont_care" if open_values else "free"
+    print(f"golden_x: {golden_x}")
 
     # CANDIDATE AND HINTS
     without_scan_outputs(os.path.realpath(args.netlist), os.path.join(inputs, "net.v"))
@@ -81,12 +87,15 @@ def main():
     with open(os.path.join(ROOT, "tools", "eqcheck", "hif.job")) as handle:
         template = string.Template(handle.read())
     job = template.substitute(liberty=", ".join(f"'{library}'" for library in libraries),
-                              threads=args.threads, wall=args.wall)
+                              golden_x=golden_x, threads=args.threads, wall=args.wall)
     with open(os.path.join(work, "hif.job"), "w") as handle:
         handle.write(job)
 
+    # Only exit 0 is a proof. Exit 2 (no answer, or the wall budget spent) fails as a difference does.
+    start = time.monotonic()
     result = subprocess.run(["eqcheck", "--config", "hif.job"], cwd=work)
-    print(f"eqcheck exit {result.returncode}: {'equivalent' if result.returncode == 0 else 'not proved'}")
+    verdict = "equivalent" if result.returncode == 0 else "not proved"
+    print(f"eqcheck exit {result.returncode} after {time.monotonic() - start:.0f} s: {verdict}")
     sys.exit(0 if result.returncode == 0 else 1)
 
 
