@@ -35,6 +35,9 @@ step placement make place place-netlist THREADS="${THREADS}"
 step equivalence make equivalence NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step signoff-early make early
 step floorplan-targets make check-floorplan
+step vt-mix make check-vt NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
+step scan-shift make scan-shift
+step reset-xcheck make reset-xcheck
 
 for name in "${failures[@]}"; do
     echo "failed: ${name}"
