@@ -33,3 +33,16 @@ Not run here: clock tree, routing, extraction and the sign-off timing
 with propagated clocks.
 
 .. image:: p3_place.png
+
+Run p4: placement after the completion and scan fixes
+-----------------------------------------------------
+
+Netlist of commit ae21bd8 (48,900 cells, 8,182 um2), same outline: 46.0%
+at the start, 48.8% placed. The completion unit's request select now
+registers its vector compares a cycle early, which removed p3's worst path;
+placed WNS is +141.4 ps, TNS 0. With the inferred clock gates' test enable
+joined to scan_en, all 20 chains return their pattern in the scan shift
+simulation (16,226 scan flops, 811 to 812 a chain, two lockup latches on
+chain 19), where none did on p3's netlist. The four-state reset check finds
+every control output known after reset. The trial global route overflows
+1,845 tracks, still at the middle of the south edge (107% at (345, 16) um).

@@ -18,6 +18,7 @@ s4   -- [1]   synthesis      --        --   --         --        --   54,903  9,
 p1   -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
 p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
 p3   331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
+p4   ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
