@@ -27,7 +27,7 @@ step() {
 step model-tests /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
 # FUNCTION
-step signoff-function signoff run signoff/hif.toml --only lock,design,bench,mutants
+step signoff-function signoff run signoff/hif.toml --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"

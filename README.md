@@ -40,7 +40,7 @@ The test command is
     make ci
 
 It runs the reference model's tests, the sign-off command's function checks
-(lock, design, the twelve testbench runs, mutants), synthesis, the flow
+(lock, design, the twelve testbench runs, coverage, mutants), synthesis, the flow
 through placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early run on the placed DEF, and the floorplan
 and scan check. `.ci/run` installs what it needs and calls it.
