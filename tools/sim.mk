@@ -6,7 +6,7 @@ SCAN_CHAINS ?= 20
 # scan-shift takes the placed netlist of RUN unless NETLIST is given
 SCAN_NETLIST = $(if $(filter command% environment%,$(origin NETLIST)),$(NETLIST),$(RESULTS)/3_place.v)
 
-.PHONY: scan-shift reset-xcheck
+.PHONY: scan-shift reset-xcheck bench-sim
 
 # SCAN SHIFT
 # CUT_CHAIN=N runs on a copy with chain N cut in its middle, which must fail.
@@ -22,3 +22,8 @@ reset-xcheck:
 	$(PYTHON) $(ROOT)/tools/reset_xcheck/run.py --netlist $(NETLIST) \
 		--work $(SIM_DIR)/reset_xcheck$(if $(DROP_RESET),_dropped) --timeout $(SIM_TIMEOUT) \
 		$(if $(DROP_RESET),--drop-reset $(DROP_RESET))
+
+# TESTBENCH IN THE SIMULATOR
+# The same twelve runs as sign-off's Verilator build, in the four-state simulator.
+bench-sim:
+	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --work $(SIM_DIR)/bench --timeout $(SIM_TIMEOUT)
