@@ -29,6 +29,8 @@ step model-tests /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 # FUNCTION
 step signoff-function signoff run signoff/hif.toml --only lock,design,bench,coverage,mutants
 
+step bench-simulator make bench-sim
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"
 step placement make place place-netlist THREADS="${THREADS}"
