@@ -55,8 +55,8 @@ section Protocol models), each checked in the testbench run named with it.
        address or while masked.
      - serious, MSI-X forbids a masked message
      - APB writes update the held copy in the same cycle as the table, also
-       while its read is in flight, until the grant. The mask is tested at
-       release and at the grant.
+       while its read is in flight, until the grant. The mask is tested up to
+       the grant.
      - ``msix`` (held vector rewritten, masked and unmasked, vector masked or
        moved after release and before the grant in case M1, vector rewritten
        while its entry is read in case M2), messages model
@@ -132,8 +132,9 @@ section Protocol models), each checked in the testbench run named with it.
      - A masked interrupt at the head of the completion queue waited for its
        unmask and blocked every completion behind it.
      - serious, completions held indefinitely
-     - The masked interrupt sets its pending bit and leaves the queue. Unmask
-       sends one interrupt with TC 0.
+     - The masked interrupt sets its pending bit and leaves the queue. A
+       vector with its pending bit set and its mask clear sends one
+       interrupt with TC 0 (see F1).
      - ``msix`` (held interrupt masked with a completion behind it, case
        M3), messages model
    * - C3
@@ -165,3 +166,118 @@ section Protocol models), each checked in the testbench run named with it.
        placed with the reader's slot register.
      - ``workload`` (beats per cycle), run p3 (loop timed with every path at
        +42.2 ps or better with ideal clocks, an estimate)
+
+A third review covered the architecture changes made after the first two,
+and its findings are rows F1 to F9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Software clears the mask of a vector in the core cycle in which a
+       masked interrupt of that vector is dropped to its pending bit. The
+       unmask looked at the pending bit before the drop set it, so the bit
+       stayed set under a clear mask and no interrupt was ever sent. A
+       second unmask while class 0 had no credits found the TC 0 slot busy,
+       and its APB write waited for those credits.
+     - high, an interrupt is lost or a table write hangs
+     - Pending bits are sent by level. The TC 0 slot takes the lowest vector
+       with its pending bit set and its mask clear whenever it is free, the
+       bit clears at the grant, and a withdrawal leaves it set. Table writes
+       never wait for the slot.
+     - ``msix`` (an unmask swept across the cycle of the drop, two vectors
+       unmasked while class 0 has no credits)
+   * - F2
+     - An interrupt is granted, and ``tx_ready`` holds it in the builder
+       while software masks its vector. The interface allowed at most one
+       interrupt TLP of the vector after the APB write had completed, but
+       every interrupt of the vector granted before the write took effect
+       can still leave, and with ``tx_ready`` low there can be more than
+       one.
+     - medium, the port rule fails a correct design
+     - The rule is stated at the grant. Once a mask write has taken effect
+       in the core, no interrupt for that vector is granted, and at the
+       ports an interrupt TLP that starts after the write has completed
+       must have been due before it.
+     - ``msix`` (vector masked after release and before the grant)
+   * - F3
+     - A class without credits sends one-beat writes in the cycles in which
+       the reader reads other classes' beats from one bank. Each of them
+       goes to the other bank, and 256 of them fill it. Every later beat
+       must use the bank that the reader needs, so the other classes run at
+       down to 0.5 beat per cycle.
+     - medium, throughput of the other classes halves while a class is held
+     - Not fixed in this release. The specification lists it as a known
+       limit with its worst case.
+     - none, the ``order`` run's held class does not produce this
+       interleaving
+   * - F4
+     - ``rst_n`` is asserted shortly before a ``clk`` edge. ``pkt_ready``
+       falls combinationally inside the packet core's setup window, and the
+       packet core counts a beat as taken that the engine, already in reset,
+       never took.
+     - medium, a write is split across a reset
+     - Integration rule: the packet core and the controller's interfaces are
+       reset with ``rst_n``, or treat a transfer at an edge within the
+       reset's assertion as part of the write that the reset loses.
+     - ``reset`` (core reset alone in mid-traffic and mid-TLP)
+   * - F5
+     - With seq_error set, software pulses ``presetn`` alone. The interface
+       said that STATUS[1:0] clear with either reset, but the bits live in
+       the core, and the next read returns 1.
+     - low, the documents disagree with the design
+     - Documented as built: STATUS[1:0] survive an APB reset alone and read
+       their core value again after it.
+     - ``apb`` (STATUS read at once after an APB reset alone)
+   * - F6
+     - A table access waits in the core for the MSI-X initialisation after a
+       core reset, and an APB reset cuts it. The core had taken the access's
+       bundle when it first saw the request and kept the access after the
+       request had fallen, so the abandoned access still ran once the
+       initialisation ended, ahead of the access that software started next.
+     - medium, an abandoned table write lands late
+     - The core samples the bundle when the access executes, and cancels
+       without an acknowledge a request whose synchronized level falls while
+       it waits for the initialisation or the table port.
+     - ``reset`` (a table write waiting for the initialisation cut by an APB
+       reset at several points, with an access to another vector at once
+       after it)
+   * - F7
+     - The two VDD sites of the middle bump column feed ``VDD_SNS``, and the
+       core's M8 VDD straps stop at the sensor. Core cells beside the sensor
+       column draw VDD along M8 from the columns at 180 and 340 um, and on
+       the specification's sheet-resistance model the core VDD drop there
+       comes to about 26 mV against 21 mV.
+     - medium, the core rail can miss its IR limit at the sensor
+     - Open until the IR run. If it confirms the drop, core VDD straps
+       flanking the sensor column or wider M8 straps.
+     - IR run, planned
+   * - F8
+     - The cluster tally counted the two completion memories side by side
+       and gave the MSI-X table a channel of its own, 244 um in all against
+       the 242.3 um between the lane spans. The three bands added up to
+       130 um on a core 129.3 um high.
+     - low, the floorplan text disagrees with the placed design
+     - The floorplan section follows the placed macros. The completion
+       memories are stacked in one column and share one channel with the
+       MSI-X table, so the cluster needs 198.9 um with the sensor's
+       keep-out. The bands are 22.7, 84 and 22.7 um, and the stacked
+       completion column reaches 5.6 um into the north and south bands.
+     - runs p3 and p4 (macro positions)
+   * - F9
+     - The interface bounded the writes taken "while a data write has not
+       retired", which reads as any unretired write rather than the oldest,
+       and said only that the input stops with "a few more" held than the
+       room limits, which a testbench cannot check.
+     - low, the interface cannot be verified as written
+     - The tag distance is counted behind the oldest unretired data write,
+       and the input stalls with at most 4 more held than each room limit
+       (508 or 252 writes in a class window, 124 completions).
+     - ``order`` (stall after 32,744 to 32,751 writes), ``full`` (stalls at
+       508 held writes and 124 held completions)

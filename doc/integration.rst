@@ -44,6 +44,18 @@ Resets
 the engine's own synchronizers. Each must stay low for at least 40 ns, which
 is four periods of the 100 MHz APB clock. Either may be asserted alone.
 
+``pkt_ready``, ``tx_valid`` and ``fc_ready`` fall combinationally from the
+asynchronous assertion of ``rst_n``, at no fixed point in the ``clk``
+cycle. A neighbour that samples one of them at the edge next to the
+assertion can see it high for a transfer that the engine, already in reset,
+does not take. So:
+
+- The packet core and the controller's transmit and credit interfaces are
+  reset with ``rst_n``.
+- A neighbour that is not reset with ``rst_n`` must treat a transfer at an
+  edge within the reset's assertion as part of the write that the reset
+  loses.
+
 Clocks
 ------
 

@@ -122,14 +122,15 @@ last beat until its first TLP is granted. A class window takes a new data
 write while it holds at most its capacity less 8 writes (504 with two window
 memories, 248 with one). The completion queue holds 128 completions and
 interrupts and takes a new one while it holds at most 120. Writes already past
-this check still enter, so the input stops with a few more held than these
-figures.
+this check still enter, so the input stalls with at most 4 more held than
+these limits: at most 508 (or 252) writes in a class window and 124 entries
+in the completion queue.
 
-Every write takes an arrival tag, reserved writes included. While a data
-write has not retired, the engine takes at most 32,751 further writes of any
-kind, and it stalls only after it has taken at least 32,744 of them. An
-accepted write is never lost or reordered against the rules below, however
-long ``pkt_ready`` stays low.
+Every write takes an arrival tag, reserved writes included. Behind the
+oldest data write that has not retired, the engine takes at most 32,751
+writes of any kind, and it stalls only after it has taken at least 32,744 of
+them. An accepted write is never lost or reordered against the rules below,
+however long ``pkt_ready`` stays low.
 
 
 Transmit port
@@ -184,8 +185,7 @@ TLPs are cut as follows:
 - An interrupt is one TLP of 4 bytes at the vector's MSI-X address (bits 1:0
   taken as zero), carrying the vector's message data on lanes ``A mod 64`` to
   ``A mod 64 + 3``, lowest byte first, with the interrupt's TC and RO clear.
-  An interrupt sent because a vector with its pending bit set was unmasked
-  has TC 0.
+  An interrupt sent from a pending bit has TC 0.
 
 For example, a data write of 288 bytes at 0x1F0 leaves as three TLPs. The
 first has 16 bytes at 0x1F0 (one beat, lanes 48 to 63, 4 DW). The second has
@@ -227,37 +227,54 @@ Order and release
 - A data write retires when ``tx_`` has taken the last beat of its last TLP.
 - A completion or interrupt leaves only after every data write that arrived
   before it has retired. Completions and interrupts leave among themselves in
-  arrival order, except that a masked interrupt is dropped and the interrupt
-  sent when its vector is unmasked leaves whenever that happens.
+  arrival order, except that a masked interrupt is dropped to its pending
+  bit and the interrupt sent from that bit leaves after its vector is
+  unmasked.
 - Without contention, a completion is presented on ``tx_`` (``tx_valid``
   high with its only beat) at most 12 cycles after the cycle in which
   ``tx_`` takes the last beat of the last earlier data write.
 
 Each MSI-X entry has a 64-bit address, 32-bit message data and a mask bit,
 and each vector has a pending bit. An interrupt whose earlier data writes
-have retired is handled as follows:
+have retired is handled by its vector's mask bit, which counts until the
+interrupt's grant:
 
-- mask clear: its TLP is sent with the entry's address and data
-- mask set: the pending bit is set, no TLP is sent, and the completions and
+- mask clear at the grant: its TLP is sent with the entry's address and data
+- mask set at any time before the grant, also while the interrupt waits for
+  credits: the pending bit is set, no TLP is sent, and the completions and
   interrupts behind it go on
-- clearing the mask of a vector whose pending bit is set sends one interrupt
-  TLP for that vector (TC 0, the entry's address and data when it is
-  granted) and clears the pending bit. It goes ahead of the next release
-  from the queue and waits for the credits of class 0, and completions and
-  interrupts of other classes wait behind it meanwhile. Several interrupts
-  dropped while the vector was masked give this one TLP.
+
+A vector whose pending bit is set and whose mask is clear is sent, whatever
+order the bit and the mask changed in:
+
+- One interrupt TLP is sent for the vector, with TC 0 and the entry's
+  address and data at its grant. Several interrupts dropped while the vector
+  was masked give this one TLP.
+- The pending bit clears at that grant. If the vector is masked again before
+  the grant, no TLP is sent and the bit stays set.
+- Such vectors are sent one at a time, lowest vector number first, each
+  ahead of the next release from the queue. Each waits for the credits of
+  class 0, and completions and interrupts of other classes wait behind it
+  meanwhile.
+- An APB write that clears a mask never waits for this. It completes like
+  any other table access.
 
 The engine commits an interrupt at its grant. Mask and entry are taken from
 the table with every table write of an earlier core cycle applied, and after
-the grant the TLP's address and data no longer change. A granted TLP can still
-wait behind earlier TLPs while ``tx_ready`` is low. At the ports, an interrupt
-is due once ``tx_`` has taken the last beat of every earlier data write:
+the grant the TLP's address and data no longer change. Once a write that
+sets a vector's mask has taken effect in the core, no interrupt for that
+vector is granted. An interrupt granted before that can still start on
+``tx_`` after the APB access has completed, because granted TLPs wait in the
+builder (its grant queue of four entries and the output stages behind it)
+while ``tx_ready`` is low or earlier TLPs are ahead of them. At the ports, an
+interrupt is due once ``tx_`` has taken the last beat of every earlier data
+write:
 
 - After an APB write that sets a vector's mask has completed, and until a
-  write that clears it starts, at most one interrupt TLP for that vector
-  starts on ``tx_`` (``tx_sop`` with ``tx_valid``), and only for an interrupt
-  that was due before the write completed. Every other interrupt for the
-  vector sets its pending bit.
+  write that clears it starts, an interrupt TLP for that vector starts on
+  ``tx_`` (``tx_sop`` with ``tx_valid``) only for an interrupt that was due
+  before the write completed. Every other interrupt for the vector sets its
+  pending bit.
 - Each field of an interrupt TLP (address low, address high, data) carries
   the value of the last APB write to it that completed before the interrupt
   was due, or of a later one. Software masks a vector while it rewrites it
@@ -265,7 +282,7 @@ is due once ``tx_`` has taken the last beat of every earlier data write:
 - Without contention, a masked interrupt sets its pending bit within 12
   cycles after it is due. A PBA read returns the pending bits as the core
   holds them when it serves the read, between the start and the end of the
-  access.
+  access. A pending bit reads 1 until the interrupt sent from it is granted.
 
 
 Where requests meet
@@ -276,14 +293,20 @@ requests                               outcome
 =====================================  =========================================================
 APB write to a vector's table entry,   The write takes effect in the core in one cycle, for the
 interrupt for that vector at the       table and the held interrupt alike, also while the table
-queue head                             read that loads the head is in flight. A write in core
-                                       cycle *T* counts for grants from cycle *T* + 1 on. The
+queue head or sent from its pending    read that loads the head is in flight. A write in core
+bit                                    cycle *T* counts for grants from cycle *T* + 1 on. The
                                        interrupt is sent with the values it finds at its grant.
                                        At the ports this gives the two rules above.
 APB write setting a mask, interrupt    The interrupt is withdrawn with its pending bit set, unless
-for that vector released or waiting    it was granted before the write took effect in the core.
-for credits                            A granted interrupt is sent even if ``tx_ready`` holds it
+for that vector released, waiting for  it was granted before the write took effect in the core.
+credits or sent from its pending bit   A granted interrupt is sent even if ``tx_ready`` holds it
                                        until after the APB access completes.
+APB write clearing a mask, interrupt   One interrupt is sent in either order: with its own TC if
+for that vector falling due in the     it is released after the write has taken effect, or else
+same core cycle                        from the pending bit with TC 0.
+Two vectors unmasked with pending      Both writes complete without waiting. Both bits stay set
+bits set, class 0 without credits      until their grants, and once class 0 has credits each
+                                       vector sends one interrupt, the lower number first.
 APB table or PBA access, core in       The access ends with PSLVERR. A write may or may not
 reset                                  take effect. The table is initialised again after the
                                        reset in any case.
@@ -317,7 +340,11 @@ Core reset, TLP in progress on         ``tx_valid`` drops at once. The controlle
 Core reset, credit return offered      ``fc_ready`` is low, so the return waits for the end of the
                                        reset.
 APB reset, APB access in progress      The access is abandoned. A weight transfer that it cuts
-                                       leaves the core with either the old or the new weight.
+                                       leaves the core with either the old or the new weight. A
+                                       table write that it cuts takes effect whole or not at all,
+                                       and not at all if it was still waiting for the MSI-X
+                                       initialisation. The next access is served with its own
+                                       address and data.
 =====================================  =========================================================
 
 
@@ -326,11 +353,12 @@ Registers
 
 Registers are 32 bits wide at byte addresses, and ``apb_paddr[1:0]`` is
 ignored. Unmapped addresses read 0 and ignore writes without an error.
-Register accesses end with ``apb_pready`` in their first access cycle, except
-just after an APB reset (see Resets). Table
-and PBA accesses go through the core and take a handshake each way. They
-complete within 64 ``pclk`` cycles once the core has finished initialising,
-and end with ``apb_pslverr`` if the core is in reset.
+Register accesses end with ``apb_pready`` in their first access cycle,
+except just after an APB reset (see Resets). Table and PBA accesses go
+through the core and take a handshake each way. They complete within 64
+``pclk`` cycles once the core has finished initialising, and end with
+``apb_pslverr`` if the core is in reset. An access that ends with
+``apb_pslverr`` reads 0.
 
 =================  ============  ======  ==============================================
 address            name          access  fields (default)
@@ -362,9 +390,10 @@ Notes on the fields:
   kept in the core, and the clear takes effect there a few cycles later. An
   event in or after the core cycle in which the clear arrives sets its bit
   again, and it shows once the clear's acknowledge has come back to the APB
-  side. Both bits clear with either reset. STATUS[8] follows the
-  core's reset within 4 ``pclk`` cycles of its assertion and of the
-  synchronizer's release.
+  side. A core reset clears both bits. An APB reset alone does not, because
+  they live in the core, and the first access after the APB reset reads
+  their core value. STATUS[8] follows the core's reset within 4 ``pclk``
+  cycles of its assertion and of the synchronizer's release.
 - On every ``pclk`` cycle with SENSOR_CTRL.enable set, the sensor's codes are
   sampled into SENSOR, and ALARM[0] is set if the temperature code is at or
   above its threshold, ALARM[1] if the droop code is at or above its
@@ -385,7 +414,9 @@ Core reset (``rst_n``):
 
 - From its assertion ``pkt_ready``, ``tx_valid`` and ``fc_ready`` are forced
   low combinationally, so none of these ports transfers at a ``clk`` edge
-  that finds ``rst_n`` low.
+  that finds ``rst_n`` low. Because they fall with ``rst_n`` and not at a
+  ``clk`` edge, the packet core and the controller are reset with ``rst_n``
+  as well (Mirfak-HIF integration notes, section Resets).
 - Staged writes and TLPs not yet taken are lost. Credit counters are zero,
   pending bits clear, STATUS[1:0] clear and the core's class weights return
   to 16.
@@ -396,13 +427,12 @@ Core reset (``rst_n``):
   PBA accesses wait for it.
 - The APB side sends all WEIGHT values to the core when it sees the core
   leave reset. APB registers other than STATUS[1:0] keep their values.
-- The controller's transmit interface is reset with ``rst_n`` and returns
-  its whole pool after the reset.
+- The controller returns its whole pool after the reset.
 
 APB reset (``presetn``):
 
-- APB registers return to their defaults, STATUS[1:0] and ALARM clear and
-  ``sensor_alarm`` falls.
+- APB registers return to their defaults, ALARM clears and
+  ``sensor_alarm`` falls. STATUS[1:0] keep their core value (see Registers).
 - ``apb_pready`` is low until the APB side leaves reset through its
   synchronizer. An access whose setup cycle falls within 3 ``pclk`` cycles
   after ``presetn`` rises is taken up then and may see up to 3 wait states.

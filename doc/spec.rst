@@ -138,6 +138,17 @@ allocator of their own. The window's head prefetch copies it into flops
 before the first TLP of the write is granted, so the slot can be reused as
 soon as it is freed.
 
+The schedule has one known weakness, which this release does not fix. A
+class without credits can fill one bank. If its one-beat writes arrive in
+the cycles in which the reader is reading other classes' beats from bank 0,
+every one of them goes to bank 1, and 256 of them fill it. From then on
+every beat must be written to bank 0, which the reader also needs, so
+input and output share one single-ported bank, and the other classes run
+at down to 0.5 beat per cycle until the held class gets credits and its
+beats are read. No run measures this. No class is held in the sustained
+workload, and the held class of the order run does not produce this
+interleaving.
+
 
 Credit loop
 -----------
@@ -234,40 +245,64 @@ The testbench measured 8 cycles as the worst case (run ``+test=latency``).
 For an interrupt, the head register also holds the MSI-X entry. The held copy
 follows every table write to its vector until the grant, also one that lands
 while the table read that loads the head is still in flight (model case M2).
-The mask bit is tested at release and again at the grant: an interrupt that
-was released but not yet granted is withdrawn to its pending bit if software
-masks its vector meanwhile (model case M1). A table write in core cycle *T*
-affects grants from cycle *T* + 1 on, and after the grant the TLP's address
-and data are fixed.
+A table write in core cycle *T* affects grants from cycle *T* + 1 on. The
+mask bit is tested in every cycle up to the grant, not once at release. An
+interrupt whose vector is masked when it is due sets its pending bit and
+leaves the queue, so completions behind it go on. One that was released but
+not yet granted is withdrawn to its pending bit if software masks its
+vector meanwhile (model case M1).
 
-A masked interrupt sets its pending bit and leaves the queue, so completions
-behind it go on. Clearing the mask of a vector with its pending bit set
-loads one interrupt with TC 0, which is offered ahead of the queue head's
-next release and waits for the credits of class 0. Completions of other
-classes wait behind it meanwhile. That cannot deadlock, because the
-controller returns every credit.
+The completion unit offers the arbiter one request at a time
+(``cpl_req_valid`` with class, TC, address and byte count). The request's
+fields follow table writes until the grant and are fixed from the grant on,
+so the TLP carries the address and data that the entry held at the grant.
+Unlike a valid/ready offer, ``cpl_req_valid`` can fall without a grant:
+
+- for a short pause around a table write to the requested vector, so that
+  no grant uses an entry that is changing
+- when the interrupt is withdrawn
+
+Stage B therefore grants only on the request of the current cycle.
+
+Pending bits are served by level. Whenever the TC 0 slot is free, it is
+loaded from the lowest-numbered vector whose pending bit is set and whose
+mask is clear. Its interrupt is offered ahead of the queue head's next
+release and waits for the credits of class 0. Completions of other classes
+wait behind it meanwhile, which cannot deadlock, because the controller
+returns every credit. The pending bit clears at the grant, not at the load,
+and the mask is tested up to the grant here as well, so a withdrawal leaves
+the bit set and the vector is sent once it is unmasked again. Two
+consequences matter to software:
+
+- An unmask in the same cycle as the drop that sets the pending bit still
+  sends one interrupt.
+- Vectors unmasked while class 0 has no credits are all sent once credits
+  return, lowest number first. The APB writes that unmask them never wait
+  for the slot.
 
 The input stalls when a class window or the completion queue is nearly full,
 and when a new tag would lie too far ahead of the oldest unretired data
 write. These flags are registered where they are computed (window,
 completion unit) and reach the stage a cycle late, and writes that have
-passed the check by then still enter. Each flag therefore keeps a margin:
+passed the check by then still enter. Each flag therefore keeps a margin,
+and the input stalls with at most 4 more held than the flag's limit:
 
 - ``class_room`` is asserted while the class holds at most its capacity less
   8 writes: 504 with two window memories, as every class has at four
   classes, and 248 with one. A write counts as held from its push until its
-  first TLP is granted. Run ``+test=full`` stalled the input at 508 held
-  writes.
+  first TLP is granted. The input stalls with at most 508 (or 252) held, and
+  run ``+test=full`` stalled it at 508.
 - ``cpl_room`` is asserted while the completion queue holds at most 120 of
-  its 128 entries. Run ``+test=full`` stalled the input at 124 held
-  completions.
+  its 128 entries. The input stalls with at most 124 held, and run
+  ``+test=full`` stalled it at 124.
 - ``tag_room`` is deasserted once the registered next tag is 32,748 or more
-  ahead of the oldest unretired data write's tag. The stall point is
+  ahead of the tag of the oldest unretired data write. The stall point is
   2^15 - 16 (32,752), which leaves room for writes still in the pipeline,
   and ``tag_room`` stops tag assignment 4 tags earlier because it is
   registered. The window's oldest tag may lag behind the true oldest, never
-  run ahead of it, so the distance is never underestimated. At the ports the
-  input takes at most 32,751 writes behind an unretired data write and
+  run ahead of it, so the distance is never underestimated. Up to three
+  writes more can wait untagged in the input skid. At the ports the input
+  takes at most 32,751 writes behind the oldest unretired data write and
   stalls after at least 32,744 of them (run ``+test=order`` stalled it after
   32,749).
 
@@ -288,28 +323,33 @@ bypasses the synchronizers.
 
 Core reset alone (``rst_n``)
   ``pkt_ready``, ``tx_valid`` and ``fc_ready`` are forced low by the
-  synchronizer output from the assertion on. All core state is cleared,
-  including staged writes, credit counters, pending bits and the core copy of
-  the class weights (back to 16). After the release the core writes every
+  synchronizer output from the assertion on. They fall combinationally with
+  the asynchronous assertion, not at a ``clk`` edge, so the packet core and
+  the controller's interfaces are reset with ``rst_n`` too (integration
+  rule). All core state is cleared, including staged writes, credit
+  counters, pending bits and the core copy of the class weights (back to
+  16). After the release the core writes every
   MSI-X entry (256 cycles, address 0, data 0, masked) and only then raises
   ``pkt_ready``. The APB side sees the core's reset level through a
   synchronizer, ends a pending table access with PSLVERR, and sends all class
-  weights again when the core leaves reset. The controller's transmit
-  interface is reset with ``rst_n`` (integration rule). It drops a TLP that
+  weights again when the core leaves reset. The controller drops a TLP that
   the reset cut and returns its whole pool once ``fc_ready`` is high. A
   write that the reset cuts on ``pkt_`` is lost whole, and the packet core
-  starts with a new write after the reset (integration rule).
+  starts with a new write after the reset.
 
 APB reset alone (``presetn``)
   The APB registers return to their defaults, ``sensor_alarm`` falls and an
-  access in progress is abandoned. The core keeps running with the weights it
+  access in progress is abandoned. STATUS[1:0] are not among them. They live
+  in the core, survive the APB reset and read their core value again once
+  the APB side has left reset. The core keeps running with the weights it
   last received, until the next WEIGHT write sends the whole set again. The
   data registers of each crossing are not reset, so a transfer that the
-  reset cuts delivers either the old or the new value. The APB side leaves
-  reset through its own synchronizer, so an access whose setup cycle falls
-  within 3 ``pclk`` cycles after ``presetn`` rises is taken up once that
-  reset ends and may see up to 3 wait states. Every other register access
-  answers in its first access cycle.
+  reset cuts delivers either the old or the new value. A table access that
+  is still waiting in the core is cancelled (see Clock domain crossings).
+  The APB side leaves reset through its own synchronizer, so an access whose
+  setup cycle falls within 3 ``pclk`` cycles after ``presetn`` rises is
+  taken up once that reset ends and may see up to 3 wait states. Every
+  other register access answers in its first access cycle.
 
 Both together
   Either may be released first. After both, the core's weights equal the
@@ -353,11 +393,20 @@ sensor codes                 none         registered on ``pclk`` inside the macr
 ===========================  ===========  =========================================
 
 A side starts a new request only when its synchronized acknowledge is low.
-The bundle is stable for the whole request, so the receiving side samples it
-once it sees the request. Each crossing path is bounded by
-``set_max_delay -ignore_clock_latency`` of one core period. The request needs
-at least two cycles of the receiving clock to pass the synchronizer, so a
-bundle that settles within one core period is stable before it is sampled.
+The bundle is stable for the whole request. For the weights and the STATUS
+clear, the receiving side samples it once it sees the request. Each crossing
+path is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period. The request needs at least two cycles of the receiving clock to pass
+the synchronizer, so a bundle that settles within one core period is stable
+before it is sampled.
+
+A table access can wait in the core, for the MSI-X initialisation after a
+core reset or for the table port. The core therefore samples its bundle when
+the access executes, not when it first sees the request, and cancels without
+an acknowledge a request whose synchronized level falls while it waits. An
+APB reset drops the request, so an access that it cuts while the access
+waits has no effect, and the access that software starts after the reset is
+served with its own bundle.
 
 The STATUS error bits are sticky in the core, where the events occur. A
 write of ones sends a clear to the core, and the APB side hides the bits
@@ -393,27 +442,36 @@ sensor           ``hif_sensor``       24 x 30          1      720
 total                                                  22     22,090
 ===============  ===================  ===============  =====  ===========
 
-In y we use three bands. The macros stand in the middle band (84 um, the
-height of a 256x128 macro). A north band of 23 um holds the input registers
-in lane order, and a south band of 23 um holds the read registers, rotator
-and output registers in lane order. Macros keep R0 or MY, so their M4 pins
-on one side face a 12 um channel.
+In y the core's 129.3 um (1.1 to 130.4 um of the die) holds three bands.
+The middle band is 84 um, the height of a 256x128 macro, and runs from 23.8
+to 107.8 um. The south band below it (22.7 um) holds the read registers,
+rotator and output registers in lane order, and the north band above it
+(22.7 um) holds the input registers in lane order. Macros keep R0 or MY, so
+their M4 pins on one side face a 12 um channel. Two macros stacked in one
+column stand 1.6 um apart (twice the row halo), so the stacked columns are
+taller than the middle band and reach into both outer bands:
+
+- window columns, 2 x 42 + 1.6 = 85.6 um, by 0.8 um at each end
+- the completion column, 2 x 46.8 + 1.6 = 95.2 um, by 5.6 um at each end,
+  which leaves 17.0 um of the south and north bands below and above it
 
 The cluster in the middle of the strip holds every memory but the buffer, in
-one row of the middle band:
+one row of the middle band, with the sensor column among them:
 
 - descriptor pair facing one channel: 2 x 16.72 + 12 = 45.4 um
-- window, two macros stacked per column (2 x 42 = 84 um), four columns as two
-  pairs with two channels: 4 x 8.36 + 2 x 12 = 57.4 um
-- completion pair facing one channel: 2 x 33.25 + 12 = 78.5 um
-- MSI-X table with its own channel: 16.72 + 12 = 28.7 um
+- two window pairs, each two stacked columns facing one channel:
+  2 x (2 x 8.36 + 12) = 57.4 um
+- completion column facing the MSI-X table across one channel:
+  33.25 + 12 + 16.72 = 62.0 um
 - sensor with its 5 um halo: 24 + 10 = 34 um
 
-That is 184 um of macros and 244 um with channels. The buffer needs two pairs
-per side (a bank 0 and a bank 1 macro of one lane group facing a channel),
-2 x 45.4 = 90.9 um, which leaves 47 um per side for the write and read
-registers beside the pairs. Centering the cluster puts the lane spans at
-26.5 % and 73.5 % of the core width, which on the fixed outline gives:
+That is 150.9 um of macros and keep-out and 198.9 um with the four channels.
+The MSI-X table has no channel of its own, because its pins face the
+completion column's channel. The buffer needs two pairs per side (a bank 0
+and a bank 1 macro of one lane group facing a channel), 2 x 45.4 = 90.9 um
+of a lane span of 136.6 um, which leaves 45.7 um per side, 11.4 um on each
+side of a pair. The lane spans end at 26.5 % and start at 73.5 % of the core
+width, which on the fixed outline gives:
 
 ===============  ========================================================
 x (um)           contents
@@ -424,6 +482,29 @@ x (um)           contents
 380.0 to 517.7   byte lanes 32 to 63, buffer lane groups 2 and 3, APB
                  registers at the east end
 ===============  ========================================================
+
+The cluster's 242.3 um leave 43.4 um between its macros. The sensor is
+placed first, on a VDD bump column (see below), and the pairs are spread
+evenly on either side of it, with three gaps of 10.4 um to the west and
+three of 4.1 um to the east. As placed in runs p3 and p4:
+
+=========================  ===============  ===============
+columns                    macros x (um)    channel x (um)
+=========================  ===============  ===============
+buffer lane group 0        12.5 to 58.0     29.2 to 41.2
+buffer lane group 1        80.8 to 126.3    97.5 to 109.5
+descriptors                148.1 to 193.5   164.8 to 176.8
+window memories 0 to 3     203.9 to 232.6   212.3 to 224.3
+sensor with its halo       243.0 to 277.0   none
+window memories 4 to 7     281.1 to 309.8   289.5 to 301.5
+completions and MSI-X      313.9 to 375.9   347.2 to 359.2
+buffer lane group 2        391.4 to 436.9   408.2 to 420.2
+buffer lane group 3        459.7 to 505.2   476.5 to 488.5
+=========================  ===============  ===============
+
+No channel overlaps a macro or the sensor's keep-out. The overlaps are in y,
+where the stacked window and completion columns reach into the register
+bands as listed above.
 
 Byte *k* of ``pkt_data`` and byte *k* of ``tx_data`` share an x position
 along their edges (about 4.3 um per byte, 0.54 um per ``pkt_`` pin and 0.48
@@ -437,17 +518,20 @@ counts per edge are given in the integration notes.
 
 The south edge is the tightest. In run p3 the trial global route overflowed
 by 1,425 tracks, all on horizontal layers and 0.1 % of the die above
-capacity, worst at the middle of the south edge, where the header, transmit
-controls and credit pins meet the builder's output registers (an estimate,
-since the macros are abstracts). That pin band is the place to widen before
+capacity, and in run p4 by 1,845 tracks (estimates, since the macros are
+abstracts). Both were worst at (345, 16) um. That spot lies in the south
+pin band of the header, transmit controls and credit pins, where they meet
+the builder's output registers, and under the completion column, where the
+south band is only 17.0 um high. That band is the place to widen before
 detailed routing.
 
-The sensor sits in a column of its own at the middle of the strip (243.0 to
-277.0 um with its halo in run p3), inside the middle third of the long axis
-(172.6 to 345.1 um). It is centred on the VDD bump column at 260 um, between
-the bump rows at 60 and 100 um, whose two sites feed ``VDD_SNS`` (see
-Power). It has a 5 um placement halo and a routing blockage on M1 to M7 over
-its outline, and its pins face north. Macros obstruct M1 to M4 only, so M5 to M7 cross them.
+The sensor sits in a column of its own near the middle of the strip (243.0
+to 277.0 um with its halo), inside the middle third of the long axis (172.6
+to 345.1 um). It is centred on the VDD bump column at 260 um and stands at
+y = 65 to 95 um (60 to 100 um with its halo), between the bump rows at 60
+and 100 um, whose two sites feed ``VDD_SNS`` (see Power). It has a 5 um
+placement halo and a routing blockage on M1 to M7 over its outline, and its
+pins face north. Macros obstruct M1 to M4 only, so M5 to M7 cross them.
 
 
 Clocking
@@ -530,12 +614,23 @@ sensor stands midway between the VSS columns at 220 and 300 um, where the
 core's VSS rises by up to 13.7 mV on the same count, so the sum comes to
 about 14.7 mV against 14 mV.
 
-Both misses rest on M7's sheet resistance and on the densest current at the
+The sensor column also weakens the core's VDD grid, and we carry that as a
+risk, open until the IR run. The two sites of the middle VDD column feed
+``VDD_SNS``, and the sensor's M8 bars take the place of the core's M8 VDD
+straps over it, so core cells beside the sensor column draw VDD along M8
+from the columns at 180 and 340 um, twice as far as elsewhere. The table's
+VDD figures hold away from that column only. On this model the core VDD
+drop beside the sensor comes to about 26 mV against 21 mV (Design review,
+row F7). The remedy, if the IR run confirms it, is core VDD straps flanking
+the sensor column or wider M8 straps.
+
+The misses rest on M7's sheet resistance and on the densest current at the
 worst point, and the IR run, which has not been run yet, decides. If it
 confirms them, the M8 straps must widen. Straps of 2.2 um (20 % of the layer
-per net) bring both within their limits on paper. Sign-off judges 3 % on
-every net, so a project script holds the sum of the ``VDD_SNS`` drop and the
-VSS rise at the sensor's pins to 14 mV from the IR report's voltages.
+per net) bring the VSS rise and the sensor's sum within their limits on
+paper. Sign-off judges 3 % on every net, so a project script holds the sum
+of the ``VDD_SNS`` drop and the VSS rise at the sensor's pins to 14 mV from
+the IR report's voltages.
 
 
 Scan
@@ -607,14 +702,18 @@ run            what it drives and checks
                credits while the others stream
 ``msix``       held interrupts whose vector is rewritten, masked and
                unmasked, also after release and before the grant and while
-               the entry is read, pending bits in every PBA word, interrupt
-               lanes
+               the entry is read, an unmask swept across the drop to the
+               pending bit, two vectors unmasked while class 0 has no
+               credits, pending bits in every PBA word, interrupt lanes
 ``full``       full completion queue, class window and buffer, a beat that
                comes 400 cycles late, gaps inside long writes
 ``reset``      each reset alone in mid-traffic and mid-TLP, both together,
-               each reset in each cycle of a table access, scan-mode resets
+               each reset in each cycle of a table access, an APB reset
+               cutting a table write that waits for the initialisation,
+               scan-mode resets
 ``apb``        every register, unmapped addresses, STATUS and ALARM clears,
-               sensor samples, table and PBA accesses
+               STATUS across an APB reset, sensor samples, table and PBA
+               accesses
 ``random``     mixed traffic with random credits, ready, bubbles, reserved
                kinds, sequence glitches and APB traffic
 ``cases``      two directed cases written by the reference model (lanes and
@@ -706,7 +805,7 @@ What we decided in writing them:
 - The completion requester has its own pair of stage A bits.
 - A completion is checked against 2 data credits and debited with what it
   uses.
-- The mask bit is tested at the grant as well as at the release.
+- The mask bit is tested up to the grant.
 - An APB write to the head's vector updates a table read in flight too.
 - The room flags keep margins, as given under Window and release.
 
@@ -728,7 +827,7 @@ P3    stage B using the first bit for every class      counter      7      secon
                                                                            (R1)
 P4    stage A not subtracting the debit register       counter      8      subtract the debit register    ``credits``
                                                        below zero
-M1    mask tested at release only                      masked       16     test at the grant too          ``msix``
+M1    mask tested at release only                      masked       16     test up to the grant           ``msix``
                                                        interrupt
                                                        sent
 M2    head copy updated only once loaded               replaced     7      update the read in flight as   ``msix``
@@ -793,8 +892,8 @@ flops and chain length              16,223 flops in 20 chains of 811 to     run 
 placed timing at SS, ideal clocks   WNS +42.2 ps, TNS 0, every path of      run p3
                                     the rotator and the link-table loop
                                     included (estimate)
-trial global route                  1,425 tracks of overflow, worst at the  run p3
-                                    middle of the south edge (estimate)
+trial global route                  1,425 tracks of overflow, worst at      run p3
+                                    (345, 16) um (estimate)
 clock tree, routing, hold at FF     not yet run
 static IR drop, sensor sum          not yet run                             IR run
 sustained beats per cycle           1.0000 at four classes                  testbench,
