@@ -47,6 +47,9 @@ module hif_completion #(
     // Address and data zero, mask bit set
     localparam logic [127:0] INIT_VECTOR = 128'd1 << 96;
 
+    // Pending search in groups of 16 vectors
+    localparam int SEARCH_GROUPS = 16;
+
     typedef enum logic [1:0] {
         OUT_IDLE,
         OUT_REQUEST,
@@ -58,7 +61,8 @@ module hif_completion #(
         TABLE_READ,
         TABLE_DATA,
         TABLE_WRITE,
-        TABLE_REPLY
+        TABLE_REPLY,
+        TABLE_RELEASE
     } table_state_t;
 
     function automatic logic [2:0] class_of(input logic [2:0] tc);
@@ -66,6 +70,17 @@ module hif_completion #(
             return 3'(tc - 3'(NUM_CLASSES));
         end
         return tc;
+    endfunction
+
+    function automatic logic [3:0] first_set(input logic [15:0] bits);
+        logic [3:0] position_found;
+        position_found = 4'd0;
+        for (int position = 15; position >= 0; position--) begin
+            if (bits[position]) begin
+                position_found = 4'(position);
+            end
+        end
+        return position_found;
     endfunction
 
     // QUEUE POINTERS AND ENTRY MEMORIES
@@ -187,10 +202,14 @@ module hif_completion #(
     // MSI-X TABLE PORT
 
     table_state_t table_state;
+    logic         table_start;
     logic         init_active;
     logic [7:0]   init_index;
     logic         lookup_start;
     logic         lookup_pending;
+    logic         deferred_lookup_start;
+    logic         deferred_lookup_pending;
+    logic [7:0]   search_vector;
     logic         table_write_go;
     logic         table_port_busy;
     logic         msix_enable;
@@ -198,10 +217,13 @@ module hif_completion #(
     logic [7:0]   msix_address;
     logic [127:0] msix_write_data;
     logic [127:0] msix_read_data;
+    logic [127:0] table_entry;
     logic [127:0] table_merged;
     logic [31:0]  table_word;
+    logic [3:0]   table_dword_select;   // one-hot, held for the access
 
     assign table_port_busy = init_active || (table_state == TABLE_READ) || (table_state == TABLE_WRITE);
+    assign table_write_go = (table_state == TABLE_WRITE);
 
     always_comb begin
         msix_enable = 1'b0;
@@ -222,6 +244,9 @@ module hif_completion #(
             msix_address = tbl_index;
         end else if (lookup_start) begin
             msix_enable = 1'b1;
+        end else if (deferred_lookup_start) begin
+            msix_enable = 1'b1;
+            msix_address = search_vector;
         end
     end
 
@@ -245,6 +270,17 @@ module hif_completion #(
             if (init_index == 8'hFF) begin
                 init_active <= 1'b0;
                 accept_enable <= 1'b1;
+            end
+        end
+    end
+
+    // Mask bits follow every table write, so the pending search needs no table read
+    logic [255:0] mask_bits;
+
+    always_ff @(posedge clk) begin
+        for (int vector = 0; vector < 256; vector++) begin
+            if (msix_write && (msix_address == 8'(vector))) begin
+                mask_bits[vector] <= msix_write_data[96];
             end
         end
     end
@@ -367,44 +403,133 @@ module hif_completion #(
         head_mask <= head_mask_next;
     end
 
-    // DEFERRED INTERRUPT OF AN UNMASKED VECTOR
+    // PENDING BITS
+
+    logic [255:0] pending_bits;
+    logic         pending_set;
+    logic         pending_clear;
+
+    // PENDING SEARCH
+
+    logic [255:0]                ready_bits;      // pending and unmasked
+    logic [SEARCH_GROUPS-1:0]    group_ready;
+    logic [SEARCH_GROUPS-1:0][3:0] group_first;
+    logic [3:0]                  first_group;
+    logic                        search_valid;
+    logic                        search_event;
+    logic [1:0]                  search_settle;
+    logic                        search_quiet;
+
+    assign ready_bits = pending_bits & ~mask_bits;
+
+    // Lowest ready vector in two registered steps: first within each group, then across the groups
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            group_ready <= '0;
+            search_valid <= 1'b0;
+        end else begin
+            for (int group = 0; group < SEARCH_GROUPS; group++) begin
+                group_ready[group] <= |ready_bits[16 * group +: 16];
+            end
+            search_valid <= |group_ready;
+        end
+    end
+
+    assign first_group = first_set(group_ready);
+
+    always_ff @(posedge clk) begin
+        for (int group = 0; group < SEARCH_GROUPS; group++) begin
+            group_first[group] <= first_set(ready_bits[16 * group +: 16]);
+        end
+        search_vector <= {first_group, group_first[first_group]};
+    end
+
+    // A pending clear or a mask write reaches the result two cycles later, and the slot must not load a
+    // vector that the result still shows from before it
+    assign search_event = pending_clear || (table_write_go && table_dword_select[3]);
+    assign search_quiet = (search_settle == 2'b00);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            search_settle <= 2'b00;
+        end else begin
+            search_settle <= {search_settle[0], search_event};
+        end
+    end
+
+    // DEFERRED INTERRUPT OF AN UNMASKED PENDING VECTOR
 
     logic        deferred_valid;
+    logic        deferred_busy;
+    logic        deferred_requesting; // the request is the deferred interrupt's
+    logic        deferred_granted;
     logic        deferred_locked;
     logic        deferred_load;
     logic [7:0]  deferred_vector;
     logic [63:0] deferred_addr;
     logic [31:0] deferred_data;
     logic        deferred_mask;
+    logic [63:0] deferred_addr_next;
+    logic [31:0] deferred_data_next;
+    logic        deferred_mask_next;
     logic        deferred_patch;
     logic        deferred_index_hit;  // tbl_index equals deferred_vector
+    logic        search_index_hit;    // tbl_index equals search_vector
+
+    assign deferred_busy = deferred_valid || deferred_lookup_pending;
+    assign deferred_lookup_start = !deferred_busy && search_valid && search_quiet && !table_port_busy && !lookup_start;
+    assign deferred_load = deferred_lookup_pending;
 
     always_ff @(posedge clk) begin
-        deferred_index_hit <= deferred_load || (deferred_vector == tbl_index);
+        if (deferred_lookup_start) begin
+            deferred_vector <= search_vector;
+        end
     end
 
-    assign deferred_locked = out_select && ((out_state == OUT_WAIT_DONE) || ((out_state == OUT_REQUEST) && cpl_grant));
-    assign deferred_patch = table_write_go && deferred_valid && !deferred_locked && deferred_index_hit;
-
     always_ff @(posedge clk) begin
+        deferred_index_hit <= (deferred_vector == tbl_index);
+        search_index_hit <= (search_vector == tbl_index);
+    end
+
+    // The builder takes the fields from the grant on. The lock has its own registers to keep the wide
+    // output select off the patch enables
+    assign deferred_locked = deferred_granted || (deferred_requesting && cpl_grant);
+
+    // A write to the vector also lands on the slot's table read in flight
+    assign deferred_patch = table_write_go
+                         && ((deferred_valid && !deferred_locked && deferred_index_hit)
+                          || (deferred_load && search_index_hit));
+
+    always_comb begin
+        deferred_addr_next = deferred_addr;
+        deferred_data_next = deferred_data;
+        deferred_mask_next = deferred_mask;
         if (deferred_load) begin
-            deferred_vector <= tbl_index;
-            deferred_addr <= table_entry[63:0];
-            deferred_data <= table_entry[95:64];
-            deferred_mask <= 1'b0;
-        end else if (deferred_patch) begin
+            deferred_addr_next = {msix_read_data[63:2], 2'b00};
+            deferred_data_next = msix_read_data[95:64];
+            deferred_mask_next = msix_read_data[96];
+        end
+        if (deferred_patch) begin
             if (table_dword_select[0]) begin
-                deferred_addr[31:0] <= table_word;
+                deferred_addr_next[31:0] = table_word;
             end
             if (table_dword_select[1]) begin
-                deferred_addr[63:32] <= table_word;
+                deferred_addr_next[63:32] = table_word;
             end
             if (table_dword_select[2]) begin
-                deferred_data <= table_word;
+                deferred_data_next = table_word;
             end
             if (table_dword_select[3]) begin
-                deferred_mask <= table_word[0];
+                deferred_mask_next = table_word[0];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (deferred_load || deferred_patch) begin
+            deferred_addr <= deferred_addr_next;
+            deferred_data <= deferred_data_next;
+            deferred_mask <= deferred_mask_next;
         end
     end
 
@@ -425,10 +550,6 @@ module hif_completion #(
     logic                   table_write_ahead;
     logic                   head_write_ahead;
     logic                   deferred_write_ahead;
-    logic [255:0]           pending_bits;
-    logic                   pending_set;
-    logic [7:0]             pending_set_vector;
-    logic                   pending_clear;
 
     // A class blocks the head while its oldest write has an earlier tag
     always_comb begin
@@ -438,13 +559,13 @@ module hif_completion #(
         end
     end
 
-    // The deferred interrupt goes ahead of the head
+    // The deferred interrupt goes ahead of the head, also while the search still has a vector for it
     assign deferred_go = (out_state == OUT_IDLE) && deferred_valid && !table_write_go;
     assign deferred_drop = deferred_go && deferred_mask;
     assign deferred_release = deferred_go && !deferred_mask;
 
-    assign head_go = (out_state == OUT_IDLE) && !deferred_valid && head_valid && !table_write_go
-                  && !(|head_blocked);
+    assign head_go = (out_state == OUT_IDLE) && !deferred_busy && !search_valid && search_quiet && head_valid
+                  && !table_write_go && !(|head_blocked);
     assign head_drop = head_go && head_kind && head_mask;
     assign head_release = head_go && !(head_kind && head_mask);
 
@@ -470,7 +591,10 @@ module hif_completion #(
             cpl_req_valid <= 1'b0;
             head_valid <= 1'b0;
             lookup_pending <= 1'b0;
+            deferred_lookup_pending <= 1'b0;
             deferred_valid <= 1'b0;
+            deferred_requesting <= 1'b0;
+            deferred_granted <= 1'b0;
         end else begin
             case (out_state)
                 OUT_IDLE: begin
@@ -509,10 +633,21 @@ module hif_completion #(
             end
             lookup_pending <= lookup_start;
 
+            deferred_lookup_pending <= deferred_lookup_start;
             if (deferred_load) begin
                 deferred_valid <= 1'b1;
             end else if (deferred_leave) begin
                 deferred_valid <= 1'b0;
+            end
+            if (deferred_release) begin
+                deferred_requesting <= 1'b1;
+            end else if (cpl_grant || out_withdraw) begin
+                deferred_requesting <= 1'b0;
+            end
+            if (deferred_load) begin
+                deferred_granted <= 1'b0;
+            end else if (pending_clear) begin
+                deferred_granted <= 1'b1;
             end
         end
     end
@@ -524,19 +659,20 @@ module hif_completion #(
     assign cpl_req_bytes = out_select ? 5'd4 : head_bytes;
     assign cpl_data = out_select ? {96'd0, deferred_data} : head_data;
 
-    // PENDING BITS
+    // Pending bit updates
 
-    assign pending_set = head_drop || deferred_drop || out_withdraw;
-    assign pending_set_vector = (deferred_drop || (out_withdraw && out_select)) ? deferred_vector : head_vector;
+    // A dropped or withdrawn deferred interrupt keeps its pending bit, which is cleared only at the grant
+    assign pending_set = head_drop || (out_withdraw && !out_select);
+    assign pending_clear = deferred_requesting && cpl_grant;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             pending_bits <= 256'd0;
         end else begin
             for (int vector = 0; vector < 256; vector++) begin
-                if (pending_set && (pending_set_vector == 8'(vector))) begin
+                if (pending_set && (head_vector == 8'(vector))) begin
                     pending_bits[vector] <= 1'b1;
-                end else if (pending_clear && (tbl_index == 8'(vector))) begin
+                end else if (pending_clear && (deferred_vector == 8'(vector))) begin
                     pending_bits[vector] <= 1'b0;
                 end
             end
@@ -545,26 +681,21 @@ module hif_completion #(
 
     // TABLE AND PBA ACCESS
 
-    logic [127:0] table_entry;
-    logic [3:0]   table_dword_select;   // one-hot, held for the access
-    logic         table_unmask_write;   // the access clears a mask bit
-    logic         table_pending;        // pending bit of tbl_index, one cycle ahead
-    logic         table_unmask;
-    logic         table_stall;
+    // tbl_req is a level from the register unit. An access starts once the table is initialised, so a
+    // request that falls while it waits is never carried out
+    assign table_start = (table_state == TABLE_IDLE) && tbl_req && (tbl_pba || !init_active);
 
-    // Access decode, taken once when the request arrives
+    // Access decode, taken when the access starts
     always_ff @(posedge clk) begin
         if (reset) begin
             table_dword_select <= 4'd0;
-            table_unmask_write <= 1'b0;
-        end else if ((table_state == TABLE_IDLE) && tbl_req) begin
+        end else if (table_start) begin
             table_dword_select <= 4'd1 << tbl_dword;
-            table_unmask_write <= tbl_write && (tbl_dword == 2'd3) && !tbl_wdata[0];
         end
     end
 
     always_ff @(posedge clk) begin
-        if ((table_state == TABLE_IDLE) && tbl_req) begin
+        if (table_start) begin
             case (tbl_dword)
                 2'd0: table_word <= {tbl_wdata[31:2], 2'b00};
                 2'd3: table_word <= {31'd0, tbl_wdata[0]};
@@ -582,30 +713,14 @@ module hif_completion #(
         end
     end
 
-    // The 256-way lookup is registered, with this cycle's set folded in, to keep it off the write path
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            table_pending <= 1'b0;
-        end else begin
-            table_pending <= (pending_bits[tbl_index] || (pending_set && (pending_set_vector == tbl_index)))
-                          && !pending_clear;
-        end
-    end
-
-    // Clearing a mask over a pending bit needs the deferred slot free
-    assign table_unmask = table_unmask_write && table_pending;
-    assign table_stall = table_unmask && deferred_valid;
-    assign table_write_go = (table_state == TABLE_WRITE) && !table_stall;
-    assign deferred_load = table_write_go && table_unmask;
-    assign pending_clear = deferred_load;
-
-    // A write keeps the merged entry, ready for the write and the deferred slot
+    // A write keeps the merged entry for the write cycle
     always_ff @(posedge clk) begin
         if (table_state == TABLE_DATA) begin
             table_entry <= tbl_write ? table_merged : msix_read_data;
         end
     end
 
+    // A request withdrawn during the access gets no acknowledge, and a new one starts only after it fell
     always_ff @(posedge clk) begin
         if (reset) begin
             table_state <= TABLE_IDLE;
@@ -615,25 +730,21 @@ module hif_completion #(
             tbl_ack <= 1'b0;
             case (table_state)
                 TABLE_IDLE: begin
-                    if (tbl_req) begin
+                    if (table_start) begin
                         table_state <= tbl_pba ? TABLE_REPLY : TABLE_READ;
                     end
                 end
                 TABLE_READ: begin
-                    if (!init_active) begin
-                        table_state <= TABLE_DATA;
-                    end
+                    table_state <= TABLE_DATA;
                 end
                 TABLE_DATA: begin
                     table_state <= tbl_write ? TABLE_WRITE : TABLE_REPLY;
                 end
                 TABLE_WRITE: begin
-                    if (!table_stall) begin
-                        table_state <= TABLE_REPLY;
-                    end
+                    table_state <= TABLE_REPLY;
                 end
-                default: begin
-                    tbl_ack <= 1'b1;
+                TABLE_REPLY: begin
+                    tbl_ack <= tbl_req;
                     if (tbl_pba) begin
                         tbl_rdata <= pending_bits[32 * tbl_index[2:0] +: 32];
                     end else if (tbl_write) begin
@@ -641,7 +752,12 @@ module hif_completion #(
                     end else begin
                         tbl_rdata <= table_entry[32 * tbl_dword +: 32];
                     end
-                    table_state <= TABLE_IDLE;
+                    table_state <= TABLE_RELEASE;
+                end
+                default: begin
+                    if (!tbl_req) begin
+                        table_state <= TABLE_IDLE;
+                    end
                 end
             endcase
         end

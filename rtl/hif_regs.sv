@@ -94,16 +94,18 @@ module hif_regs #(
         .data_out(clear_ack_sync)
     );
 
+    // The flags live in the core, so their synchronizers run through an APB reset and the first access after
+    // it reads the core value
     hif_sync u_seq_error_sync (
         .clk     (pclk),
-        .reset   (preset),
+        .reset   (1'b0),
         .data_in (error_flags[0]),
         .data_out(error_flags_sync[0])
     );
 
     hif_sync u_kind_error_sync (
         .clk     (pclk),
-        .reset   (preset),
+        .reset   (1'b0),
         .data_in (error_flags[1]),
         .data_out(error_flags_sync[1])
     );
@@ -395,8 +397,7 @@ module hif_regs #(
     logic table_req_sync;
     logic weight_req_sync;
     logic clear_req_sync;
-    logic table_busy;
-    logic table_cancel;
+    logic table_take;
 
     hif_sync u_table_req_sync (
         .clk     (clk),
@@ -419,44 +420,35 @@ module hif_regs #(
         .data_out(clear_req_sync)
     );
 
-    // A request dropped while the table works is not answered, so a later request never takes its data
+    assign table_take = !tbl_req && !table_ack_core && table_req_sync;
+
+    // tbl_req stays high until the acknowledge and falls with the synchronized request, which cancels an
+    // access still waiting in the completion unit, so a later request never runs with an old bundle
     always_ff @(posedge clk) begin
         if (reset) begin
-            table_busy <= 1'b0;
-            table_cancel <= 1'b0;
+            tbl_req <= 1'b0;
             table_ack_core <= 1'b0;
-            tbl_req <= 1'b0;
-        end else begin
-            tbl_req <= 1'b0;
-            if (!table_busy && !table_ack_core) begin
-                if (table_req_sync) begin
-                    tbl_req <= 1'b1;
-                    table_busy <= 1'b1;
-                    table_cancel <= 1'b0;
-                end
-            end else if (table_busy) begin
-                if (!table_req_sync) begin
-                    table_cancel <= 1'b1;
-                end
-                if (tbl_ack) begin
-                    table_busy <= 1'b0;
-                    table_ack_core <= table_req_sync && !table_cancel;
-                end
-            end else if (!table_req_sync) begin
-                table_ack_core <= 1'b0;
+        end else if (tbl_req) begin
+            if (tbl_ack || !table_req_sync) begin
+                tbl_req <= 1'b0;
             end
+            table_ack_core <= tbl_ack && table_req_sync;
+        end else if (table_take) begin
+            tbl_req <= 1'b1;
+        end else if (!table_req_sync) begin
+            table_ack_core <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!table_busy && !table_ack_core && table_req_sync) begin
+        if (table_take) begin
             tbl_write <= table_write_bundle;
             tbl_pba <= table_pba_bundle;
             tbl_index <= table_index_bundle;
             tbl_dword <= table_dword_bundle;
             tbl_wdata <= table_wdata_bundle;
         end
-        if (table_busy && tbl_ack) begin
+        if (tbl_req && tbl_ack) begin
             table_rdata_core <= tbl_rdata;
         end
     end
