@@ -191,10 +191,14 @@ class Engine:
 
     # CORE RESET
 
+    # STATUS[1:0] live in the core, so the core reset clears them and an APB
+    # reset alone leaves them as they are.
     def reset_core(self):
         self.table = [TableEntry() for _ in range(TABLE_ENTRIES)]
         self.pending = set()
         self.expected_seq = None
+        self.seq_error = False
+        self.kind_error = False
 
     # INPUT
 

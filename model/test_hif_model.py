@@ -95,7 +95,7 @@ def test_sequence_and_kind_errors():
     make_write(engine, m.KIND_RESERVED, 0, 0, 0, 40001)
     assert engine.kind_error
     engine.reset_core()
-    engine.seq_error = False
+    assert engine.status() == 0
     make_write(engine, m.KIND_DATA, 0, 64, 0, 7)
     assert not engine.seq_error
 

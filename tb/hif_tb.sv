@@ -381,7 +381,7 @@ module hif_tb;
     while (release_queue.size() > 0 && release_queue[0].kind == KIND_INTERRUPT) begin
       tlp_item head = release_queue[0];
       longint since = head.accept_cycle;
-      if (!table_mask[head.vector] || !earlier_retired(head.arrival)) break;
+      if (!table_mask[head.vector] || head.either_tc || !earlier_retired(head.arrival)) break;
       if (head.last_retire > since) since = head.last_retire;
       if (release_head_since > since) since = release_head_since;
       if (cycle - since <= DROP_MARGIN) break;
@@ -414,10 +414,21 @@ module hif_tb;
       tlp_item tlp = release_queue[0];
       if (tlp.kind == KIND_INTERRUPT) resolve_vector(tlp);
       if (tlp.header() == header) begin
-        if (tlp.kind == KIND_INTERRUPT && table_mask[tlp.vector])
+        if (tlp.kind == KIND_INTERRUPT && table_mask[tlp.vector] && !tlp.either_tc)
           bench::fail($sformatf("interrupt on masked vector %0d was sent", tlp.vector));
         pop_release();
         return tlp;
+      end
+      // An interrupt whose unmask raced its release may have gone to its pending bit,
+      // and a later release shows that it did
+      if (tlp.either_tc) begin
+        tlp.from_pending = 1'b1;
+        resolve_vector(tlp);
+        pop_release();
+        if (tlp.header() == header) return tlp;
+        tlp.either_tc = 1'b0;
+        pending_queue.push_back(tlp);
+        continue;
       end
       if (tlp.kind == KIND_INTERRUPT && table_mask[tlp.vector]) begin
         drop_interrupt();
@@ -785,6 +796,8 @@ module hif_tb;
       end
       apb_core_reset_hit();
       seq_known = 1'b0;
+      model_seq_error = 1'b0;
+      model_kind_error = 1'b0;
       out_tlp = null;
       out_open = 1'b0;
       out_skip = 1'b0;
@@ -952,8 +965,6 @@ module hif_tb;
       for (int c = 0; c < MAX_CLASSES; c++) weight_shadow[c] = 8'(WEIGHT_DEFAULT);
       sensor_limit_shadow = SENSOR_LIMIT_DEFAULT;
       sensor_ctrl_shadow = SENSOR_CTRL_DEFAULT;
-      model_seq_error = 1'b0;
-      model_kind_error = 1'b0;
       mark_cut_write();
     end
   end
@@ -980,10 +991,15 @@ module hif_tb;
 
   // The core can send the pending interrupt before the unmasking write has
   // finished on APB, so the bench expects it from the start of that write.
+  // A queued interrupt of the vector may still fall due and go to its pending
+  // bit before the write takes effect, so it may leave with either TC.
   function automatic void unmask_started(logic [12:0] addr, logic [31:0] data);
     int vector = int'((addr - REG_MSIX) >> 4);
     tlp_item tlp;
-    if (addr < REG_MSIX || addr[3:2] != 2'd3 || data[0] || !table_mask[vector] || !pending_bit[vector]) return;
+    if (addr < REG_MSIX || addr[3:2] != 2'd3 || data[0] || !table_mask[vector]) return;
+    foreach (release_queue[k])
+      if (release_queue[k].kind == KIND_INTERRUPT && int'(release_queue[k].vector) == vector) release_queue[k].either_tc = 1'b1;
+    if (!pending_bit[vector]) return;
     tlp = new();
     pending_bit[vector] = 1'b0;
     tlp.kind = KIND_INTERRUPT;
@@ -2174,6 +2190,147 @@ module hif_tb;
 
     after_release(1'b1);
     after_release(1'b0);
+    unmask_race();
+    unmask_without_credits();
+    every_vector_pending();
+  endtask
+
+  // Every vector goes through its pending bit once, since the pending and mask
+  // logic has a path of its own for each vector. With vector 0 alone unmasked,
+  // one interrupt leaves and a completion is not held up by the others.
+  task automatic every_vector_pending();
+    longint pending_base;
+    longint release_base;
+    for (int v = 0; v < TABLE_ENTRIES; v++) begin
+      if (!table_mask[v]) apb_write(REG_MSIX + 13'(16 * v + 12), 32'h1);
+      send(stimulus::interrupt_write(1, v));
+    end
+    drain(20000, "an interrupt on every masked vector");
+    for (int k = 0; k < 8; k++) apb_expect(REG_PBA + 13'(4 * k), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    pending_base = pending_tlps_total;
+    release_base = release_tlps_total;
+    apb_write(REG_MSIX + 13'd12, 32'h0);
+    send(stimulus::completion_write(1, 8));
+    drain(2000, "a completion behind 255 masked pending vectors");
+    wait_cycles(100);
+    bench::check(pending_tlps_total == pending_base + 1 && release_tlps_total == release_base + 1,
+                 $sformatf("vector 0 unmasked: %0d interrupts and %0d completions sent, expected 1 and 1",
+                           pending_tlps_total - pending_base, release_tlps_total - release_base));
+    apb_expect(REG_PBA, 32'hFFFF_FFFE, 32'hFFFF_FFFF);
+    for (int v = 1; v < TABLE_ENTRIES; v++) apb_write(REG_MSIX + 13'(16 * v + 12), 32'h0);
+    drain(5000, "every vector unmasked");
+    wait_cycles(200);
+    bench::check(pending_tlps_total == pending_base + TABLE_ENTRIES,
+                 $sformatf("%0d interrupts from %0d pending vectors", pending_tlps_total - pending_base, TABLE_ENTRIES));
+    for (int k = 0; k < 8; k++) apb_expect(REG_PBA + 13'(4 * k), 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // A masked vector's interrupt falls due while a write clearing the mask takes
+  // effect in the core. The data write ahead of it gets its credits from 15 core
+  // cycles before the start of the APB write to 45 after it, which moves the
+  // release across the cycle in which the write lands.
+  localparam int UNMASK_RACE_FIRST = -15;
+  localparam int UNMASK_RACE_LAST = 45;
+
+  task automatic unmask_race();
+    int vector = 14;
+    int held_class = class_of(2);
+    int direct = 0;
+    int through_pending = 0;
+    int first_direct = UNMASK_RACE_LAST + 1;
+    int last_pending = UNMASK_RACE_FIRST - 1;
+    program_vector(vector, stimulus::vector_address(), draw::word(), 1'b1);
+    for (int offset = UNMASK_RACE_FIRST; offset <= UNMASK_RACE_LAST; offset++) begin
+      send_item item = stimulus::aligned_write(tc_in_class(held_class), 1, 1'b0);
+      longint release_base = release_tlps_total;
+      longint pending_base = pending_tlps_total;
+      longint sent;
+      int ph;
+      int pd;
+      send(item);
+      send(stimulus::interrupt_write(1, vector));
+      wait_accepted(writes_accepted + 2, 500, "masked interrupt behind a data write");
+      wait_cycles(30);
+      stimulus::write_credits(item, ph, pd);
+      fork
+        begin
+          if (offset < 0) wait_cycles(-offset);
+          apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h0);
+        end
+        begin
+          if (offset >= 0) begin
+            while (!apb_busy) @(posedge clk);
+            wait_cycles(offset);
+          end
+          give_exact(held_class, ph, pd);
+        end
+      join
+      drain(1000, $sformatf("credits %0d cycles after the unmask started", offset));
+      wait_cycles(100);
+      sent = (release_tlps_total - release_base) + (pending_tlps_total - pending_base);
+      bench::check(sent == 1, $sformatf("credits %0d cycles after the unmask started: %0d interrupts sent", offset, sent));
+      if (pending_tlps_total > pending_base) begin
+        through_pending++;
+        last_pending = offset;
+      end else if (release_tlps_total > release_base) begin
+        direct++;
+        if (first_direct > UNMASK_RACE_LAST) first_direct = offset;
+      end
+      apb_expect(REG_PBA + 13'(4 * (vector / 32)), 32'h0, 32'(1 << (vector % 32)));
+      apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h1);
+    end
+    $display("unmask race: %0d interrupts through the pending bit (last at offset %0d), %0d direct (first at %0d)",
+             through_pending, last_pending, direct, first_direct);
+    bench::check(through_pending > 0 && direct > 0, "unmask race: the sweep did not reach both sides of the release");
+  endtask
+
+  // Takes every header credit that a class holds, with its returns held
+  task automatic empty_class(input int traffic);
+    int count;
+    hold_returns[traffic] = 1'b1;
+    drain(1000, "before emptying a class");
+    while (fc_busy) @(posedge clk);
+    count = balance_ph(traffic);
+    for (int k = 0; k < count; k++) send(stimulus::aligned_write(tc_in_class(traffic), 1, 1'b0));
+    drain(2000, "emptying a class");
+    bench::check(balance_ph(traffic) == 0, $sformatf("class %0d still holds %0d header credits", traffic,
+                                                      balance_ph(traffic)));
+  endtask
+
+  // Two vectors are left pending and unmasked while class 0 has no credits. Both
+  // writes complete at once, both bits stay set until the grants, and once the
+  // credits come back each vector sends one interrupt.
+  localparam int TABLE_ACCESS_WAITS = 64;
+
+  task automatic unmask_without_credits();
+    int vectors[2] = '{17, 49};
+    longint pending_base;
+    foreach (vectors[k]) begin
+      program_vector(vectors[k], stimulus::vector_address(), draw::word(), 1'b1);
+      send(stimulus::interrupt_write(1, vectors[k]));
+    end
+    drain(1000, "two masked interrupts");
+    foreach (vectors[k]) begin
+      bench::check(pending_bit[vectors[k]], $sformatf("vector %0d not left pending", vectors[k]));
+      apb_expect(REG_PBA + 13'(4 * (vectors[k] / 32)), 32'(1 << (vectors[k] % 32)), 32'(1 << (vectors[k] % 32)));
+    end
+    empty_class(0);
+    pending_base = pending_tlps_total;
+    foreach (vectors[k]) begin
+      apb_write(REG_MSIX + 13'(16 * vectors[k] + 12), 32'h0);
+      bench::check(!apb_aborted && apb_waits <= TABLE_ACCESS_WAITS,
+                   $sformatf("unmask of vector %0d without class 0 credits took %0d wait states", vectors[k], apb_waits));
+    end
+    wait_cycles(300);
+    bench::check(pending_tlps_total == pending_base, "pending interrupt left without class 0 credits");
+    foreach (vectors[k])
+      apb_expect(REG_PBA + 13'(4 * (vectors[k] / 32)), 32'(1 << (vectors[k] % 32)), 32'(1 << (vectors[k] % 32)));
+    hold_returns[0] = 1'b0;
+    drain(2000, "pending interrupts after the credits came back");
+    wait_cycles(200);
+    bench::check(pending_tlps_total == pending_base + 2,
+                 $sformatf("%0d interrupts from two pending vectors, expected 2", pending_tlps_total - pending_base));
+    foreach (vectors[k]) apb_expect(REG_PBA + 13'(4 * (vectors[k] / 32)), 32'h0, 32'(1 << (vectors[k] % 32)));
   endtask
 
   // An interrupt is released while its class has no credits, then software masks
@@ -2350,7 +2507,7 @@ module hif_tb;
     apb_expect(REG_SENSOR_LIMIT, SENSOR_LIMIT_DEFAULT, 32'h00FF_03FF);
     apb_expect(REG_SENSOR_CTRL, SENSOR_CTRL_DEFAULT, 32'h1);
     apb_expect(REG_ALARM, 32'h0, 32'h3);
-    apb_expect(REG_STATUS, 32'h0, 32'h3);
+    apb_expect(REG_STATUS, status_expected(), 32'h3);
     bench::check(sensor_alarm === 1'b0, {what, ": sensor_alarm high after presetn"});
   endtask
 
@@ -2600,6 +2757,44 @@ module hif_tb;
     expect_vector(7);
     expect_vector(9);
 
+    // a write that waits for the table initialisation is cut by an APB reset at
+    // several points, and an access to another vector follows at once; it must
+    // complete with its own data, while the cut write may or may not land
+    for (int trial = 0; trial < 6; trial++) begin
+      fork
+        core_reset(RESET_MIN_NS);
+        begin
+          logic [12:0] addr = REG_MSIX + 13'(16 * 9 + 4 * (trial % 3));
+          logic [31:0] value = draw::word();
+          while (rst_n === 1'b1) @(posedge clk);
+          while (rst_n !== 1'b1) @(posedge clk);
+          repeat (RESET_CROSSING_CYCLES) @(posedge clk);
+          fork
+            apb_write(REG_MSIX + 13'(16 * 7 + 4 * (trial % 3)), draw::word() | 32'h4);
+            begin
+              while (!apb_busy) @(posedge clk);
+              repeat (5 + 9 * trial) @(posedge clk);
+              apb_reset(RESET_MIN_NS);
+            end
+          join
+          bench::check(apb_aborted, $sformatf("cut write %0d: the APB reset did not cut it", trial));
+          bench::check(core_out_cycles < TABLE_INIT_CYCLES - 40,
+                       $sformatf("cut write %0d: APB reset ended too late in the table initialisation", trial));
+          if (trial % 2 == 0) begin
+            apb_write(addr, value);
+          end else begin
+            apb_call(APB_EXPECT_TABLE, addr, '0, '0);
+            bench::check(apb_reply_data == '0, $sformatf("cut write %0d: read after it gave %h", trial, apb_reply_data));
+          end
+          bench::check(!apb_aborted && !apb_reply_error,
+                       $sformatf("cut write %0d: the access after it did not complete", trial));
+        end
+      join
+      wait_ready(TABLE_INIT_CYCLES + 200);
+      expect_vector(7);
+      expect_vector(9);
+    end
+
     // a core reset ends a table access that waits for the table initialisation
     fork
       core_reset(RESET_MIN_NS);
@@ -2707,6 +2902,17 @@ module hif_tb;
       repeat (30) @(posedge pclk);
       apb_expect(REG_STATUS, 32'h0, 32'h103);
     end
+
+    // status bits live in the core and survive an APB reset alone, from the first access after it
+    item_with_seq(16'd20000);
+    drain(1000, "status event before presetn");
+    wait_cycles(100);
+    apb_expect(REG_STATUS, 32'h1, 32'h103);
+    apb_reset(RESET_MIN_NS);
+    apb_expect(REG_STATUS, 32'h1, 32'h103);
+    check_registers_default("presetn with seq_error set");
+    apb_write(REG_STATUS, 32'h1);
+    apb_expect(REG_STATUS, 32'h0, 32'h103);
 
     // MSI-X table and PBA after initialisation
     for (int v = 0; v < TABLE_ENTRIES; v += 51) expect_vector(v);
@@ -2983,7 +3189,7 @@ module hif_tb;
       "random": watchdog_us = 120.0;
       "credits": watchdog_us = 60.0;
       "order": watchdog_us = 150.0;
-      "msix": watchdog_us = 60.0;
+      "msix": watchdog_us = 200.0;
       "full": watchdog_us = 80.0;
       "reset": watchdog_us = 400.0;
       "apb": watchdog_us = 80.0;

@@ -166,6 +166,7 @@ package hif_tb_pkg;
     int offset;
     bit last_of_write;
     bit from_pending;
+    bit either_tc;  // an unmask raced its release: own TC, or TC 0 through the pending bit
     write_item owner;
     byte unsigned bytes[];
     longint arrival;
