@@ -26,7 +26,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final outline place-def place-netlist place-report check-floorplan clean-run
+.PHONY: floorplan place cts route final outline place-def place-netlist place-report place-check check-floorplan clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -91,6 +91,11 @@ $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 	$(LAYPNR) -exit $(WORK)/write_place_netlist.tcl > $(LOGS)/3_place_netlist.log
 
 place-netlist: $(RESULTS)/3_place.v
+
+# PLACED DESIGN CHECKS
+place-check: $(RESULTS)/3_place.odb
+	HIF_PLACED_DB=$< $(LAYPNR) -exit $(ROOT)/flow/check_place.tcl > $(LOGS)/3_place_check.log 2>&1 || { tail -20 $(LOGS)/3_place_check.log; exit 1; }
+	tail -1 $(LOGS)/3_place_check.log
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(RESULTS)/3_place.def
