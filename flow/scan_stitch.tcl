@@ -230,8 +230,10 @@ proc drive_port {port net} {
     $input connect $net
   } else {
     set old [$bterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HIF_SCAN_BUFFER)] "${port}_buffer"]
-    set out [odb::dbNet_create $block "${port}_buffered"]
+    # Names without brackets, which parasitics files would not map back to the instance
+    set plain [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HIF_SCAN_BUFFER)] "${plain}_buffer"]
+    set out [odb::dbNet_create $block "${plain}_buffered"]
     $bterm disconnect
     $bterm connect $out
     [$buffer findITerm A] connect $net
@@ -308,8 +310,9 @@ proc buffer_tree {net fanout master} {
       set column [lsort -integer -index 1 [lrange $keyed $start [expr {$start + $per_column - 1}]]]
       for {set first 0} {$first < [llength $column]} {incr first $fanout} {
         set group [lrange $column $first [expr {$first + $fanout - 1}]]
+        # A buffer and its net never share a name, which would make the parasitics ambiguous
         set name "[$net getName]_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set out [odb::dbNet_create $block $name]
         set sum_x 0
         set sum_y 0
@@ -365,3 +368,6 @@ foreach inst $repeaters {
 }
 set levels [buffer_tree $root $::env(HIF_SCAN_FANOUT) [$db findMaster $::env(HIF_SCAN_BUFFER)]]
 utl::info FLW 954 "Scan enable tree: [llength $sinks] loads, [llength $repeaters] repeaters replaced, $levels levels."
+
+# The new buffers and lockup latches take their supplies like every other cell
+global_connect

@@ -34,6 +34,7 @@ step bench-simulator make bench-sim
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"
 step placement make place place-netlist THREADS="${THREADS}"
+step placed-design make place-check
 step equivalence make equivalence NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step signoff-early make early
 step floorplan-targets make check-floorplan
