@@ -24,10 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
+# The layout flow sets HIF_SCAN_FREE and leaves scan_en and test_mode free in function mode, so
+# that hold repair also sees the shift paths. Sign-off never sets it.
+set scan_free [expr {[info exists ::env(HIF_SCAN_FREE)] && $::env(HIF_SCAN_FREE)}]
 if {$sdc_mode eq "shift"} {
     # In shift the scan flops take scan_in and the reset synchronizers are bypassed
     set_case_analysis 1 [get_ports {scan_en test_mode}]
-} else {
+} elseif {!$scan_free} {
     # In function the tester holds scan_en and test_mode low
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -4,10 +4,12 @@ set die [$block getDieArea]
 set m9 [[ord::get_db_tech] findLayer M9]
 set pitch $::env(HIF_BUMP_PITCH)
 set half [expr {round($::env(HIF_BUMP_PAD) / 2.0 * $units)}]
+set half_width [expr {round($::hif_m9_width / 2.0 * $units)}]
 
 # BUMP PADS
-# Each bump lands on a 16 um pad over its column's M9 strap. The pads are the supply pins of
-# the block, so that the grid is fed at the bumps alone.
+# Each bump feeds the 16 um of its column's M9 strap beneath it. These lengths are the supply
+# pins of the block, so that the grid is fed at the bumps alone. M9 takes no wire wider than
+# 2 um, so a pad keeps to the width of the strap.
 foreach net_name {VDD VSS VDD_SNS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -34,8 +36,8 @@ for {set column 0} {$column < $columns} {incr column} {
     # A pad at the die's edge is cut back to the edge.
     set x [expr {round($x * $units) + [$die xMin]}]
     set y [expr {round($y * $units) + [$die yMin]}]
-    set box [list [expr {max($x - $half, [$die xMin])}] [expr {max($y - $half, [$die yMin])}] \
-      [expr {min($x + $half, [$die xMax])}] [expr {min($y + $half, [$die yMax])}]]
+    set box [list [expr {max($x - $half_width, [$die xMin])}] [expr {max($y - $half, [$die yMin])}] \
+      [expr {min($x + $half_width, [$die xMax])}] [expr {min($y + $half, [$die yMax])}]]
     odb::dbSBox_create $wires($net_name) $m9 {*}$box STRIPE
     set pin [odb::dbBPin_create $terms($net_name)]
     odb::dbBox_create $pin $m9 {*}$box

@@ -11,6 +11,8 @@ HIF_SDC     ?= $(HIF_ROOT)/constraints/hif.sdc
 HIF_VIEWS   ?= $(HIF_ROOT)/views
 export SYNTH_NETLIST_FILES = $(HIF_NETLIST)
 export SDC_FILE            = $(HIF_SDC)
+# Leaves scan_en and test_mode free in the constraints, so that hold repair covers shift too
+export HIF_SCAN_FREE       = 1
 
 # LIBRARIES
 # LVT gives the flops, taps, fillers and clock gates; SLVT is for paths that need it.
@@ -68,6 +70,8 @@ export HIF_BUMP_PAD   = 16.0
 export PLACE_DENSITY        = 0.40
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL  = $(HIF_FLOW_DIR)/place_latency.tcl
+export HIF_PLACE_CLOCK_LATENCY = 330
 export POST_GLOBAL_PLACE_TCL = $(HIF_FLOW_DIR)/scan_stitch.tcl
 export HIF_SCAN_CHAINS      = 20
 export HIF_SCAN_FANOUT      = 24
@@ -75,15 +79,32 @@ export HIF_LOCKUP_CELL      = DLLx1_ASAP7_75t_L
 export HIF_SCAN_BUFFER      = BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
+# Port registers must lie within 30 ps of the mean arrival, so the tree may spend no skew on
+# timing.
+export PRE_CTS_TCL            = $(HIF_FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS               = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HIF_FLOW_DIR)/post_cts.tcl
 export HIF_SDC_PATH           = $(HIF_SDC)
+# Hold is repaired to its margin on global routes, whose clock wires are nearer the final ones.
+# Behind the tree only hold misses are mended.
+export HOLD_SLACK_MARGIN      = 10
+export HIF_CTS_HOLD_MARGIN    = 0
+# SRAM clock pins join the tree afterwards on trees of their own, clocked early by this share of
+# the registers' latency. Delay cells also bring pclk to the latency of clk for shift mode.
+export HIF_SRAM_CLOCK_SHARE   = 0.24
+export HIF_SRAM_CLOCK_BUFFER  = BUFx6f_ASAP7_75t_L
+export HIF_CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_L
+export HIF_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 
 # ROUTING
 # M1 holds the cells' own pins, so signal routing starts on M2, within the specification's M1 to M7.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(HIF_FLOW_DIR)/grt_layers.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(HIF_FLOW_DIR)/shift_hold.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(HIF_FLOW_DIR)/final_rc.tcl

@@ -52,6 +52,7 @@ utl::info FLW 931 "VDD_SNS bumps at [join $::hif_sensor_bumps {, }] um."
 # and M9 under the bumps. The M9 straps of each net lie on its bump columns. Offsets give the
 # centre line of the first strap from the core's corner.
 set strap 1.6
+set ::hif_m9_width $strap
 set m8_pitch 10.8
 set m8_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -64,7 +65,9 @@ add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$pitch - $stra
   -offset [expr {$pitch / 2.0 - $core_left}] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# The stacks from M5 to M8 keep to six rows of cuts in the middle of each M8 strap. Full stacks
+# blocked M6 across the whole width of every M8 strap, where horizontal wires cross the strip.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
@@ -89,8 +92,8 @@ odb::dbSBox_create $wire $m9 [dbu [expr {$bump_x - $strap / 2.0}]] [dbu [expr {m
   [dbu [expr {$bump_x + $strap / 2.0}]] [dbu [expr {max($first_y, $last_y)}]] STRIPE
 foreach bump $::hif_sensor_bumps {
   lassign $bump x y
-  odb::dbSBox_create $wire $m9 [dbu [expr {$x - $pad / 2.0}]] [dbu [expr {$y - $pad / 2.0}]] \
-    [dbu [expr {$x + $pad / 2.0}]] [dbu [expr {$y + $pad / 2.0}]] STRIPE
+  odb::dbSBox_create $wire $m9 [dbu [expr {$x - $strap / 2.0}]] [dbu [expr {$y - $pad / 2.0}]] \
+    [dbu [expr {$x + $strap / 2.0}]] [dbu [expr {$y + $pad / 2.0}]] STRIPE
 }
 # The bars replace the core's M8 VDD straps over the sensor, whose VSS straps then pass over
 # its VSS pins.

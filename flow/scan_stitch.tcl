@@ -347,11 +347,13 @@ while {[llength $pending] > 0} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    # Timing-driven placement also buffers with the kit's delay cells (HB) and clock
+    # inverters (CKINVDC)
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       lappend repeaters $inst
-      lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+      lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
     } elseif {$inverted} {
-      utl::error FLW 955 "[$inst getName] reads the scan enable inverted."
+      utl::error FLW 955 "[$inst getName] ($master) reads the scan enable inverted."
     } else {
       lappend sinks $iterm
     }
