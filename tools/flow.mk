@@ -11,6 +11,9 @@ SDC         ?= $(ROOT)/constraints/hif.sdc
 VIEWS       ?= $(ROOT)/views
 OUTLINE_MK  ?= $(ROOT)/flow/outline.mk
 
+# The layout that sign-off reads: the router's DEF and the merged GDS, copied from the run
+SIGNOFF_LAYOUT ?= $(ROOT)/build/flow/final
+
 RESULTS     := $(WORK)/results/asap7/hif/base
 REPORTS     := $(WORK)/reports/asap7/hif/base
 LOGS        := $(WORK)/logs/asap7/hif/base
@@ -26,7 +29,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final outline place-def place-netlist place-report place-check check-floorplan clean-run
+.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -62,6 +65,14 @@ route: $(SYNTH_RESULTS)
 
 final: $(SYNTH_RESULTS)
 	$(ORFS) finish
+	mkdir -p $(SIGNOFF_LAYOUT)
+	cp $(RESULTS)/6_final.def $(SIGNOFF_LAYOUT)/hif_final.def
+	cp $(RESULTS)/6_final.gds $(SIGNOFF_LAYOUT)/hif_final.gds
+
+gds: $(SYNTH_RESULTS)
+	$(ORFS) gds
+	mkdir -p $(SIGNOFF_LAYOUT)
+	cp $(RESULTS)/6_final.gds $(SIGNOFF_LAYOUT)/hif_final.gds
 
 # VIEWS
 LEFS = $(foreach flavor,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -84,6 +95,20 @@ $(REPORTS)/3_place.png: $(RESULTS)/3_place.def
 		$(OPENROAD) -no_init -exit $(ROOT)/flow/picture.tcl > $(LOGS)/3_place_picture.log
 
 place-def: $(RESULTS)/3_place.def $(REPORTS)/3_place.png
+
+# ROUTED PICTURE AND CONGESTION MAP
+# The map shows the overflow left after the last global route of the run.
+MACRO_LEFS = $(filter-out $(PLATFORM)/lef/asap7sc7p5t%,$(LEFS))
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen HIF_DEF=$< HIF_IMAGE=$@ HIF_VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM) \
+		$(OPENROAD) -no_init -exit $(ROOT)/flow/picture.tcl > $(LOGS)/6_final_picture.log
+
+$(REPORTS)/5_1_congestion.png: $(RESULTS)/6_final.def
+	$(PYTHON) $(ROOT)/scripts/congestion_map.py --report $(REPORTS)/congestion_post_shift_hold.rpt \
+		--def $< --lef $(MACRO_LEFS) --out $@
+
+pictures: $(REPORTS)/6_final.png $(REPORTS)/5_1_congestion.png
 
 # PLACED NETLIST, for the equivalence check
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
