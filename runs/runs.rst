@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in function mode, with scan flops, clock gates, 5%
 derates and 30 ps of uncertainty, and ideal clocks before the tree.
 Overflow is that of a trial global route on the placed design. Area is the
-standard-cell area of the synthesized netlist. Figures that involve the
+standard-cell area of the synthesized netlist for the synthesis and placement
+runs, and of the routed netlist for run r1. DRC counts markers of rules that
+stock blocks do not break. Figures that involve the
 SRAMs rest on their abstract models and are estimates.
 
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
@@ -19,6 +21,7 @@ p1   -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11
 p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
 p3   331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
 p4   ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
+r1   0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
