@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench early check-vt ci clean
+.PHONY: all bench early check-vt ci signoff clean
 
 all: place
 
@@ -25,5 +25,15 @@ check-vt:
 ci:
 	bash scripts/ci_checks.sh
 
-clean:
-	rm -rf $(BUILD)/*
+# FULL SIGN-OFF
+# From a clean checkout: synthesis, the flow to GDS, the whole sign-off, and the project's own
+# checks on the final netlist. Every step runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) synth final
+	status=0; \
+	signoff run signoff/hif.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-vt NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
