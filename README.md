@@ -9,26 +9,33 @@ every earlier data write has been accepted. It is one flat ASAP7 block at
 1.0 GHz with 21 SRAMs and a thermal and droop sensor macro, in a 4:1 strip
 between the packet core (north) and the controller (south).
 
-![Placed layout, run p3](runs/p3_place.png)
+![Routed layout, run r1](runs/r1_final.png)
 
-The block is **not signed off**. The trial netlist is placed and timed; the
-clock tree, routing, GDS and the full sign-off run are the next work.
+The block is **not signed off**. The first full pass (run r1) reached a
+routed GDS and ran the whole sign-off in both modes at SS, TT and FF:
+setup, clocks, electrical rules, routing, LVS, equivalence, gate-level
+simulation, coverage and mutants pass; IR drop, one DRC rule on the M9 bump
+pads, one hold endpoint at FF, the clock-domain crossing list and the
+structure allowances are open and listed in `signoff/pending`. RTL freeze is
+not declared yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | placed WNS +42.2 ps, TNS 0 (ideal clocks) | p3, 331a7ae |
-| hold at FF | closed | not run yet (needs the clock tree) | |
-| sustained throughput | 1 beat per cycle | 1.000 beat per cycle | bench workload, 731b6e4 |
-| release latency without contention | at most 12 cycles | 8 cycles | bench latency, 731b6e4 |
-| size | about 50,000 cells | 48,604 cells, four classes | p3, 331a7ae |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | setup met, worst +30.6 ps, both modes, every corner | r1, 0d39940 |
+| hold | closed, FF | one endpoint -6.4 ps at FF (open) | r1, 0d39940 |
+| sustained throughput | 1 beat per cycle | 1.000 beat per cycle | bench workload, 0d39940 |
+| release latency without contention | at most 12 cycles | 8 cycles | bench latency, 0d39940 |
+| size | about 50,000 cells | 50,528 cells at synthesis, four classes | r1, 0d39940 |
 | starting utilization | 46% | 46.0% (48.7% placed) | p3, 331a7ae |
 | outline | 4:1, fixed at RTL freeze | 517.7 x 131.5 um die | p3, 331a7ae |
-| SLVT share | at most 25% of cells | 0.0% after synthesis | p3, 331a7ae |
-| scan | 20 chains within 10% | 20 chains of 811 to 812 flops | p3, 331a7ae |
-| static IR drop | 3% core, 2% sensor supply | not run yet | |
-| DRC, LVS | no error beyond a stock block's | not run yet | |
+| SLVT share | at most 25% of cells | 3.6% placed | p4, ae21bd8 |
+| scan | 20 chains within 10% | 20 chains of 811 to 812 flops, all shift their pattern | p4, ae21bd8 |
+| static IR drop | 3% core, 2% sensor supply | 6.0% VDD, 3.3% VSS (open) | r1, 0d39940 |
+| DRC | no class of error beyond a stock block's | 20 markers of M9.W.5 on the bump pads (open) | r1, 0d39940 |
+| LVS | clean | pass | r1, 0d39940 |
+| power (workload) | | 162.6 mW (estimate) | r1, 0d39940 |
 
 Figures that involve the SRAMs rest on their abstract models and are
 estimates. The runs are listed in [runs/runs.rst](runs/runs.rst).
@@ -40,14 +47,19 @@ The test command is
     make ci
 
 It runs the reference model's tests, the sign-off command's function checks
-(lock, design, the twelve testbench runs, coverage, mutants), synthesis, the flow
-through placement, the equivalence check of the placed netlist against the
-RTL, the sign-off command's early run on the placed DEF, and the floorplan
-and scan check. `.ci/run` installs what it needs and calls it.
+(lock, design, the twelve testbench runs, coverage, mutants), the testbench
+in the four-state simulator, synthesis, the flow through placement with a
+check of the placed design, the equivalence check of the placed netlist
+against the RTL, the sign-off command's early run on the placed DEF, the
+floorplan and scan check, the Vt mix, a scan shift through all 20 chains and
+a four-state reset check. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make synth`, `make place`, `make early`, `make equivalence`,
-`make check-floorplan`, `make model` (the Murphi models, outside CI) and
-`make bench`. The build folder is `build/`.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the
+whole sign-off and the project's own checks on the final netlist. Other
+targets: `make synth`, `make place`, `make final`, `make early`,
+`make equivalence`, `make check-floorplan`, `make bench`, `make bench-sim`,
+`make scan-shift`, `make reset-xcheck` and `make model` (the Murphi models,
+outside CI). The build folder is `build/`.
 
 ## Tools
 
