@@ -51,16 +51,21 @@ utl::info FLW 931 "VDD_SNS bumps at [join $::hif_sensor_bumps {, }] um."
 # Rails on M1 and M2, M5 straps over the rails and the SRAMs' M4 supply pins, and a mesh of M8
 # and M9 under the bumps. The M9 straps of each net lie on its bump columns. Offsets give the
 # centre line of the first strap from the core's corner.
+# The SRAMs of the control cluster draw most of the current, 80 um from the nearest VDD bumps
+# once the sensor takes two sites, so VDD has two M8 straps for each one of VSS, and the M5
+# straps are twice as dense and nearly twice as wide. Over the sensor the second VDD strap gives
+# way to the VDD_SNS bars, from which the VSS straps keep their distance.
 set strap 1.6
 set ::hif_m9_width $strap
+set m8_width 1.6
 set m8_pitch 10.8
 set m8_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$m8_pitch / 2.0 - $strap}] -pitch $m8_pitch \
-  -offset $m8_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 4.0 - $m8_width}] -pitch $m8_pitch \
+  -offset $m8_offset -nets {VDD VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$pitch - $strap}] -pitch [expr {2 * $pitch}] \
   -offset [expr {$pitch / 2.0 - $core_left}] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}

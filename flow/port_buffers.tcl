@@ -1,5 +1,5 @@
 # PORT BUFFERS
-# Every input that switches keeps a buffer of its own at the pin. Repairs before the tree took
+# Every input that is read keeps a buffer of its own at the pin. Repairs before the tree took
 # some away, so missing ones are put back, and later steps are told to keep them.
 set_opt_config -keep_port_buffers 1
 set block [ord::get_db_block]
@@ -10,7 +10,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
     continue
   }
   set plain [string map {[ _ ] {}} [$bterm getName]]
