@@ -105,7 +105,7 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(HIF_FLOW_DIR)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(HIF_FLOW_DIR)/shift_hold.tcl
-export POST_DETAIL_ROUTE_TCL = $(HIF_FLOW_DIR)/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(HIF_ROOT)/tools/routed_repair.tcl
 export HIF_ROUTED_HOLD_MARGIN = 5
 
 # FINISHING
