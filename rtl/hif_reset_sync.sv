@@ -19,7 +19,25 @@ module hif_reset_sync (
         end
     end
 
-    // Scan takes the reset straight from the pin
-    assign reset = test_mode ? !reset_n : !second_stage_n;
+    // Scan takes the reset straight from the pin. The selection is made of kit cells: mapped
+    // as free logic it kept a redundant term through which the raw pin reached every register
+    // in function mode, where test_mode is held low.
+    logic test_mode_n;
+    logic selected_n;
+
+    INVx1_ASAP7_75t_L u_test_mode_n (
+        .A(test_mode),
+        .Y(test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_L u_select (
+        .A1(test_mode),
+        .A2(reset_n),
+        .B1(test_mode_n),
+        .B2(second_stage_n),
+        .Y (selected_n)
+    );
+
+    assign reset = !selected_n;
 
 endmodule
