@@ -112,3 +112,42 @@ reason = "header fields that the 4-DW memory write fixes: Type, reserved bits, N
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "fc_tc[2]", "pkt_first"]
 reason = "registers are word aligned; with four classes a credit return goes to class fc_tc modulo 4; the engine counts a write's beats from pkt_len"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through two clk flops; scan takes it straight from the pin with test_mode high"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is asserted at once and released through two pclk flops; scan takes it straight from the pin with test_mode high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.weight_req", "u_regs.table_req", "u_regs.clear_req"]
+reason = "APB requests to the core, each a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.weight_ack_core", "u_regs.table_ack_core", "u_regs.clear_ack_core"]
+reason = "core acknowledges back to APB, each a level held until its request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.error_flags", "u_core_reset.second_stage_n"]
+reason = "sticky error flags and the core's reset state, levels read in STATUS, each flag on its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.weight_bundle", "u_regs.table_write_bundle", "u_regs.table_pba_bundle", "u_regs.table_index_bundle",
+        "u_regs.table_dword_bundle", "u_regs.table_wdata_bundle", "u_regs.clear_bundle"]
+reason = "APB words held from before their request rises until its acknowledge is seen, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.table_rdata_core"]
+reason = "MSI-X table read data loaded in the core in the cycle its acknowledge rises, held until the next request, and taken by APB only on the synchronized acknowledge"
