@@ -29,7 +29,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clean-run
+.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clock-report clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -123,13 +123,30 @@ place-check: $(RESULTS)/3_place.odb
 	tail -1 $(LOGS)/3_place_check.log
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(RESULTS)/3_place.def
+# FLOORPLAN_DEF=... checks another layout of the run, such as the final one.
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $< --config $(ROOT)/flow/config.mk \
 		--outline $(OUTLINE_MK) --netlist $(NETLIST) --lef $(LEFS)
 
 # PLACED TIMING AND CONGESTION
 place-report: $(SYNTH_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# CLOCK TREES ON THE FINAL LAYOUT
+# Insertion delay, skew and clock pin slew for each clock, sign-off mode and corner.
+CLOCK_MODES   ?= func shift
+CLOCK_CORNERS ?= slow typical fast
+
+clock-report: $(SYNTH_RESULTS)
+	rm -f $(REPORTS)/clock_trees.rpt
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=6_clocks_$${mode}_$${corner} \
+			CORNERS=$$corner HIF_CLOCK_MODE=$$mode > /dev/null || { tail -20 $(LOGS)/6_clocks_$${mode}_$${corner}.log; exit 1; }; \
+		grep -h 'FLW-097[56]' $(LOGS)/6_clocks_$${mode}_$${corner}.log >> $(REPORTS)/clock_trees.rpt; \
+	done; done
+	cat $(REPORTS)/clock_trees.rpt
 
 clean-run:
 	rm -rf $(WORK)
