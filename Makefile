@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all bench early check-vt ci signoff clean
+.PHONY: all bench early check-vt check-sensor-supply ci signoff clean
 
 all: place
 
@@ -22,6 +22,13 @@ early: $(RESULTS)/3_place.def
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(NETLIST)
 
+# SENSOR SUPPLY
+# The sign-off IR analysis leaves the voltage at every supply pin in its ir folder.
+IR ?= $(BUILD)/signoff/hif/ir
+
+check-sensor-supply:
+	$(PYTHON) scripts/check_sensor_supply.py --ir $(IR)
+
 ci:
 	bash scripts/ci_checks.sh
 
@@ -35,5 +42,7 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) check-vt NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-sensor-supply || status=1; \
 	exit $$status

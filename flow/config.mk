@@ -25,6 +25,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(HIF_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(HIF_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(HIF_VIEWS)/hif_sensor.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*|hif_sensor
 
 # The platform sets this list after the design's settings, so it is overridden here.
