@@ -29,7 +29,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clock-report clean-run
+.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clock-report handoff clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -147,6 +147,25 @@ clock-report: $(SYNTH_RESULTS)
 		grep -h 'FLW-097[56]' $(LOGS)/6_clocks_$${mode}_$${corner}.log >> $(REPORTS)/clock_trees.rpt; \
 	done; done
 	cat $(REPORTS)/clock_trees.rpt
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints of the final layout, its abstract, and a timing
+# model for each corner.
+HANDOFF ?= $(ROOT)/build/handoff
+
+handoff: $(SYNTH_RESULTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$$corner \
+			CORNERS=$$corner HIF_HANDOFF_DIR=$(HANDOFF) > /dev/null || { tail -20 $(LOGS)/6_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/hif.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/hif.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/hif.spef
+	cp $(SDC) $(HANDOFF)/hif.sdc
+	cp $(VIEWS)/hif_sensor.lef $(VIEWS)/hif_sensor.lib $(ROOT)/flow/pins/* $(HANDOFF)/
+	ls $(HANDOFF)
 
 clean-run:
 	rm -rf $(WORK)
