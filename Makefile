@@ -33,8 +33,9 @@ ci:
 	bash scripts/ci_checks.sh
 
 # FULL SIGN-OFF
-# From a clean checkout: synthesis, the flow to GDS, the whole sign-off, and the project's own
-# checks on the final netlist. Every step runs, and the target fails if any of them failed.
+# From a clean checkout: synthesis, the flow to GDS, the whole sign-off, the project's own
+# checks on the final layout and the hand-off views in build/handoff. Every step runs, and the
+# target fails if any of them failed.
 signoff:
 	$(MAKE) synth final
 	status=0; \
@@ -45,4 +46,5 @@ signoff:
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-sensor-supply || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
