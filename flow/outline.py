@@ -123,6 +123,7 @@ def main():
     if args.write:
         area = lambda box: " ".join(f"{value:.3f}" for value in box)
         Path(args.write).write_text(
+            "# Written by flow/outline.py (make outline)\n"
             f"# {Path(args.netlist).name}: {cell_count} cells of {cell_area:.0f} um2, macros {macro_area:.0f} um2,"
             f" utilization {args.utilization:.0%} at {args.aspect:g}:1\n"
             f"export DIE_AREA  = {area(die)}\n"

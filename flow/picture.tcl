@@ -20,4 +20,7 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.25 {*}$options $::env(HIF_IMAGE)
+# About 1,000 pixels across the strip
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 1000.0}]
+save_image -resolution $resolution {*}$options $::env(HIF_IMAGE)

@@ -26,10 +26,15 @@ proc ::hif_driver {net} {
   return NULL
 }
 
-# True when buffers alone lead back from the instance to the clk port.
+# True when buffers and an even number of inverters alone lead back from the instance's output
+# to the clk port, so that it carries the clock itself.
 proc ::hif_on_free_tree {inst} {
+  set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match *INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]
@@ -38,7 +43,7 @@ proc ::hif_on_free_tree {inst} {
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "clk"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver [::hif_driver $net]
