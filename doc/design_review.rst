@@ -107,9 +107,9 @@ section Protocol models), each checked in the testbench run named with it.
        middle third). Each 32-byte half
        is rotated locally, and one cross stage of 512 wires spans the strip.
      - run p3 (macro and sensor positions, cross stage timed with every path
-       at +42.2 ps or better with ideal clocks, an estimate). Its trial route
-       overflows by 1,425 tracks at the middle of the south edge, which
-       routing must still clear.
+       at +42.2 ps or better with ideal clocks, an estimate), and run r3,
+       routed on the frozen outline with no edge over its tracks, 0 router
+       violations and setup met at +25.8 ps (an estimate).
    * - R10
      - The sensor's 2 % was judged on ``VDD_SNS`` alone, while sign-off lets
        VSS rise 21 mV, more than the sensor's whole 14 mV.
@@ -117,7 +117,8 @@ section Protocol models), each checked in the testbench run named with it.
      - A project script holds the ``VDD_SNS`` drop plus the VSS rise at the
        sensor's pins to 14 mV. The sensor's supply bumps take the two VDD
        sites of the bump column that it is centred on.
-     - IR run with the bump sources and project IR script, not yet run
+     - runs r1 to r3 with the bump sources and the sensor supply script
+       (run r3: 2.02 mV drop plus 10.54 mV rise, 12.56 mV, an estimate)
    * - C1
      - Arrival tags wrapped while a class without credits held an old write.
        After enough writes of other classes the old write looked later than a
@@ -255,9 +256,9 @@ and its findings are rows F1 to F9.
        the specification's sheet-resistance model the core VDD drop there
        comes to about 26 mV against 21 mV.
      - medium, the core rail can miss its IR limit at the sensor
-     - Open until the IR run. If it confirms the drop, core VDD straps
-       flanking the sensor column or wider M8 straps.
-     - IR run, planned
+     - Run r1 confirmed it (6.0 %). VDD now has two M8 straps for each VSS
+       strap, and the M5 straps are denser and wider.
+     - runs r1 and r3 (VDD 6.03 % and 2.47 %, estimates)
    * - F8
      - The cluster tally counted the two completion memories side by side
        and gave the MSI-X table a channel of its own, 244 um in all against

@@ -61,9 +61,9 @@ classes  cells   area um²   run
 8        61,853  10,095     s2
 =======  ======  =========  ====
 
-So ``NUM_CLASSES`` = 4. The netlist of commit 331a7ae, which fixed the
-outline (run p3), has 48,604 cells and 8,196 um² of cells. These counts are
-taken before placement, clock tree and repair, which add buffers.
+So ``NUM_CLASSES`` = 4. The netlist of the frozen RTL (commit 36179d8) has
+50,014 cells and 8,362 um² of cells. These counts are taken before placement,
+clock tree and repair, which add buffers.
 
 
 Pipeline
@@ -319,7 +319,10 @@ Resets
 Each domain has its own synchronizer (asynchronous assertion, synchronous
 release in two stages). Units use the synchronizer output as a synchronous
 reset, because the scan flops have no asynchronous reset. ``test_mode``
-bypasses the synchronizers.
+bypasses the synchronizers. The bypass selection is built from an AO22 and
+an inverter of the kit inside the synchronizer. Synthesis left free had
+mapped it with a redundant term through which ``rst_n`` reached every
+register even with ``test_mode`` held low.
 
 Core reset alone (``rst_n``)
   ``pkt_ready``, ``tx_valid`` and ``fc_ready`` are forced low by the
@@ -422,11 +425,25 @@ Floorplan
 The outline follows from the synthesized netlist at 46 % utilization,
 counting cells, taps and macros, at 4:1. Before synthesis we planned with
 22,090 um² of macros and sensor and about 9,500 um² of cells (about 50,000
-cells), which gave about 520 x 130 um. The four-class netlist of commit
-331a7ae (48,604 cells, 8,196 um²) gives a die of 517.7 x 131.5 um with a
-core of 515.5 x 129.3 um (run p3). It is fixed from here on. Utilization is
-46.0 % at the start and 48.7 % after placement. These figures rest on the
-SRAMs' abstract views and are estimates.
+cells), which gave about 520 x 130 um. The trial netlist of commit 331a7ae
+(48,604 cells, 8,196 um²) gave a die of 517.7 x 131.5 um (run p3), on which
+the positions below were worked out. At RTL freeze the netlist of commit
+36179d8 (50,014 cells, 8,362 um²) sets the outline, which never grows after
+this:
+
+==========  ================================  ============
+outline     size (um)                         area (um²)
+==========  ================================  ============
+die         519.426 x 131.760                 68,440
+core        517.266 x 129.600 from (1.080,    67,038
+            1.080)
+==========  ================================  ============
+
+Utilization is 46.0 % at the start and 50.8 % after routing (run r3). The
+frozen outline is 1.7 um wider and 0.3 um taller than that of run p3, which
+moves the macros by at most 1.7 um in x and 0.15 um in y. The sensor keeps
+its place on the bump column. These figures rest on the SRAMs' abstract
+views and are estimates.
 
 Macro list (sizes from the kit's abstracts):
 
@@ -542,6 +559,12 @@ the strip so that port registers on both long edges lie within 30 ps of the
 mean arrival, which the port budgets are taken against. Clock slew at
 register pins is at most 60 ps at TT.
 
+On the final layout of run r3 the ``clk`` tree has an insertion delay of
+314 ps at SS, 238 ps at TT and 194 ps at FF over its 16,373 registers, with
+a spread of 46, 37 and 32 ps. Port registers lie within 23 ps of the mean
+at every corner, and clock slew at register pins reaches 24.5 ps at TT.
+``make clock-report`` gives these figures for each clock, mode and corner.
+
 SRAM clock pins are clocked about 60 ps early. This covers most of the SRAMs'
 50 ps hold at SS and TT. The early arrival shrinks to 30 to 45 ps at FF, so we
 leave room beside the SRAM pins for hold buffers.
@@ -571,9 +594,13 @@ there. The two sites of the middle VDD column nearest the sensor (x = 260,
 y = 60 and 100 um) feed ``VDD_SNS``, and the core mesh is built around them.
 That leaves 19 VDD and 18 VSS bumps.
 
-Straps. M5 straps are 0.12 um wide at a 5.4 um pitch per net. M8 straps are
-1.6 um wide at a 10.8 um pitch per net, so each net has 15 % of the layer.
-M9 straps lie on the bump columns of their net.
+Straps. As first planned, M5 straps were 0.12 um wide at a 5.4 um pitch per
+net, and M8 straps 1.6 um wide at a 10.8 um pitch per net, so that each net
+had 15 % of the layer. M9 straps lie on the bump columns of their net. The
+IR run on that grid (run r1) confirmed the VDD risk beside the sensor column
+described below, with 6.0 % of drop. The grid as built has M5 straps of
+0.216 um at a 2.7 um pitch per net and two 1.6 um M8 VDD straps for each M8
+VSS strap in every 10.8 um, so VDD has 30 % of M8 and VSS 15 %.
 
 Currents. The SRAMs draw 64 mW (4 mW per 256x128, 2 mW for each other), the
 cells about 45 mW and the sensor 0.5 mW from its own supply. The core draws
@@ -614,23 +641,31 @@ sensor stands midway between the VSS columns at 220 and 300 um, where the
 core's VSS rises by up to 13.7 mV on the same count, so the sum comes to
 about 14.7 mV against 14 mV.
 
-The sensor column also weakens the core's VDD grid, and we carry that as a
-risk, open until the IR run. The two sites of the middle VDD column feed
+The sensor column also weakens the core's VDD grid. The two sites of the middle VDD column feed
 ``VDD_SNS``, and the sensor's M8 bars take the place of the core's M8 VDD
 straps over it, so core cells beside the sensor column draw VDD along M8
 from the columns at 180 and 340 um, twice as far as elsewhere. The table's
 VDD figures hold away from that column only. On this model the core VDD
 drop beside the sensor comes to about 26 mV against 21 mV (Design review,
-row F7). The remedy, if the IR run confirms it, is core VDD straps flanking
-the sensor column or wider M8 straps.
+row F7). Run r1 confirmed it with 6.0 % of drop there, and the grid as built
+gives VDD two M8 straps for each one of VSS.
 
-The misses rest on M7's sheet resistance and on the densest current at the
-worst point, and the IR run, which has not been run yet, decides. If it
-confirms them, the M8 straps must widen. Straps of 2.2 um (20 % of the layer
-per net) bring the VSS rise and the sensor's sum within their limits on
-paper. Sign-off judges 3 % on every net, so a project script holds the sum
-of the ``VDD_SNS`` drop and the VSS rise at the sensor's pins to 14 mV from
-the IR report's voltages.
+The figures above were the plan, on M7's sheet resistance and the densest
+current at the worst point. Sign-off judges 3 % on every net, so a project
+script holds the sum of the ``VDD_SNS`` drop and the VSS rise at the
+sensor's pins to 14 mV from the IR report's voltages.
+
+Results on the grid as built (run r3, static, fed only at the bumps,
+estimates):
+
+==========================  ==================  ================================
+net                         worst               where
+==========================  ==================  ================================
+VDD drop                    2.47 % (17.3 mV)    window memories beside the sensor
+VSS rise                    2.09 % (14.6 mV)    west buffer memories
+``VDD_SNS`` drop            0.29 % (2.02 mV)    sensor
+sensor pins, drop and rise  12.56 mV            limit 14 mV
+==========================  ==================  ================================
 
 
 Scan
@@ -737,6 +772,20 @@ run. There one class at a time has its returns held for 400 of every 600
 cycles while three classes stream, and the run checks that nothing is lost
 and that the input never refuses beats for two cycles in a row while the
 buffer has room.
+
+Sign-off's mutant check runs on these runs. Two mutants survive (run r3):
+
+- Mutant 21 inverts ``deferred_write_ahead`` in the completion unit's
+  request. An interrupt released from its pending bit then leaves one
+  cycle later, and a table write that lands in that cycle acts on it. The
+  ports see the trace of an engine whose table write landed one cycle
+  later, which the interface allows, so no port test can tell them apart.
+- Mutant 98 holds ``table_start`` at 1 on the table word's select, so the
+  word is loaded again in every cycle. It is read only while an access runs,
+  and its inputs do not change then, so the mutant is equivalent.
+
+A run that sweeps a table write across a pending interrupt's release, and
+accepts both outcomes, is not in the testbench.
 
 
 Protocol models
@@ -873,29 +922,39 @@ What they leave out:
   APB access
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 36179d8, with the outline given under Floorplan
+(die 519.426 x 131.760 um, 68,440 um², core 517.266 x 129.600 um). The
+outline never grows after this. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+
 Figures from later runs
 -----------------------
 
-Only the rows with a source that has run carry a figure. Figures that rest
-on the SRAMs' abstract views are estimates.
+Figures that rest on the SRAMs' abstract views are estimates. Timing is the
+sign-off command's on the routed layout, over both modes.
 
 ==================================  ======================================  ====================
 figure                              value                                   source
 ==================================  ======================================  ====================
 cells, 4, 6 and 8 classes           49,342, 54,903 and 61,853               runs s3, s4, s2
 ``NUM_CLASSES`` for the hand-off    4                                       runs s2, s3, s4
-cells of the placed netlist         48,604 (commit 331a7ae)                 run p3
-outline                             517.7 x 131.5 um die, 46.0 % at the     run p3
-                                    start, 48.7 % placed (estimate)
-flops and chain length              16,223 flops in 20 chains of 811 to     run p3
-                                    812
-placed timing at SS, ideal clocks   WNS +42.2 ps, TNS 0, every path of      run p3
-                                    the rotator and the link-table loop
-                                    included (estimate)
-trial global route                  1,425 tracks of overflow, worst at      run p3
-                                    (345, 16) um (estimate)
-clock tree, routing, hold at FF     not yet run
-static IR drop, sensor sum          not yet run                             IR run
+cells of the frozen netlist         50,014 (commit 36179d8)                 run r3
+outline                             519.4 x 131.8 um die, 46.0 % at the     run r3
+                                    start, 50.8 % routed (estimate)
+flops and chain length              16,573 scan flops in 20 chains of 828   run r3
+                                    to 829
+setup at SS                         +25.8 ps, TNS 0 (estimate)              run r3
+hold at FF                          +9.5 ps (estimate)                      run r3
+global route, detailed route        no edge over its tracks, 0 violations   run r3
+static IR drop                      VDD 2.47 %, VSS 2.09 %, ``VDD_SNS``     run r3
+                                    0.29 % (estimate)
+sensor pins, drop and rise          12.56 mV (estimate)                     run r3
+power, workload at TT               163.1 mW (estimate)                     run r3
+sign-off verdict                    SIGNOFF PASS                            run r3
 sustained beats per cycle           1.0000 at four classes                  testbench,
                                                                             ``+test=workload``
 release latency (cycles)            8                                       testbench,

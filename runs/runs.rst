@@ -6,7 +6,8 @@ One row for each run that decided something. Slack is at the slow corner
 derates and 30 ps of uncertainty, and ideal clocks before the tree.
 Overflow is that of a trial global route on the placed design. Area is the
 standard-cell area of the synthesized netlist for the synthesis and placement
-runs, and of the routed netlist for run r1. DRC counts markers of rules that
+runs, and of the routed netlist from run r1 on. From run r1 on, slack is the
+sign-off command's worst over both modes, and hold is at FF. DRC counts markers of rules that
 stock blocks do not break. Figures that involve the
 SRAMs rest on their abstract models and are estimates.
 
@@ -22,9 +23,19 @@ p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10
 p3   331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
 p4   ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
 r1   0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
+r8   2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
+r2   d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
+r3   459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
 committed versions differ in fixes found by the bench, not in structure.
 
 [2] The synthesis tool's own layout estimate.
+
+[3] No edge over its tracks after the last global route. Up to 109 edges
+stand over the router's adjusted capacity, which keeps room for detailed
+routing, and detailed routing ends with 0 violations.
+
+Run r8 is route8 in the record r3_signoff_pass.rst, which also covers runs
+r2 and r3.
