@@ -81,3 +81,31 @@ Scan
 Twenty chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge,
 with ``scan_en`` and ``test_mode`` high in shift. Both clocks run at 10 ns in
 shift. ``test_mode`` also bypasses the reset synchronizers.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout to ``build/handoff/``:
+
+=====================  =========================================================
+file                   contents
+=====================  =========================================================
+``hif.gds``            routed and merged layout, SRAMs and sensor as abstracts
+``hif.v``              final netlist, with scan, clock tree and repair cells
+``hif.spef``           parasitics of the final layout
+``hif.sdc``            constraints of both modes (``HIF_MODE`` = func or shift)
+``hif.lef``            abstract of the block, pins and obstructions
+``hif_slow.lib``       timing model at SS, function mode
+``hif_typical.lib``    timing model at TT, function mode
+``hif_fast.lib``       timing model at FF, function mode
+``hif_sensor.*``       the sensor's abstract and timing view
+``north.txt``          pin order of the north edge
+``south.txt``          pin order of the south edge
+=====================  =========================================================
+
+Each timing model is written in a session of its own with one corner
+loaded, with ideal drivers on the inputs, so the top times its own drivers.
+The SRAM timing in the models rests on the abstract SRAM views and is an
+estimate. The block's static IR drop (2.47 % on VDD, run r3, an estimate)
+adds to the top's own, and the two must share the 3 % limit.
