@@ -26,6 +26,7 @@ r1   0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11
 r8   2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
 r2   d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
 r3   459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
+rel  e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -39,3 +40,8 @@ routing, and detailed routing ends with 0 violations.
 
 Run r8 is route8 in the record r3_signoff_pass.rst, which also covers runs
 r2 and r3.
+
+[4] ``make signoff`` on a clean checkout, with an empty build folder: the
+final DEF equals that of run r3 byte for byte, the sign-off gives SIGNOFF
+PASS with its record check at 20 of 20 figures, and the project's own checks
+and the hand-off views pass. It took 26 minutes.
