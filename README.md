@@ -39,10 +39,11 @@ specification, section Testbench).
 | clock-domain crossings | every one listed with its scheme | pass, 0 unlisted | r3 |
 | power (workload, TT) | | 163.1 mW (estimate) | r3 |
 
-A `make signoff` from a clean checkout (run rel) rebuilt the same final
-layout byte for byte and passed again. Run r3 is the layout of commit 459f602, which froze the outline, with the
-netlist of the frozen RTL (commit 36179d8). Its record is [runs/r3_signoff_pass.rst](runs/r3_signoff_pass.rst).
-Figures that involve the SRAMs rest on their abstract models and are
+Run r3 is the layout of commit 459f602, which froze the outline, with the
+netlist of the frozen RTL (commit 36179d8). Its record is
+[runs/r3_signoff_pass.rst](runs/r3_signoff_pass.rst). A `make signoff` from
+a clean checkout (run rel) rebuilt the same final layout byte for byte and
+passed again. Figures that involve the SRAMs rest on their abstract models and are
 estimates. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Building and testing
