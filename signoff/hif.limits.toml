@@ -90,3 +90,8 @@ min = 1.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 46% starting utilization of the frozen netlist, die 519.426 x 131.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 68440
