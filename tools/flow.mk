@@ -2,6 +2,7 @@ ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME   ?= /opt/orfs/flow
 LAYPNR      ?= /usr/local/bin/laypnr
 OPENROAD    ?= openroad
+KLAYOUT     ?= klayout
 PYTHON      ?= python3
 
 RUN         ?= main
@@ -29,7 +30,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final gds pictures outline place-def place-netlist place-report place-check check-floorplan clock-report handoff clean-run
+.PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff update-handoff clean-run
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -108,7 +109,15 @@ $(REPORTS)/5_1_congestion.png: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/scripts/congestion_map.py --report $(REPORTS)/congestion_post_shift_hold.rpt \
 		--def $< --lef $(MACRO_LEFS) --out $@
 
-pictures: $(REPORTS)/6_final.png $(REPORTS)/5_1_congestion.png
+# LAYOUT OVERVIEW
+# Macros by unit, the sensor's keep-out and the pins of each bus, over a shade of cell density.
+$(REPORTS)/6_overview.png: $(RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r $(ROOT)/scripts/overview_picture.py \
+		-rd def_file=$< -rd lef_files="$(LEFS)" -rd image_file=$@ > $(LOGS)/6_overview_picture.log
+
+overview: $(REPORTS)/6_overview.png
+
+pictures: $(REPORTS)/6_final.png $(REPORTS)/5_1_congestion.png $(REPORTS)/6_overview.png
 
 # PLACED NETLIST, for the equivalence check
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
@@ -149,23 +158,47 @@ clock-report: $(SYNTH_RESULTS)
 	cat $(REPORTS)/clock_trees.rpt
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of the final layout, its abstract, and a timing
-# model for each corner.
-HANDOFF ?= $(ROOT)/build/handoff
+# GDS, netlist and parasitics of the final layout; its abstract; stand-alone constraints for each
+# mode; and a timing model for each mode and corner, each written in a session of its own.
+# HANDOFF_DRIVER=1 writes the models with the inputs' driving cells left in.
+HANDOFF         ?= $(ROOT)/build/handoff
+HANDOFF_WORK     = $(HANDOFF)/work
+HANDOFF_MODES   ?= func shift
+HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_DRIVER  ?= 0
+HANDOFF_RUN      = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl HIF_HANDOFF_DIR=$(HANDOFF) \
+	HIF_HANDOFF_WORK=$(HANDOFF_WORK) HIF_HANDOFF_DRIVER=$(HANDOFF_DRIVER)
+COMMITTED_VIEWS ?= $(ROOT)/handoff
 
 handoff: $(SYNTH_RESULTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in slow typical fast; do \
-		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$$corner \
-			CORNERS=$$corner HIF_HANDOFF_DIR=$(HANDOFF) > /dev/null || { tail -20 $(LOGS)/6_handoff_$$corner.log; exit 1; }; \
+	mkdir -p $(HANDOFF_WORK)
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$$mode HIF_HANDOFF_STEP=constraints HIF_HANDOFF_MODE=$$mode \
+			CORNERS='$(HANDOFF_CORNERS)' > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
+		$(PYTHON) $(ROOT)/scripts/handoff_views.py sdc --raw $(HANDOFF_WORK)/hif_$$mode.sdc --source $(SDC) \
+			--mode $$mode --out $(HANDOFF)/hif_$$mode.sdc || exit 1; \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$${mode}_$$corner HIF_HANDOFF_STEP=views HIF_HANDOFF_MODE=$$mode \
+				CORNERS=$$corner > /dev/null || { tail -20 $(LOGS)/6_handoff_$${mode}_$$corner.log; exit 1; }; \
+			$(PYTHON) $(ROOT)/scripts/handoff_views.py lib --raw $(HANDOFF_WORK)/hif_$${mode}_$$corner.lib \
+				--out $(HANDOFF)/hif_$${mode}_$$corner.lib || exit 1; \
+			cat $(HANDOFF_WORK)/latency_$${mode}_$$corner.txt >> $(HANDOFF)/hif_port_latency.txt; \
+		done; \
 	done
+	$(PYTHON) $(ROOT)/scripts/handoff_views.py lef --raw $(HANDOFF_WORK)/hif.lef --out $(HANDOFF)/hif.lef \
+		--config $(ROOT)/flow/config.mk
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/hif.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/hif.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/hif.spef
-	cp $(SDC) $(HANDOFF)/hif.sdc
 	cp $(VIEWS)/hif_sensor.lef $(VIEWS)/hif_sensor.lib $(ROOT)/flow/pins/* $(HANDOFF)/
+	cat $(HANDOFF)/hif_port_latency.txt
 	ls $(HANDOFF)
+
+# The abstract, models and constraints are committed, and sign-off checks them against a rebuild.
+update-handoff:
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(HANDOFF)/hif.lef $(HANDOFF)/hif_func.sdc $(HANDOFF)/hif_shift.sdc $(HANDOFF)/hif_*_*.lib $(COMMITTED_VIEWS)/
 
 clean-run:
 	rm -rf $(WORK)
