@@ -59,12 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seeds=3",
       "+test=credits",
       "+test=order",
+      "+test=held",
       "+test=msix",
+      "+test=table_sweep",
       "+test=full",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb",

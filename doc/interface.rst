@@ -295,8 +295,19 @@ APB write to a vector's table entry,   The write takes effect in the core in one
 interrupt for that vector at the       table and the held interrupt alike, also while the table
 queue head or sent from its pending    read that loads the head is in flight. A write in core
 bit                                    cycle *T* counts for grants from cycle *T* + 1 on. The
-                                       interrupt is sent with the values it finds at its grant.
-                                       At the ports this gives the two rules above.
+                                       interrupt is sent with the values it finds at its grant,
+                                       so its TLP carries either the written word or the one
+                                       before it. It carries the written word if the write
+                                       completed before the interrupt was due. An interrupt sent
+                                       from its pending bit counts as due once the write that
+                                       cleared its mask has started and class 0 has the credits
+                                       for it.
+APB writes to several words of a       The grant takes the whole entry at one instant. The TLP
+vector's entry, interrupt for that     carries the entry as it stood after the first few of the
+vector granted meanwhile               writes in their order, from none to all of them. Old and
+                                       new words can therefore be mixed, but a word is new only
+                                       if every word written before it is new as well. Software
+                                       masks the vector while it rewrites it to avoid the mix.
 APB write setting a mask, interrupt    The interrupt is withdrawn with its pending bit set, unless
 for that vector released, waiting for  it was granted before the write took effect in the core.
 credits or sent from its pending bit   A granted interrupt is sent even if ``tx_ready`` holds it

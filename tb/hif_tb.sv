@@ -113,6 +113,7 @@ module hif_tb;
   bit checks_on = 1'b0;
   string test_name = "workload";
   int unsigned seed_value = 1;
+  int seed_count = 1;  // random runs this many seeds from seed_value on
   localparam int DROP_MARGIN = 60;
   localparam int FC_READY_CYCLES = 8;
   localparam int APB_TIMEOUT = 100;
@@ -125,6 +126,7 @@ module hif_tb;
   longint out_tlps_total = 0;
   longint class_tlps[MAX_CLASSES];
   longint class_beats[MAX_CLASSES];
+  longint class_in_beats[MAX_CLASSES];
   longint release_tlps_total = 0;
   longint pending_tlps_total = 0;
   longint reserved_total = 0;
@@ -176,6 +178,7 @@ module hif_tb;
     for (int c = 0; c < MAX_CLASSES; c++) begin
       class_tlps[c] = 0;
       class_beats[c] = 0;
+      class_in_beats[c] = 0;
       granted_ph[c] = 0;
       granted_pd[c] = 0;
       used_ph[c] = 0;
@@ -234,6 +237,7 @@ module hif_tb;
   int return_delay_min = 16;
   int return_delay_max = 48;
   int fc_idle_percent = 0;
+  realtime return_time[MAX_CLASSES];  // last credit return taken, per class
   int fc_next_class = 0;
   int fc_returns = 0;
   bit fc_busy = 1'b0;
@@ -293,6 +297,7 @@ module hif_tb;
     tlp.arrival = write.arrival;
     tlp.accept_cycle = cycle;
     tlp.last_retire = -1;
+    tlp.due_time = $realtime;
     tlp.from_pending = 1'b0;
     if (write.kind == KIND_COMPLETION) begin
       tlp.start = write.addr;
@@ -334,6 +339,7 @@ module hif_tb;
       in_beat = 0;
     end
     for (int k = 0; k < BEAT_BYTES; k++) in_write.payload.push_back(pkt_data[8*k +: 8]);
+    class_in_beats[class_of(int'(in_write.tc))]++;
     in_beat++;
     if (in_beat == in_write.beats) begin
       complete_write(in_write);
@@ -349,12 +355,42 @@ module hif_tb;
     return 1'b1;
   endfunction
 
+  // TABLE WRITES AGAINST A RELEASE
+  // While the table sweep rewrites a vector, a TLP for it may carry each word's value from
+  // before or after its write. Each word is taken as the TLP on tx_ shows it when it is one of
+  // the two, and the sweep judges the combination afterwards.
+  int race_vector = -1;
+  logic [31:0] race_old[3];
+  logic [31:0] race_new[3];
+  int race_tlps = 0;
+  logic [31:0] race_shown[3];
+  realtime race_due = 0.0;
+
+  function automatic logic [31:0] race_word(int word, logic [31:0] shown);
+    return (shown == race_new[word]) ? race_new[word] : race_old[word];
+  endfunction
+
   function automatic void resolve_vector(tlp_item tlp);
-    tlp.start = table_address[tlp.vector] & ~64'h3;
+    logic [63:0] addr = table_address[tlp.vector] & ~64'h3;
+    logic [31:0] data = table_data[tlp.vector];
+    if (int'(tlp.vector) == race_vector) begin
+      addr = {race_word(1, tx_hdr[95:64]), race_word(0, tx_hdr[127:96])};
+      data = race_word(2, tx_data[8 * int'(addr[5:0]) +: 32]);
+    end
+    tlp.start = addr;
     tlp.size = 4;
     tlp.bytes = new[4];
-    for (int k = 0; k < 4; k++) tlp.bytes[k] = table_data[tlp.vector][8*k +: 8];
+    for (int k = 0; k < 4; k++) tlp.bytes[k] = data[8*k +: 8];
     if (tlp.from_pending) tlp.tc = 3'd0;
+  endfunction
+
+  function automatic void race_seen(tlp_item tlp);
+    logic [31:0] data;
+    if (tlp == null || tlp.kind != KIND_INTERRUPT || int'(tlp.vector) != race_vector) return;
+    for (int k = 0; k < 4; k++) data[8*k +: 8] = tlp.bytes[k];
+    race_tlps++;
+    race_shown = '{tlp.start[31:0], tlp.start[63:32], data};
+    race_due = tlp.due_time;
   endfunction
 
   function automatic void pop_release();
@@ -371,7 +407,10 @@ module hif_tb;
     unretired.delete(write.arrival);
     write.retire_cycle = cycle;
     foreach (release_queue[k]) begin
-      if (release_queue[k].arrival > write.arrival) release_queue[k].last_retire = cycle;
+      if (release_queue[k].arrival > write.arrival) begin
+        release_queue[k].last_retire = cycle;
+        release_queue[k].due_time = $realtime;
+      end
     end
   endfunction
 
@@ -487,6 +526,7 @@ module hif_tb;
           $sformatf("class %0d data credits overrun: used %0d of %0d granted", traffic,
                     used_pd[traffic], granted_pd[traffic]));
     tlp = match_tlp(header);
+    race_seen(tlp);
     out_beat = 0;
     out_tlp = tlp;
     out_open = (tlp != null);
@@ -651,6 +691,7 @@ module hif_tb;
       int traffic = class_of(int'(fc_tc));
       granted_ph[traffic] += fc_ph;
       granted_pd[traffic] += fc_pd;
+      return_time[traffic] = $realtime;
       if (first_fc_ready_cycle < 0) first_fc_transfer = 1'b1;
       fc_busy = 1'b0;
       fc_valid <= 1'b0;
@@ -870,6 +911,86 @@ module hif_tb;
     room_refused = refused;
   endfunction
 
+  // INPUT AND OUTPUT WHILE A CLASS IS HELD
+  // A class without credits sends nothing, so every beat of it that the input took is still in
+  // the buffer. A cycle has room while those beats, plus a reserve for the beats of the other
+  // classes between their write and the release of their slot, fit in the buffer. Cycles are
+  // counted in windows by the held class's share of the buffer, the cycles without room last.
+  localparam int BUFFER_BEATS = 2 * BANK_LINES;
+  localparam int ROUND_TRIP_ROOM = 64;
+  localparam int HELD_WINDOWS = 4;
+
+  bit held_watch = 1'b0;
+  int held_traffic = 0;
+  longint held_base = 0;
+  longint held_level = 0;
+  longint held_first_refusal = -1;  // held beats staged when the input first refused with room
+  longint other_base = 0;
+  longint other_last_in = 0;
+  longint other_last_out = 0;
+  longint held_cycles[HELD_WINDOWS + 1];
+  longint held_offered[HELD_WINDOWS + 1];
+  longint held_taken[HELD_WINDOWS + 1];
+  longint held_in[HELD_WINDOWS + 1];
+  longint other_in[HELD_WINDOWS + 1];
+  longint other_out[HELD_WINDOWS + 1];
+  longint other_peak[HELD_WINDOWS + 1];
+
+  function automatic longint other_beats(bit output_side);
+    longint total = 0;
+    for (int c = 0; c < num_classes; c++)
+      if (c != held_traffic) total += output_side ? class_beats[c] : class_in_beats[c];
+    return total;
+  endfunction
+
+  function automatic void held_start();
+    for (int w = 0; w <= HELD_WINDOWS; w++) begin
+      held_cycles[w] = 0;
+      held_offered[w] = 0;
+      held_taken[w] = 0;
+      held_in[w] = 0;
+      other_in[w] = 0;
+      other_out[w] = 0;
+      other_peak[w] = 0;
+    end
+    held_base = class_in_beats[held_traffic] - class_beats[held_traffic];
+    held_level = 0;
+    held_first_refusal = -1;
+    other_last_in = other_beats(1'b0);
+    other_last_out = other_beats(1'b1);
+    other_base = other_last_in - other_last_out;
+  endfunction
+
+  function automatic bit held_room(longint level);
+    return level + ROUND_TRIP_ROOM <= BUFFER_BEATS;
+  endfunction
+
+  // The window is chosen by the level before this cycle's transfer
+  function automatic void held_step();
+    int window;
+    longint level;
+    longint in_now;
+    longint out_now;
+    if (!held_watch) return;
+    window = held_room(held_level) ? int'(held_level * HELD_WINDOWS / BUFFER_BEATS) : HELD_WINDOWS;
+    level = class_in_beats[held_traffic] - class_beats[held_traffic] - held_base;
+    in_now = other_beats(1'b0);
+    out_now = other_beats(1'b1);
+    held_cycles[window]++;
+    if (pkt_valid === 1'b1) begin
+      held_offered[window]++;
+      if (pkt_ready === 1'b1) held_taken[window]++;
+      else if (window < HELD_WINDOWS && held_first_refusal < 0) held_first_refusal = held_level;
+    end
+    held_in[window] += level - held_level;
+    other_in[window] += in_now - other_last_in;
+    other_out[window] += out_now - other_last_out;
+    if (in_now - out_now - other_base > other_peak[window]) other_peak[window] = in_now - out_now - other_base;
+    held_level = level;
+    other_last_in = in_now;
+    other_last_out = out_now;
+  endfunction
+
   // MAIN CLOCK PROCESS
   always @(posedge clk) begin
     cycle++;
@@ -882,6 +1003,7 @@ module hif_tb;
       model_tick();
       drain_step();
       room_step();
+      held_step();
     end
     controller_step();
     driver_step();
@@ -1391,6 +1513,7 @@ module hif_tb;
   localparam int STREAM_ALIGNED = 0;
   localparam int STREAM_UNALIGNED_KB = 1;
   localparam int STREAM_MIXED = 2;
+  localparam int STREAM_HELD = 3;
 
   bit stream_on = 1'b0;
   int stream_mode = STREAM_ALIGNED;
@@ -1408,6 +1531,25 @@ module hif_tb;
   int stream_depth = 4;
   int stream_next_class = 0;
   bit stream_alternate = 1'b0;
+  int stream_held_percent = 25;      // chance of a held write, when no pattern is set
+  int stream_held_period = 0;        // else one held write in every period of writes
+  int stream_held_phase = 0;
+  int stream_held_beats = 0;         // beats of a held write, 0 for 2 to 5
+  int stream_other_beats = 0;        // beats of the others' writes, 0 for 2 to 5
+  send_item held_items[$];
+
+  // A held write of 2 to 5 beats is 128 to 320 bytes, at an aligned or unaligned address
+  function automatic send_item held_write();
+    int traffic = tc_in_class(held_traffic);
+    int beats = (stream_held_beats > 0) ? stream_held_beats : draw::range(2, 5);
+    int shortest = (64 * (beats - 1) + 1 > 128) ? 64 * (beats - 1) + 1 : 128;
+    logic [63:0] addr;
+    if (beats == 1 || draw::chance(50)) return stimulus::aligned_write(traffic, beats, draw::chance(25));
+    addr = stimulus::region_address(REGION_DATA);
+    addr[11:0] = 12'(draw::word());
+    if (addr[5:0] == 6'd0) addr[2] = 1'b1;
+    return stimulus::data_write(traffic, addr, draw::range(shortest, 64 * beats));
+  endfunction
 
   function automatic int stream_tc();
     int traffic;
@@ -1428,7 +1570,20 @@ module hif_tb;
     int pick = draw::range(0, 99);
     send_item item;
     logic [63:0] addr;
-    if (stream_mode == STREAM_ALIGNED)
+    if (stream_mode == STREAM_HELD) begin
+      bit held = draw::chance(stream_held_percent);
+      if (stream_held_period > 0) begin
+        stream_held_phase = (stream_held_phase + 1) % stream_held_period;
+        held = (stream_held_phase == 0);
+      end
+      if (held) begin
+        item = held_write();
+        held_items.push_back(item);
+        return item;
+      end
+      if (stream_other_beats > 0) return stimulus::aligned_write(traffic, stream_other_beats, draw::chance(stream_cross_percent));
+    end
+    if (stream_mode == STREAM_ALIGNED || stream_mode == STREAM_HELD)
       return stimulus::aligned_write(traffic, draw::range(stream_min_beats, stream_max_beats), draw::chance(stream_cross_percent));
     if (stream_mode == STREAM_UNALIGNED_KB) begin
       addr = stimulus::region_address(REGION_DATA);
@@ -2041,6 +2196,158 @@ module hif_tb;
     stream_max_beats = 5;
   endtask
 
+  // HELD CLASS
+  // One class without credits gets a share of the input until the buffer is full, while the
+  // other classes stream with credits to spare. With writes of 128 bytes or more the input must
+  // take a beat in every cycle with room, and the others' beats must leave at the rate at which
+  // a full-rate input brings them, less the reserve. One-beat writes are below the throughput
+  // target, so those trials are reported and not judged. Held and other writes come in random
+  // order, or in a fixed pattern of one held write in every few writes.
+  typedef struct {
+    int percent;
+    int period;
+    int held_beats;
+    int other_beats;
+  } held_mix_t;
+
+  localparam int HELD_TRIALS = 14;
+
+  function automatic held_mix_t held_mix(int trial);
+    case (trial)
+      0: return '{20, 0, 0, 0};
+      1: return '{25, 0, 0, 0};
+      2: return '{30, 0, 0, 0};
+      3: return '{35, 0, 0, 0};
+      4: return '{0, 2, 2, 2};
+      5: return '{0, 3, 2, 2};
+      6: return '{0, 4, 2, 5};
+      7: return '{0, 3, 3, 2};
+      8: return '{0, 4, 3, 4};
+      9: return '{0, 2, 3, 5};
+      10: return '{40, 0, 1, 0};
+      11: return '{60, 0, 1, 0};
+      12: return '{0, 2, 1, 2};
+      default: return '{0, 3, 1, 3};
+    endcase
+  endfunction
+
+  // index 0 for writes of 128 bytes or more, 1 for one-beat writes
+  real held_worst_in[2] = '{2.0, 2.0};
+  real held_worst_out[2] = '{2.0, 2.0};
+  real held_worst_offered[2] = '{0.0, 0.0};
+  string held_failures[$];
+
+  function automatic string held_share(int window);
+    real room = 100.0 * (BUFFER_BEATS - ROUND_TRIP_ROOM) / BUFFER_BEATS;
+    if (window == HELD_WINDOWS) return $sformatf("%0.1f-100 %% (no room)", room);
+    if (window == HELD_WINDOWS - 1) return $sformatf("%0d-%0.1f %%", 100 * window / HELD_WINDOWS, room);
+    return $sformatf("%0d-%0d %%", 100 * window / HELD_WINDOWS, 100 * (window + 1) / HELD_WINDOWS);
+  endfunction
+
+  function automatic string held_name(held_mix_t mix);
+    string beats = (mix.held_beats == 1) ? "1-beat" : (mix.held_beats > 0) ? $sformatf("%0d-beat", mix.held_beats) : "2-5 beat";
+    string others = (mix.other_beats > 0) ? $sformatf("%0d-beat", mix.other_beats) : "2-5 beat";
+    if (mix.period == 0) return $sformatf("%s held writes at random, %0d %% of writes", beats, mix.percent);
+    return $sformatf("%s held write in every %0d, others %s", beats, mix.period, others);
+  endfunction
+
+  function automatic void held_judge(bit ok, string message);
+    if (!ok) held_failures.push_back(message);
+  endfunction
+
+  task automatic held_trial(input int trial, input held_mix_t mix);
+    bit stalled;
+    bit judged = (mix.held_beats != 1);
+    longint cycles = 0;
+    longint offered_cycles = 0;
+    longint taken = 0;
+    longint held_beats = 0;
+    longint others_in = 0;
+    longint others_out = 0;
+    real in_rate;
+    real out_rate;
+    real offered;
+    string name = $sformatf("held trial %0d", trial);
+    held_items.delete();
+    stream_held_percent = mix.percent;
+    stream_held_period = mix.period;
+    stream_held_phase = 0;
+    stream_held_beats = mix.held_beats;
+    stream_other_beats = mix.other_beats;
+    held_start();
+    stream_mode = STREAM_HELD;
+    stream_on = 1'b1;
+    held_watch = 1'b1;
+    wait_stall(200, 30000, stalled);
+    held_watch = 1'b0;
+    stream_on = 1'b0;
+    bench::check(stalled, {name, ": the input never stalled"});
+    $display("%s, %s: input stalled with %0d held beats staged, first refusal with room at %0d", name, held_name(mix),
+             held_level, held_first_refusal);
+
+    for (int w = 0; w <= HELD_WINDOWS; w++) begin
+      in_rate = (held_offered[w] > 0) ? real'(held_taken[w]) / real'(held_offered[w]) : 0.0;
+      out_rate = (held_cycles[w] > 0) ? real'(other_out[w]) / real'(held_cycles[w]) : 0.0;
+      offered = (held_in[w] + other_in[w] > 0) ? real'(other_in[w]) / real'(held_in[w] + other_in[w]) : 0.0;
+      $display("%s, share %s: %0d cycles, input %0.4f beats per cycle (%0d refused), others offered %0.4f, sent %0.4f, up to %0d staged",
+               name, held_share(w), held_cycles[w], in_rate, held_offered[w] - held_taken[w], offered, out_rate, other_peak[w]);
+      if (w == HELD_WINDOWS || held_cycles[w] == 0) continue;
+      cycles += held_cycles[w];
+      offered_cycles += held_offered[w];
+      taken += held_taken[w];
+      held_beats += held_in[w];
+      others_in += other_in[w];
+      others_out += other_out[w];
+      if (!judged) continue;
+      held_judge(in_rate >= SUSTAINED_BEATS_PER_CYCLE,
+                 $sformatf("%s, share %s: input took %0.4f beats per cycle with room in the buffer", name, held_share(w), in_rate));
+      held_judge(real'(other_out[w]) >= offered * real'(held_cycles[w]) - real'(ROUND_TRIP_ROOM),
+                 $sformatf("%s, share %s: others sent %0.4f beats per cycle, offered %0.4f", name, held_share(w), out_rate,
+                           offered));
+    end
+
+    // every cycle with room
+    in_rate = (offered_cycles > 0) ? real'(taken) / real'(offered_cycles) : 0.0;
+    out_rate = (cycles > 0) ? real'(others_out) / real'(cycles) : 0.0;
+    offered = (held_beats + others_in > 0) ? real'(others_in) / real'(held_beats + others_in) : 0.0;
+    $display("%s, with room: %0d cycles, input %0.4f beats per cycle, others offered %0.4f, sent %0.4f%s", name, cycles,
+             in_rate, offered, out_rate, judged ? "" : " (not judged)");
+    if (judged)
+      held_judge(real'(others_out) >= offered * real'(cycles) - real'(ROUND_TRIP_ROOM),
+                 $sformatf("%s: others sent %0.4f beats per cycle with room, offered %0.4f", name, out_rate, offered));
+    if (in_rate < held_worst_in[!judged]) held_worst_in[!judged] = in_rate;
+    if (out_rate - offered < held_worst_out[!judged] - held_worst_offered[!judged]) begin
+      held_worst_out[!judged] = out_rate;
+      held_worst_offered[!judged] = offered;
+    end
+
+    foreach (held_items[k]) give_write_credits(held_items[k]);
+    drain(20000, name);
+  endtask
+
+  task automatic test_held();
+    held_traffic = class_of(3);
+    set_pools(64, 1024);
+    return_delay_min = 2;
+    return_delay_max = 8;
+    starve_class(held_traffic);
+    power_up(RESET_MIN_NS);
+    stream_classes = every_class() & ~class_mask(held_traffic);
+    stream_min_beats = 2;
+    stream_max_beats = 5;
+    stream_cross_percent = 25;
+    for (int trial = 0; trial < HELD_TRIALS; trial++) held_trial(trial, held_mix(trial));
+    $display("FIGURE held_class_input_beats_per_cycle %0.4f", held_worst_in[0]);
+    $display("FIGURE held_class_output_beats_per_cycle %0.4f", held_worst_out[0]);
+    $display("FIGURE held_class_offered_beats_per_cycle %0.4f", held_worst_offered[0]);
+    $display("FIGURE held_class_one_beat_input_beats_per_cycle %0.4f", held_worst_in[1]);
+    $display("FIGURE held_class_one_beat_output_beats_per_cycle %0.4f", held_worst_out[1]);
+    $display("FIGURE held_class_one_beat_offered_beats_per_cycle %0.4f", held_worst_offered[1]);
+    foreach (held_failures[k]) $display("held: %s", held_failures[k]);
+    bench::check(held_failures.size() == 0,
+                 $sformatf("held class: %0d checks of 128 to 320 byte trials failed, listed above", held_failures.size()));
+  endtask
+
   // MSI-X
   task automatic test_msix();
     send_item item;
@@ -2374,6 +2681,156 @@ module hif_tb;
                  $sformatf("%s: %0d interrupts from the pending bit and %0d released, expected 1 and 0", what,
                            pending_tlps_total - pending_base, release_tlps_total - release_base));
     apb_expect(REG_PBA + 13'(4 * (vector / 32)), 32'h0, 32'(1 << (vector % 32)));
+  endtask
+
+  // TABLE SWEEP
+  // The address and data words of a vector are rewritten one after another while an interrupt
+  // for it is released, and the release moves one core cycle at a time from before the first
+  // write lands to after the last. Every offset must send exactly one TLP. The grant takes the
+  // entry at one instant, so the TLP shows it after none, some or all of the writes in their
+  // order, and a word whose write completed before the interrupt could be granted must be new.
+  localparam int SWEEP_QUEUE = 0;     // released from the queue as the data write ahead retires
+  localparam int SWEEP_PENDING = 1;   // sent from its pending bit once class 0 gets credits
+  localparam int SWEEP_BLOCKED = 2;   // sent from its pending bit after a completion that waited
+  localparam int SWEEP_FIRST = -10;
+  localparam int SWEEP_LAST = 190;
+
+  realtime race_start[3];
+  realtime race_end[3];
+
+  function automatic string sweep_name(int mode);
+    case (mode)
+      SWEEP_QUEUE: return "released from the queue";
+      SWEEP_PENDING: return "sent from its pending bit";
+      default: return "sent from its pending bit after a completion";
+    endcase
+  endfunction
+
+  task automatic race_writes(input int vector);
+    for (int word = 0; word < 3; word++) begin
+      logic [31:0] value = draw::word();
+      race_new[word] = (word == 0) ? {value[31:2], 2'b00} : value;
+      fork
+        apb_write(REG_MSIX + 13'(16 * vector + 4 * word), value);
+        begin
+          wait (apb_busy);
+          race_start[word] = $realtime;
+        end
+      join
+      race_end[word] = $realtime;
+    end
+  endtask
+
+  // Leaves the vector masked with its pending bit set
+  task automatic leave_pending(input int vector);
+    apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h1);
+    send(stimulus::interrupt_write(1, vector));
+    drain(1000, "interrupt dropped to its pending bit");
+    bench::check(pending_bit[vector], $sformatf("vector %0d not left pending", vector));
+  endtask
+
+  task automatic sweep_trial(input int mode, input int offset, input int vector, output logic [2:0] fresh);
+    send_item item;
+    int ph = 1;
+    int pd = 2;
+    int held_class = class_of(2);
+    int trigger_class = held_class;
+    realtime due;
+    string what = $sformatf("table sweep, interrupt %s, offset %0d", sweep_name(mode), offset);
+    race_vector = vector;
+    race_tlps = 0;
+    for (int word = 0; word < 3; word++) begin
+      race_old[word] = table_word(vector, word);
+      race_new[word] = race_old[word];
+    end
+
+    // interrupt ready to be released once the trigger class gets its credits
+    case (mode)
+      SWEEP_QUEUE: begin
+        item = stimulus::aligned_write(tc_in_class(held_class), 1, 1'b0);
+        send(item);
+        send(stimulus::interrupt_write(1, vector));
+        wait_accepted(writes_accepted + 2, 500, what);
+        stimulus::write_credits(item, ph, pd);
+      end
+      SWEEP_PENDING: begin
+        trigger_class = 0;
+        apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h0);
+      end
+      default: begin
+        item = stimulus::completion_write(tc_in_class(held_class), 16);
+        item.addr[5:0] = 6'd2;
+        send(item);
+        wait_accepted(writes_accepted + 1, 500, what);
+        give_exact(0, 1, 2);
+        wait_cycles(30);
+        due = $realtime;
+        apb_write(REG_MSIX + 13'(16 * vector + 12), 32'h0);
+      end
+    endcase
+    wait_cycles(30);
+
+    fork
+      begin
+        if (offset < 0) wait_cycles(-offset);
+        race_writes(vector);
+      end
+      begin
+        if (offset >= 0) begin
+          while (!apb_busy) @(posedge clk);
+          wait_cycles(offset);
+        end
+        give_exact(trigger_class, ph, pd);
+      end
+    join
+    drain(2000, what);
+    wait_cycles(50);
+
+    // The earliest grant that the ports show: the retirement of the data write ahead, the
+    // credits of class 0, or else the unmask
+    if (mode == SWEEP_QUEUE) due = race_due;
+    if (mode == SWEEP_PENDING) due = return_time[0];
+    fresh = '0;
+    bench::check(race_tlps == 1, $sformatf("%s: %0d interrupt TLPs", what, race_tlps));
+    if (race_tlps == 1) begin
+      for (int word = 0; word < 3; word++) fresh[word] = (race_shown[word] == race_new[word]);
+      bench::check(fresh == 3'b000 || fresh == 3'b001 || fresh == 3'b011 || fresh == 3'b111,
+                   $sformatf("%s: new words %b are not the first writes in order", what, fresh));
+      for (int word = 0; word < 3; word++)
+        bench::check(fresh[word] || race_end[word] >= due,
+                     $sformatf("%s: word %0d is old, though its write completed %0.1f ns before the interrupt was due",
+                               what, word, due - race_end[word]));
+    end
+    race_vector = -1;
+    if (mode != SWEEP_QUEUE) leave_pending(vector);
+  endtask
+
+  task automatic test_table_sweep();
+    int vector = 11;
+    set_pools(32, 512);
+    starve_class(class_of(2));
+    starve_class(0);
+    power_up(RESET_MIN_NS);
+    program_vector(vector, stimulus::vector_address(), draw::word(), 1'b0);
+    for (int mode = SWEEP_QUEUE; mode <= SWEEP_BLOCKED; mode++) begin
+      string outcomes = "";
+      int seen[4] = '{0, 0, 0, 0};
+      logic [2:0] fresh;
+      if (mode == SWEEP_PENDING) leave_pending(vector);
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        int count;
+        sweep_trial(mode, offset, vector, fresh);
+        count = fresh[0] + fresh[1] + fresh[2];
+        seen[count]++;
+        outcomes = {outcomes, $sformatf("%0d", count)};
+      end
+      $display("table sweep, interrupt %s, offsets %0d to %0d, new words: %s", sweep_name(mode), SWEEP_FIRST, SWEEP_LAST,
+               outcomes);
+      $display("table sweep, interrupt %s: %0d offsets with the old entry, %0d and %0d with one and two new words, %0d with the new entry",
+               sweep_name(mode), seen[0], seen[1], seen[2], seen[3]);
+      bench::check(outcomes[0] == "0" && outcomes[outcomes.len() - 1] == "3" && seen[1] > 0 && seen[2] > 0,
+                   $sformatf("table sweep, interrupt %s: the sweep did not cross every write", sweep_name(mode)));
+    end
   endtask
 
   // FULL
@@ -3179,6 +3636,7 @@ module hif_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("seeds=%d", seed_count));
     void'($value$plusargs("error_limit=%d", bench::error_limit));
     show_beats = $test$plusargs("show_beats");
     show_idle = $test$plusargs("show_idle");
@@ -3186,9 +3644,11 @@ module hif_tb;
     case (test_name)
       "workload": watchdog_us = 60.0;
       "latency": watchdog_us = 60.0;
-      "random": watchdog_us = 120.0;
+      "random": watchdog_us = 120.0 * seed_count;
       "credits": watchdog_us = 60.0;
       "order": watchdog_us = 150.0;
+      "held": watchdog_us = 200.0;
+      "table_sweep": watchdog_us = 600.0;
       "msix": watchdog_us = 200.0;
       "full": watchdog_us = 80.0;
       "reset": watchdog_us = 400.0;
@@ -3215,9 +3675,20 @@ module hif_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "random": test_random();
+      "random": begin
+        for (int k = 0; k < seed_count; k++) begin
+          if (k > 0) begin
+            seed_value++;
+            draw::seed(longint'(seed_value) * 1000 + longint'(test_name.len()) * 17 + longint'(test_name[0]));
+            $display("test %s seed %0d", test_name, seed_value);
+          end
+          test_random();
+        end
+      end
       "credits": test_credits();
       "order": test_order();
+      "held": test_held();
+      "table_sweep": test_table_sweep();
       "msix": test_msix();
       "full": test_full();
       "reset": test_reset();

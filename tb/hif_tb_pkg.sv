@@ -172,6 +172,7 @@ package hif_tb_pkg;
     longint arrival;
     longint accept_cycle;
     longint last_retire;
+    realtime due_time;  // tx_ has taken the last beat of every earlier data write
     logic [7:0] vector;
 
     function logic [127:0] header();
