@@ -108,6 +108,8 @@ module hif #(
     logic [8:0]   link_rd_next;
     logic         free_valid;
     logic [8:0]   free_slot;
+    logic [2:0]   free_class;
+    logic         read_yield;
 
     // WINDOW TO ARBITER
     logic [NUM_CLASSES-1:0]         head_valid;
@@ -222,6 +224,8 @@ module hif #(
         .link_rd_next    (link_rd_next),
         .free_valid      (free_valid),
         .free_slot       (free_slot),
+        .free_class      (free_class),
+        .read_yield      (read_yield),
         .seq_error_event (seq_error_event),
         .kind_error_event(kind_error_event)
     );
@@ -329,6 +333,8 @@ module hif #(
         .link_rd_next(link_rd_next),
         .free_valid  (free_valid),
         .free_slot   (free_slot),
+        .free_class  (free_class),
+        .read_yield  (read_yield),
         .cpl_data    (cpl_data),
         .cpl_done    (cpl_done),
         .retire_valid(retire_valid),

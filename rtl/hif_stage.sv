@@ -47,6 +47,8 @@ module hif_stage #(
     output logic [8:0]             link_rd_next,
     input  logic                   free_valid,
     input  logic [8:0]             free_slot,
+    input  logic [2:0]             free_class,
+    output logic                   read_yield,
 
     output logic                   seq_error_event,
     output logic                   kind_error_event
@@ -184,21 +186,56 @@ module hif_stage #(
 
     // SLOT ALLOCATION
 
+    localparam logic signed [9:0] BALANCE_LIMIT = 10'sd16;
+    localparam logic [8:0] BANK_LOW_LINES = 9'd64;
+
     logic [1:0]      candidate_valid;   // per bank, a free line is ready
     logic [1:0][7:0] candidate_line;
     logic [1:0][8:0] free_count;
     logic            prefer_bank1;
     logic            reader_busy;
+    logic            reader_bank;
+    logic [2:0]      beat_class;
+    logic            beat_ready;
     logic            write_bank;
     logic            slot_ok;
     logic [8:0]      new_slot;
 
+    logic [1:0]             bank_low;      // fewer free lines than BANK_LOW_LINES
+    logic [NUM_CLASSES-1:0] heavy_bank0;   // class at the balance limit towards bank 0
+    logic [NUM_CLASSES-1:0] heavy_bank1;
+    logic [NUM_CLASSES-1:0] leans_bank0;   // class has more beats in bank 0 than in bank 1
+    logic [NUM_CLASSES-1:0] leans_bank1;
+
     assign reader_busy = buf_rd_valid;
+    assign reader_bank = buf_rd_slot[8];
+    assign beat_class = head_first ? head_class : write_class;
+
+    // Data beat that commits in this cycle if its bank has a line
+    always_comb begin
+        if (head_first) begin
+            beat_ready = head_valid && (head_kind == KIND_DATA) && class_room[head_class[CLASS_BITS-1:0]]
+                         && tag_room && !desc_wr_hold;
+        end else begin
+            beat_ready = head_valid;
+        end
+    end
+
+    // A class that waits for credits keeps its beats, and the bank that each one takes follows the
+    // reads of other classes, so one bank can fill while the other has room. Once the bank left
+    // to the writer runs low, a beat of a class past the balance limit towards it is written to
+    // the bank being read instead, and the read waits one cycle.
+    assign read_yield = reader_busy && beat_ready && candidate_valid[reader_bank] && bank_low[!reader_bank]
+                        && (reader_bank ? heavy_bank0[beat_class[CLASS_BITS-1:0]] : heavy_bank1[beat_class[CLASS_BITS-1:0]]);
 
     // Writer takes the bank that the reader leaves free in this cycle
     always_comb begin
         if (reader_busy) begin
-            write_bank = !buf_rd_slot[8];
+            write_bank = read_yield ? reader_bank : !reader_bank;
+        end else if (leans_bank0[beat_class[CLASS_BITS-1:0]]) begin
+            write_bank = candidate_valid[1] ? 1'b1 : 1'b0;
+        end else if (leans_bank1[beat_class[CLASS_BITS-1:0]]) begin
+            write_bank = candidate_valid[0] ? 1'b0 : 1'b1;
         end else if (prefer_bank1) begin
             write_bank = candidate_valid[1] ? 1'b1 : 1'b0;
         end else begin
@@ -317,8 +354,49 @@ module hif_stage #(
     always_ff @(posedge clk) begin
         if (reset) begin
             prefer_bank1 <= 1'b0;
+            bank_low <= 2'b00;
         end else begin
             prefer_bank1 <= free_count[1] > free_count[0];
+            bank_low[0] <= free_count[0] < BANK_LOW_LINES;
+            bank_low[1] <= free_count[1] < BANK_LOW_LINES;
+        end
+    end
+
+    // CLASS BANK BALANCE
+    // Beats of each class in bank 0 less those in bank 1
+
+    logic signed [9:0] class_balance [NUM_CLASSES];
+    logic signed [9:0] class_balance_next [NUM_CLASSES];
+
+    always_comb begin
+        for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+            class_balance_next[class_index] = class_balance[class_index];
+            if (data_commit && (beat_class == 3'(class_index))) begin
+                class_balance_next[class_index] = class_balance_next[class_index] + (write_bank ? -10'sd1 : 10'sd1);
+            end
+            if (free_valid && (free_class == 3'(class_index))) begin
+                class_balance_next[class_index] = class_balance_next[class_index] + (free_slot[8] ? 10'sd1 : -10'sd1);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+                class_balance[class_index] <= '0;
+            end
+            heavy_bank0 <= '0;
+            heavy_bank1 <= '0;
+            leans_bank0 <= '0;
+            leans_bank1 <= '0;
+        end else begin
+            for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+                class_balance[class_index] <= class_balance_next[class_index];
+                heavy_bank0[class_index] <= class_balance_next[class_index] >= BALANCE_LIMIT;
+                heavy_bank1[class_index] <= class_balance_next[class_index] <= -BALANCE_LIMIT;
+                leans_bank0[class_index] <= class_balance_next[class_index] > 10'sd0;
+                leans_bank1[class_index] <= class_balance_next[class_index] < 10'sd0;
+            end
         end
     end
 
@@ -333,7 +411,7 @@ module hif_stage #(
     logic         read_bank;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank_port
-        assign bank_read[bank] = buf_rd_valid && (buf_rd_slot[8] == 1'(bank));
+        assign bank_read[bank] = buf_rd_valid && !read_yield && (buf_rd_slot[8] == 1'(bank));
         assign bank_write[bank] = data_commit && (write_bank == 1'(bank));
         assign bank_enable[bank] = bank_read[bank] || bank_write[bank];
         // Reads and writes never meet in one bank, so the address needs no late select

@@ -29,6 +29,8 @@ module hif_tlp #(
     input  logic [8:0]   link_rd_next,
     output logic         free_valid,
     output logic [8:0]   free_slot,
+    output logic [2:0]   free_class,
+    input  logic         read_yield,
 
     input  logic [127:0] cpl_data,
     output logic         cpl_done,
@@ -261,9 +263,10 @@ module hif_tlp #(
         op_new.lane.last_be = head.last_be;
     end
 
-    // The R stage may pass on only if the read queue can still take its data with no further drain
+    // The R stage may pass on only if the read queue can still take its data with no further drain.
+    // In a cycle that the buffer gives to the writer (read_yield) the read is not made and repeats.
     assign queue_left = queue_count - {1'b0, queue_drain};
-    assign read_commit = read_valid && ((queue_left + {1'b0, data_valid}) <= 2'd1);
+    assign read_commit = read_valid && !read_yield && ((queue_left + {1'b0, data_valid}) <= 2'd1);
     // A completion needs no read, so it enters the read queue directly when nothing is ahead of it
     assign inject = head_valid && head.kind && !read_valid && !data_valid && (queue_left <= 2'd1);
     assign issue = head_valid && !inject && (!read_valid || read_commit);
@@ -322,25 +325,31 @@ module hif_tlp #(
 
     logic [8:0] free_queue [4];
     logic [8:0] free_queue_next [4];
+    logic [2:0] free_class_queue [4];
+    logic [2:0] free_class_queue_next [4];
     logic [2:0] free_count;
     logic [2:0] free_count_next;
 
     // Up to two releases join per cycle and one leaves, so the queue stays short
     always_comb begin
         free_queue_next = free_queue;
+        free_class_queue_next = free_class_queue;
         free_count_next = free_count;
         if (free_count != 3'd0) begin
             for (int entry = 0; entry < 3; entry++) begin
                 free_queue_next[entry] = free_queue[entry + 1];
+                free_class_queue_next[entry] = free_class_queue[entry + 1];
             end
             free_count_next = free_count_next - 3'd1;
         end
         if (data_valid && data_op.free_own) begin
             free_queue_next[free_count_next[1:0]] = data_op.slot;
+            free_class_queue_next[free_count_next[1:0]] = data_op.lane.traffic_class;
             free_count_next = free_count_next + 3'd1;
         end
         if (data_valid && data_op.free_held) begin
             free_queue_next[free_count_next[1:0]] = data_op.held_slot;
+            free_class_queue_next[free_count_next[1:0]] = data_op.lane.traffic_class;
             free_count_next = free_count_next + 3'd1;
         end
     end
@@ -355,10 +364,12 @@ module hif_tlp #(
 
     always_ff @(posedge clk) begin
         free_queue <= free_queue_next;
+        free_class_queue <= free_class_queue_next;
     end
 
     assign free_valid = (free_count != 3'd0);
     assign free_slot = free_queue[0];
+    assign free_class = free_class_queue[0];
 
     // READ QUEUE
 
