@@ -33,12 +33,13 @@ ci:
 	bash scripts/ci_checks.sh
 
 # FULL SIGN-OFF
-# From a clean checkout: synthesis, the flow to GDS, the whole sign-off, the project's own
-# checks on the final layout and the hand-off views in build/handoff. Every step runs, and the
-# target fails if any of them failed.
+# From a clean checkout: synthesis, the flow to GDS, the hand-off views in build/handoff, the
+# whole sign-off (which compares the committed views with them), and the project's own checks on
+# the final layout and the views. Every step runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) synth final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/hif.toml || status=1; \
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
@@ -46,5 +47,6 @@ signoff:
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-sensor-supply || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff-sdc || status=1; \
+	$(MAKE) check-test-top || status=1; \
 	exit $$status

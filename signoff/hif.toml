@@ -97,6 +97,20 @@ sources.VDD_SNS = [
     ["M9", 260.0, 94.0], ["M9", 260.0, 97.0], ["M9", 260.0, 100.0], ["M9", 260.0, 103.0], ["M9", 260.0, 106.0],
 ]
 
+# HAND-OFF VIEWS
+# make handoff writes them into build/handoff, and make update-handoff copies them here
+[[rebuilt]]
+committed = "handoff/hif.lef"
+built = "build/handoff/hif.lef"
+
+[[rebuilt]]
+committed = "handoff/hif_*_*.lib"
+built = "build/handoff/hif_*_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hif_*.sdc"
+built = "build/handoff/hif_*.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "latch"

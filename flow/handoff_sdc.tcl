@@ -1,0 +1,16 @@
+# HAND-OFF CONSTRAINTS
+# Written with the slow corner alone loaded, as sign-off times setup there. The register chosen
+# as the reference pin of the port delays is then the one that sign-off takes at that corner,
+# and slack at SS is the same under both files.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+unset -nocomplain ::env(HIF_SCAN_FREE)
+set ::HIF_MODE $::env(HIF_HANDOFF_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(HIF_SDC_PATH)
+
+file mkdir $::env(HIF_HANDOFF_WORK)
+write_sdc -digits 4 $::env(HIF_HANDOFF_WORK)/hif_$::HIF_MODE.sdc
