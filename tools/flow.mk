@@ -30,15 +30,19 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff update-handoff clean-run
+.PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff check-handoff-sdc check-test-top update-handoff clean-run
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+# The flow never remakes a stage whose results exist, so a netlist or constraints file whose
+# content differs from the run's copy drops every result of the run before it is copied in.
+$(RESULTS)/1_2_yosys.v: FORCE
 	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
-	cp $(NETLIST) $@
+	if ! cmp -s $(NETLIST) $@; then rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; cp $(NETLIST) $@; fi
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC)
+$(RESULTS)/1_2_yosys.sdc: FORCE
 	mkdir -p $(RESULTS)
-	cp $(SDC) $@
+	if ! cmp -s $(SDC) $@; then rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*; cp $(SDC) $@; fi
+
+FORCE:
 
 SYNTH_RESULTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
@@ -160,26 +164,28 @@ clock-report: $(SYNTH_RESULTS)
 # HAND-OFF VIEWS
 # GDS, netlist and parasitics of the final layout; its abstract; stand-alone constraints for each
 # mode; and a timing model for each mode and corner, each written in a session of its own.
-# HANDOFF_DRIVER=1 writes the models with the inputs' driving cells left in.
+# HANDOFF_DRIVER=1 writes the models with the inputs' driving cells left in, and HANDOFF_SOURCE
+# names an earlier database of the run to write them from (4_cts, say).
 HANDOFF         ?= $(ROOT)/build/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
 HANDOFF_MODES   ?= func shift
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_DRIVER  ?= 0
-HANDOFF_RUN      = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl HIF_HANDOFF_DIR=$(HANDOFF) \
-	HIF_HANDOFF_WORK=$(HANDOFF_WORK) HIF_HANDOFF_DRIVER=$(HANDOFF_DRIVER)
+HANDOFF_SOURCE  ?= 6_final
+HANDOFF_RUN      = $(ORFS) run HIF_HANDOFF_DIR=$(HANDOFF) HIF_HANDOFF_WORK=$(HANDOFF_WORK) \
+	HIF_HANDOFF_DRIVER=$(HANDOFF_DRIVER) HIF_HANDOFF_SOURCE=$(HANDOFF_SOURCE)
 COMMITTED_VIEWS ?= $(ROOT)/handoff
 
 handoff: $(SYNTH_RESULTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
 	for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$$mode HIF_HANDOFF_STEP=constraints HIF_HANDOFF_MODE=$$mode \
-			CORNERS='$(HANDOFF_CORNERS)' > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_$$mode HIF_HANDOFF_MODE=$$mode \
+			CORNERS=slow > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
 		$(PYTHON) $(ROOT)/scripts/handoff_views.py sdc --raw $(HANDOFF_WORK)/hif_$$mode.sdc --source $(SDC) \
 			--mode $$mode --out $(HANDOFF)/hif_$$mode.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
-			$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$${mode}_$$corner HIF_HANDOFF_STEP=views HIF_HANDOFF_MODE=$$mode \
+			$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$${mode}_$$corner HIF_HANDOFF_MODE=$$mode \
 				CORNERS=$$corner > /dev/null || { tail -20 $(LOGS)/6_handoff_$${mode}_$$corner.log; exit 1; }; \
 			$(PYTHON) $(ROOT)/scripts/handoff_views.py lib --raw $(HANDOFF_WORK)/hif_$${mode}_$$corner.lib \
 				--out $(HANDOFF)/hif_$${mode}_$$corner.lib || exit 1; \
@@ -194,6 +200,43 @@ handoff: $(SYNTH_RESULTS)
 	cp $(VIEWS)/hif_sensor.lef $(VIEWS)/hif_sensor.lib $(ROOT)/flow/pins/* $(HANDOFF)/
 	cat $(HANDOFF)/hif_port_latency.txt
 	ls $(HANDOFF)
+
+# HAND-OFF CONSTRAINTS READ BACK
+# The final netlist and parasitics at SS and FF, under the project's constraints and under the
+# hand-off file of each mode: the same warnings, and worst slack within 1 ps at SS. The project's
+# constraints take the register nearest each corner's mean clock arrival as the reference pin,
+# and the hand-off file keeps the one of SS. At FF, port slack then moves by a few ps (up to 7 in
+# setup, 3 in hold) with the clock path that the reference shares with the launching register,
+# so FF is held to 10 ps in setup and 4 ps in hold.
+SDC_CHECK_CORNERS ?= slow fast
+
+check-handoff-sdc:
+	for mode in $(HANDOFF_MODES); do for corner in $(SDC_CHECK_CORNERS); do for constraints in project handoff; do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/check_handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_check_$${mode}_$${corner}_$$constraints \
+			HIF_HANDOFF_MODE=$$mode HIF_CHECK_CONSTRAINTS=$$constraints CORNERS=$$corner > /dev/null \
+			|| { tail -20 $(LOGS)/6_handoff_check_$${mode}_$${corner}_$$constraints.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) $(ROOT)/scripts/check_handoff.py sdc --folder $(HANDOFF_WORK) --modes $(HANDOFF_MODES) \
+		--corners $(SDC_CHECK_CORNERS) --tolerance 1.0 --wide-corners fast --wide-tolerance 10.0 \
+		--wide-hold-tolerance 4.0
+
+# TEST TOP
+# Registers on both sides of every port group, timed at SS and FF in each mode with the block as
+# its model and abstract, then as its netlist and parasitics. Slack at each group must agree.
+TEST_TOP_CORNERS   ?= slow fast
+TEST_TOP_TOLERANCE ?= 3.0
+
+check-test-top:
+	$(PYTHON) $(ROOT)/scripts/test_top.py --netlist $(RESULTS)/6_final.v --out $(HANDOFF_WORK)/test_top.v \
+		--spef $(HANDOFF_WORK)/test_top.spef
+	for mode in $(HANDOFF_MODES); do for corner in $(TEST_TOP_CORNERS); do for view in netlist model; do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/test_top.tcl RUN_LOG_NAME_STEM=6_test_top_$${mode}_$${corner}_$$view \
+			HIF_HANDOFF_MODE=$$mode HIF_TOP_VIEW=$$view HIF_TOP_MODELS=$(HANDOFF) \
+			HIF_TOP_LATENCY=$(HANDOFF)/hif_port_latency.txt CORNERS=$$corner > /dev/null \
+			|| { tail -20 $(LOGS)/6_test_top_$${mode}_$${corner}_$$view.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) $(ROOT)/scripts/check_handoff.py top --folder $(HANDOFF_WORK) --modes $(HANDOFF_MODES) \
+		--corners $(TEST_TOP_CORNERS) --tolerance $(TEST_TOP_TOLERANCE)
 
 # The abstract, models and constraints are committed, and sign-off checks them against a rebuild.
 update-handoff:
