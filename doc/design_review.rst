@@ -208,16 +208,19 @@ and its findings are rows F1 to F9.
        must have been due before it.
      - ``msix`` (vector masked after release and before the grant)
    * - F3
-     - A class without credits sends one-beat writes in the cycles in which
-       the reader reads other classes' beats from one bank. Each of them
-       goes to the other bank, and 256 of them fill it. Every later beat
-       must use the bank that the reader needs, so the other classes run at
-       down to 0.5 beat per cycle.
-     - medium, throughput of the other classes halves while a class is held
-     - Not fixed in this release. The specification lists it as a known
-       limit with its worst case.
-     - none, the ``order`` run's held class does not produce this
-       interleaving
+     - A class without credits gets writes in the cycles in which the
+       reader reads other classes' beats from one bank. Each of its beats
+       goes to the other bank, which fills while the first has room. Every
+       later beat must use the bank that the reader needs, so input and
+       output fall to about 0.5 beat per cycle. Run h1 showed it for
+       2- and 3-beat writes (five of ten trials failed, first refusing at
+       331 to 387 held beats).
+     - high, misses the throughput target for writes of 128 bytes or more
+     - The writer keeps a per-class count of beats in each bank. With the
+       writer's bank low and the class 16 beats heavier there, the beat
+       goes to the reader's bank and the read waits one cycle.
+     - ``held`` (run h2: every trial at 128 bytes or more takes one beat
+       per cycle with room; one-beat writes are a listed limit)
    * - F4
      - ``rst_n`` is asserted shortly before a ``clk`` edge. ``pkt_ready``
        falls combinationally inside the packet core's setup window, and the

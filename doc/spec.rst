@@ -119,10 +119,13 @@ read order. We therefore give the reader its bank first:
 
 - The reader reads strictly in TLP order. The bank of its slot is busy.
 - The writer puts each beat in the other bank, at a line from that bank's
-  free list. With the reader idle it takes the bank with more free lines.
+  free list. With the reader idle it takes the bank in which the beat's
+  class has fewer beats, and on a tie the bank with more free lines.
 - If the writer's bank has no free line, the input stalls for that cycle.
 - A slot is freed once the reader has taken its last byte, so a class
   without credits holds only its own slots.
+- The one exception to the reader's priority is the balance rule below,
+  which keeps a held class from filling one bank.
 
 The link table (512 x 9 flops) chains the slots of each write,
 ``link[s(n)] = s(n+1)``. The reader follows it with a one-cycle lookup and
@@ -138,16 +141,85 @@ allocator of their own. The window's head prefetch copies it into flops
 before the first TLP of the write is granted, so the slot can be reused as
 soon as it is freed.
 
-The schedule has one known weakness, which this release does not fix. A
-class without credits can fill one bank. If its one-beat writes arrive in
-the cycles in which the reader is reading other classes' beats from bank 0,
-every one of them goes to bank 1, and 256 of them fill it. From then on
-every beat must be written to bank 0, which the reader also needs, so
-input and output share one single-ported bank, and the other classes run
-at down to 0.5 beat per cycle until the held class gets credits and its
-beats are read. No run measures this. No class is held in the sustained
-workload, and the held class of the order run does not produce this
-interleaving.
+Held class and the balance rule
+-------------------------------
+
+A class without credits keeps its beats in the buffer. With the reader's
+bank first, each of them lands in whichever bank the reader is not reading
+when it arrives. Under a regular interleave of writes the reader's bank in
+those cycles repeats, so the held beats can collect in one bank, which then
+fills while the other still has free lines. From then on every beat must be
+written to the bank that the reader also needs, and input and output share
+one single-ported bank at about 0.5 beat per cycle (review item F3).
+
+The writer therefore counts, for each class, its beats in bank 0 less those
+in bank 1, adding on each write and subtracting on each slot release. The
+reader passes the class of each released slot with it. A beat is written to
+the bank being read, and that read waits one cycle (``read_yield``), when
+all of the following hold:
+
+- the reader is reading and the beat would commit in this cycle
+- the bank left to the writer has fewer than 64 free lines
+- the beat's class already has 16 or more beats more in that bank than in
+  the other
+- the reader's bank has a free line
+
+A class that streams holds fewer than 20 beats in the buffer, so it never
+reaches the limit, and a read waits only while some class has many beats
+staged. The output then has cycles to spare, because the held class takes
+input cycles without giving the reader work. The yield is decided from
+registered counts and flags and the skid head, and only masks the read
+enable of the bank and the reader's commit.
+
+Run ``+test=held`` measures this case. One class has no credits and gets 2-
+to 5-beat writes (128 to 320 bytes, aligned and unaligned), either at random
+(20 to 35 % of the writes) or one in every two to four writes, while the
+other three classes stream 2- to 5-beat writes with pools of 64 header and
+1,024 data credits. Each trial runs until the buffer is full. None of the
+held beats leaves, so the testbench knows how many the buffer holds. A cycle
+has room while they are at most 448, which leaves 64 beats (one eighth of
+the buffer) for the other classes' beats between their write and the release
+of their slot. The other classes never held more than 19. In every cycle with
+room the input must take the offered beat, and the other classes must send
+their share of a full-rate input, less those 64 beats. The figures are
+counted in windows of the held share of the buffer.
+
+On the RTL as frozen (commit 36179d8, run h1), with the reader's bank always
+first and the free-line counts steering only idle cycles, five of the ten
+trials at 128 bytes or more failed. With the balance rule (run h2) all ten
+pass:
+
+=========================  ===========  ========================  ===================
+held writes                other        run h1: first refusal     run h2: input, sent
+                           writes       with room, worst window   of offered (beats
+                                        input                     per cycle)
+=========================  ===========  ========================  ===================
+2-5 beats, 20 to 35 % of   2-5 beats    none                      1.0000, kept up
+writes at random
+2 beats, every 2nd write   2 beats      none                      1.0000, 0.49 of 0.50
+2 beats, every 3rd write   2 beats      378 held beats, 0.6156    1.0000, 0.66 of 0.67
+2 beats, every 4th write   5 beats      331 held beats, 0.5283    1.0000, 0.88 of 0.88
+3 beats, every 3rd write   2 beats      386 held beats, 0.7251    1.0000, 0.56 of 0.57
+3 beats, every 4th write   4 beats      378 held beats, 0.7279    1.0000, 0.79 of 0.80
+3 beats, every 2nd write   5 beats      387 held beats, 0.6530    1.0000, 0.62 of 0.63
+=========================  ===========  ========================  ===================
+
+The run prints its worst trial at 128 bytes or more as
+``FIGURE held_class_input_beats_per_cycle`` and
+``FIGURE held_class_output_beats_per_cycle``: 0.8254 and 0.7268 against
+0.8826 offered in run h1, and 1.0000 and 0.6144 against 0.6249 offered in
+run h2.
+
+Four trials with one-beat held writes are reported and not judged, because
+the throughput target covers writes of 128 bytes or more. One held write in
+every three among 3-beat writes, the case of F3, put every held beat in one
+bank in run h1 and refused from 251 held beats on, and takes every beat with
+room in run h2. At random the one-beat trials take 0.99 beat per cycle with
+room. One held write in every two among 2-beat writes is held back by the
+descriptor memory port, since every one-beat write needs a descriptor write
+of its own: 0.88 beat per cycle in run h1 and 0.86 in run h2, printed as
+``FIGURE held_class_one_beat_input_beats_per_cycle``. This stays a limit
+below the throughput target.
 
 
 Credit loop
@@ -717,43 +789,52 @@ Testbench
 The self-checking testbench is written from the interface specification. It
 compares every TLP with what it expects from the writes that it sent, checks
 the port and register rules in every cycle, and is run once for each
-``+test`` value below (``random`` with three seeds). It reads the class count from CONFIG and
-passes at four and at eight classes.
+``+test`` value below (``random`` with three seeds in one run). It reads the
+class count from CONFIG. Every run passes at four classes, and on the RTL of
+run h2 also at eight (a build with ``NUM_CLASSES`` = 8).
 
-=============  ==============================================================
-run            what it drives and checks
-=============  ==============================================================
-``workload``   the sustained workload defined below, ``FIGURE
-               sustained_beats_per_cycle`` (at least 1.0)
-``latency``    24 trials of one or two held data writes with a completion or
-               interrupt behind them, credits given so that nothing contends,
-               ``FIGURE release_latency_cycles`` (at most 12)
-``order``      one class alone at one beat per cycle, unaligned 1 KB writes
-               of two classes, credit pauses, weighted shares, a sequence gap
-               and step back, and the tag-distance stall
-``credits``    each class starved to exactly one TLP's header or data
-               credits, completions and interrupts of one class, completions
-               on a small pool that must stay whole, one class without
-               credits while the others stream
-``msix``       held interrupts whose vector is rewritten, masked and
-               unmasked, also after release and before the grant and while
-               the entry is read, an unmask swept across the drop to the
-               pending bit, two vectors unmasked while class 0 has no
-               credits, pending bits in every PBA word, interrupt lanes
-``full``       full completion queue, class window and buffer, a beat that
-               comes 400 cycles late, gaps inside long writes
-``reset``      each reset alone in mid-traffic and mid-TLP, both together,
-               each reset in each cycle of a table access, an APB reset
-               cutting a table write that waits for the initialisation,
-               scan-mode resets
-``apb``        every register, unmapped addresses, STATUS and ALARM clears,
-               STATUS across an APB reset, sensor samples, table and PBA
-               accesses
-``random``     mixed traffic with random credits, ready, bubbles, reserved
-               kinds, sequence glitches and APB traffic
-``cases``      two directed cases written by the reference model (lanes and
-               vectors), compared beat by beat
-=============  ==============================================================
+===============  ==============================================================
+run              what it drives and checks
+===============  ==============================================================
+``workload``     the sustained workload defined below, ``FIGURE
+                 sustained_beats_per_cycle`` (at least 1.0)
+``latency``      24 trials of one or two held data writes with a completion or
+                 interrupt behind them, credits given so that nothing contends,
+                 ``FIGURE release_latency_cycles`` (at most 12)
+``order``        one class alone at one beat per cycle, unaligned 1 KB writes
+                 of two classes, credit pauses, weighted shares, a sequence gap
+                 and step back, and the tag-distance stall
+``held``         one class without credits while three stream, until the
+                 buffer is full (see Held class and the balance rule),
+                 ``FIGURE held_class_input_beats_per_cycle`` and
+                 ``held_class_output_beats_per_cycle``
+``credits``      each class starved to exactly one TLP's header or data
+                 credits, completions and interrupts of one class, completions
+                 on a small pool that must stay whole, one class without
+                 credits while the others stream
+``msix``         held interrupts whose vector is rewritten, masked and
+                 unmasked, also after release and before the grant and while
+                 the entry is read, an unmask swept across the drop to the
+                 pending bit, two vectors unmasked while class 0 has no
+                 credits, pending bits in every PBA word, interrupt lanes
+``table_sweep``  a table write to an entry's three words moved one core
+                 cycle at a time across the interrupt's release from the queue,
+                 from its pending bit, and behind a completion that waits for
+                 credits, with one TLP of old or new words in write order
+``full``         full completion queue, class window and buffer, a beat that
+                 comes 400 cycles late, gaps inside long writes
+``reset``        each reset alone in mid-traffic and mid-TLP, both together,
+                 each reset in each cycle of a table access, an APB reset
+                 cutting a table write that waits for the initialisation,
+                 scan-mode resets
+``apb``          every register, unmapped addresses, STATUS and ALARM clears,
+                 STATUS across an APB reset, sensor samples, table and PBA
+                 accesses
+``random``       mixed traffic with random credits, ready, bubbles, reserved
+                 kinds, sequence glitches and APB traffic
+``cases``        two directed cases written by the reference model (lanes and
+                 vectors), compared beat by beat
+===============  ==============================================================
 
 The sustained workload has the controller accept freely: ``tx_ready`` stays
 high, each class has a pool of 64 header and 1,024 data credits, and credits
@@ -773,19 +854,22 @@ cycles while three classes stream, and the run checks that nothing is lost
 and that the input never refuses beats for two cycles in a row while the
 buffer has room.
 
-Sign-off's mutant check runs on these runs. Two mutants survive (run r3):
+Sign-off's mutant check runs on these runs. Two mutants survive (runs r3
+and h2):
 
 - Mutant 21 inverts ``deferred_write_ahead`` in the completion unit's
   request. An interrupt released from its pending bit then leaves one
   cycle later, and a table write that lands in that cycle acts on it. The
   ports see the trace of an engine whose table write landed one cycle
   later, which the interface allows, so no port test can tell them apart.
+  The ``table_sweep`` run meets it at every offset: in the cycle where the
+  write and the release meet, the original sends the new word and the
+  mutant the old one, and one offset earlier the reverse. Both are legal,
+  because the write completes on APB about 60 cycles after it lands.
 - Mutant 98 holds ``table_start`` at 1 on the table word's select, so the
   word is loaded again in every cycle. It is read only while an access runs,
   and its inputs do not change then, so the mutant is equivalent.
 
-A run that sweeps a table write across a pending interrupt's release, and
-accepts both outcomes, is not in the testbench.
 
 
 Protocol models
@@ -925,10 +1009,16 @@ What they leave out:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 36179d8, with the outline given under Floorplan
-(die 519.426 x 131.760 um, 68,440 um², core 517.266 x 129.600 um). The
-outline never grows after this. A later RTL change needs a reason from a
+The RTL was frozen at commit 36179d8, with the outline given under
+Floorplan (die 519.426 x 131.760 um, 68,440 um², core 517.266 x 129.600 um).
+The outline never grows after this. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+One change followed. Commit 32e172c adds the class bank balance to the
+staging unit and the class of each released slot to the reader, because the
+``held`` run missed the throughput target on the frozen RTL (run h1, review
+item F3). Its netlist has 50,960 cells and 8,431 um² of cells, and it is
+placed and routed in the frozen outline.
 
 
 Figures from later runs
