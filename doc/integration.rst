@@ -41,8 +41,11 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
-the engine's own synchronizers. Each must stay low for at least 40 ns, which
-is four periods of the 100 MHz APB clock. Either may be asserted alone.
+the engine's own two-stage synchronizers. Each must stay low for at least
+40 ns, which is four periods of the 100 MHz APB clock and covers every
+pipeline and handshake that a reset must clear. Either may be asserted
+alone. What each reset does is given in the interface specification,
+section Resets.
 
 ``pkt_ready``, ``tx_valid`` and ``fc_ready`` fall combinationally from the
 asynchronous assertion of ``rst_n``, at no fixed point in the ``clk``
@@ -56,56 +59,166 @@ does not take. So:
   edge within the reset's assertion as part of the write that the reset
   loses.
 
-Clocks
-------
 
-``clk`` (1.0 GHz) enters at the middle of the south edge. Port delays are
-budgeted against the mean clock arrival at the port registers, so the chip
-top balances its tree to that arrival. ``pclk`` (100 MHz) enters on the east
-edge.
+Clocks and port timing
+----------------------
+
+``clk`` (1.0 GHz) enters at the middle of the south edge and ``pclk``
+(100 MHz) on the east edge. Port delays are budgeted against the mean clock
+arrival at the block's port registers, so the chip top balances its tree to
+that arrival. The insertion delay from each clock pin to the block's
+registers, with no driver on the pin and midway between early and late, is
+in the table below (run r5, written by ``make handoff`` into
+``hif_port_latency.txt``). Shift mode gives the same figures.
+
+=====  ================  ============  ============  ============
+clock  registers         SS (ps)       TT (ps)       FF (ps)
+=====  ================  ============  ============  ============
+clk    all 16,464        289.6         216.3         175.0
+clk    north inputs      275.6         206.8         168.3
+clk    south inputs      293.1         218.1         175.5
+clk    south outputs     292.0         216.2         174.1
+clk    scan ports        284.5         215.7         176.5
+pclk   all 205           284.6         207.9         164.9
+pclk   east ports        284.7         208.0         165.0
+=====  ================  ============  ============  ============
+
+The sign-off command reads the same trees with the constraints' BUFx4 driver
+on the pin and at the late arrival: the 2,623 ``clk`` port registers then
+arrive at a mean of 312.7 ps at SS, 231.6 at TT and 185.9 at FF, within
+21.4 ps of it, and the 151 ``pclk`` port registers at 287.3, 210.6 and
+167.3 ps. The SRAM timing in these figures rests on the abstract SRAM
+views, so they are estimates.
+
+The block's own worst hold slack is +6.5 ps at FF (run r5). Flat timing at
+a chip top reads hold inside a block 4 to 6 ps worse than the block alone,
+which this margin covers. At the ports the top must keep its own margin.
+The test top below clocks the registers on the far side of each port group
+at the mean latency of all the block's registers, with the block's
+derates and uncertainty, and gives this hold slack at FF (run r5):
+
+==========================  ==============  ==============
+port group                  inputs (ps)     outputs (ps)
+==========================  ==============  ==============
+north (``pkt_``)            56.9            52.6
+south (``tx_``, ``fc_``)    81.6            12.8
+east (APB, alarm)           46.1            39.5
+scan                        58.5            18.6
+==========================  ==============  ==============
+
+A top register that takes a block output may see its clock later than that
+mean latency by no more than the output figure, and one that drives a block
+input may see it earlier by no more than the input figure, less the top's
+own margin.
+
 
 Supplies
 --------
 
 The core runs from VDD. The sensor macro ``hif_sensor`` runs from its own
-quiet 0.7 V supply ``VDD_SNS`` and shares VSS with the core. The block takes
-the chip's bumps as a 40 um grid from its corner, with VDD in the columns at
-x = 20 + 80 *k* um and VSS in those between, and ``VDD_SNS`` takes the two
-VDD sites at x = 260 um, y = 60 and 100 um, beside the sensor. The chip's
-bump map must match this grid. The block's power grid tops out on M9, with
-M8 and M9 reserved for power, and signals use M1 to M7.
+quiet 0.7 V supply ``VDD_SNS`` and shares VSS with the core. The block
+assumes the chip's bumps on a 40 um grid from its lower left corner, in
+three rows at y = 20, 60 and 100 um:
+
+=========  ================================  =====
+supply     bump sites (x, um)                bumps
+=========  ================================  =====
+VDD        20, 100, 180, 260, 340, 420, 500  19
+VSS        60, 140, 220, 300, 380, 460       18
+VDD_SNS    260 at y = 60 and y = 100         2
+=========  ================================  =====
+
+The two ``VDD_SNS`` bumps take the VDD sites beside the sensor. Each bump
+feeds a 16 um pad on the M9 strap beneath it, and the abstract carries
+these pads as the supply pins. The block's grid tops out on M9, M8 and M9
+carry power only, and signals use M1 to M7.
+
+The block's static IR drop, fed only at these bumps, is given below (run
+r5, estimates, since the SRAM power is assumed at 4 mW per 256x128 macro
+and 2 mW for each other SRAM). The chip's own drop to the bumps adds to
+it, and the two must stay within the limits together.
+
+=========  =======  ==========================  ===============
+supply     limit    block (r5)                  left to the chip
+=========  =======  ==========================  ===============
+VDD        3 %      2.49 % (17.4 mV)            0.51 %
+VSS        3 %      2.07 % (14.5 mV)            0.93 %
+VDD_SNS    2 %      1.81 % (12.64 mV) [1]       0.19 % (1.36 mV)
+=========  =======  ==========================  ===============
+
+[1] The sensor sees its own supply's drop (2.02 mV, 0.29 %) and the ground
+rise under it (10.62 mV), since it shares VSS with the core. Both count
+against its 2 % (14 mV), as ``make check-sensor-supply`` checks.
+
 
 Scan
 ----
 
 Twenty chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge,
-with ``scan_en`` and ``test_mode`` high in shift. Both clocks run at 10 ns in
-shift. ``test_mode`` also bypasses the reset synchronizers.
+with ``scan_en`` and ``test_mode`` high in shift and both low in function.
+Both clocks run at 10 ns in shift and pulse on the same edge, and lockup
+latches sit where a chain passes between the ``clk`` and ``pclk`` domains.
+``test_mode`` also bypasses the reset synchronizers, so the tester controls
+both resets directly. The chains hold 832 to 833 scan flops each (16,643 in
+all, run r5). ``make scan-shift`` shifts patterns through every chain of the
+final netlist.
 
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout to ``build/handoff/``:
+``make handoff`` writes the views of the final layout to ``build/handoff/``.
+The abstract, the timing models and the two constraint files are also
+committed in ``handoff/``, and sign-off checks that a rebuild gives the same
+files.
 
-=====================  =========================================================
-file                   contents
-=====================  =========================================================
-``hif.gds``            routed and merged layout, SRAMs and sensor as abstracts
-``hif.v``              final netlist, with scan, clock tree and repair cells
-``hif.spef``           parasitics of the final layout
-``hif.sdc``            constraints of both modes (``HIF_MODE`` = func or shift)
-``hif.lef``            abstract of the block, pins and obstructions
-``hif_slow.lib``       timing model at SS, function mode
-``hif_typical.lib``    timing model at TT, function mode
-``hif_fast.lib``       timing model at FF, function mode
-``hif_sensor.*``       the sensor's abstract and timing view
-``north.txt``          pin order of the north edge
-``south.txt``          pin order of the south edge
-=====================  =========================================================
+========================  =============================================================
+file                      contents
+========================  =============================================================
+``hif.gds``               routed and merged layout, SRAMs and sensor as abstracts
+``hif.v``                 final netlist, with scan, clock tree and repair cells
+``hif.spef``              parasitics of the final layout
+``hif_func.sdc``          stand-alone constraints of function mode
+``hif_shift.sdc``         stand-alone constraints of scan shift
+``hif.lef``               abstract: signal pins, supply pads, obstructions
+``hif_func_slow.lib``     timing model, function mode, SS (and ``_typical``, ``_fast``)
+``hif_shift_slow.lib``    timing model, shift mode, SS (and ``_typical``, ``_fast``)
+``hif_port_latency.txt``  clock insertion delay to the port registers, each corner
+``hif_sensor.lef``        the sensor's abstract
+``hif_sensor.lib``        the sensor's timing view
+``north.txt``             pin order of the north edge
+``south.txt``             pin order of the south edge
+========================  =============================================================
 
-Each timing model is written in a session of its own with one corner
-loaded, with ideal drivers on the inputs, so the top times its own drivers.
-The SRAM timing in the models rests on the abstract SRAM views and is an
-estimate. The block's static IR drop (2.47 % on VDD, run r3, an estimate)
-adds to the top's own, and the two must share the 3 % limit.
+How each view was checked (run r5):
+
+- The constraint files are written by the timer's ``write_sdc`` from the
+  final database with the mode applied, and hold their clocks,
+  uncertainty, port delays, loads, drivers, derates, case analysis and
+  every exception with its reason. They name no file or variable of the
+  build machine. ``make check-handoff-sdc`` reads each back on the final
+  netlist and parasitics: the same ``check_setup`` warnings, equal slack at
+  SS, and within 3 ps at FF. There the project's constraints take the
+  reference register of the port delays anew for each corner, while the
+  hand-off file keeps the one of SS.
+- Each timing model is written in a session of its own with one corner
+  loaded, from the constraints without their driving cells. The router's
+  model writer leaves input drivers out of the arcs in any case: models
+  written with and without ``set_driving_cell`` are equal apart from the
+  library name. The clock-to-output arcs carry no derate, and the setup and
+  hold arcs carry the block's, so a top applies its cell derate to the
+  ``hif`` cell like any other cell.
+- ``make check-test-top`` builds a top with a register on each side of
+  every port bit and times it at SS and FF in both modes, once with the
+  block as its model and abstract and once as its netlist and parasitics.
+  Worst setup and hold slack of each port group agree within 1.2 ps, against
+  a tolerance of 3 ps. The check failed by up to 7.4 ps while the clock
+  pin's wire inside the block was left without parasitics, and by up to
+  133 ps on models written from the clock-tree database.
+- The abstract holds all 1,477 signal pins as placed (north 615 and south
+  735 on M5, east 85 and west 42 on M4), the supply pads above on M9, and
+  obstructions over the whole block on M1 to M8, the sensor's no-route area
+  included. On M9 each strap is obstructed except at its pads.
+
+What rests on the abstract SRAM views is an estimate: the SRAM timing in the
+models and the port latencies, the IR drop and the power.

@@ -27,6 +27,10 @@ r8   2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11
 r2   d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
 r3   459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
 rel  e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
+r4   5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
+h1   4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
+h2   32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
+r5   9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -45,3 +49,10 @@ r2 and r3.
 final DEF equals that of run r3 byte for byte, the sign-off gives SIGNOFF
 PASS with its record check at 20 of 20 figures, and the project's own checks
 and the hand-off views pass. It took 26 minutes.
+
+[5] Records h1_held_class.rst. Run h1 is the held-class testbench run on
+the frozen RTL (five of ten trials at 128 bytes or more fail), and run h2
+the same run on the RTL with the class bank balance (all pass).
+
+[6] Record r5_signoff_pass.rst. The netlist of commit 32e172c placed and
+routed in the frozen outline.

@@ -1,19 +1,25 @@
 name,figure,value
-hif,bench_cycles,10560
+hif,bench_cycles,10559
+hif,bench_held_class_input_beats_per_cycle,1
+hif,bench_held_class_offered_beats_per_cycle,0.6249
+hif,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif,bench_held_class_output_beats_per_cycle,0.6144
 hif,bench_release_latency_cycles,8
 hif,bench_sustained_beats_per_cycle,1
 hif,bench_workload_window_end_ns,10518
 hif,bench_workload_window_start_ns,2518
-hif,cell_area_um2,11594.3
+hif,cell_area_um2,11564
 hif,core_area_um2,67037.7
 hif,die_area_um2,68439.6
 hif,excepted_endpoints,254
 hif,exceptions,8
-hif,hold_slack_ns,0.009481
+hif,hold_slack_ns,0.006455
 hif,max_delays_ns,1
 hif,period_ns,1
-hif,power_mw,163.083
-hif,setup_slack_ns,0.025779
-hif,synth_cells,50014
-hif,timed_endpoints,73984
-hif,wire_length_um,964135
+hif,power_mw,163.804
+hif,setup_slack_ns,0.027517
+hif,synth_cells,50938
+hif,timed_endpoints,74240
+hif,wire_length_um,972344
