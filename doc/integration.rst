@@ -200,7 +200,10 @@ How each view was checked (run r5):
   netlist and parasitics: the same ``check_setup`` warnings, equal slack at
   SS, and within 3 ps at FF. There the project's constraints take the
   reference register of the port delays anew for each corner, while the
-  hand-off file keeps the one of SS.
+  hand-off file keeps the one of SS. The router's timer on the flow's own
+  parasitics reads the worst setup at SS as +21.1 ps and the worst hold at
+  FF as +8.2 ps under either file, against the sign-off command's +27.5 ps
+  and +6.5 ps on its own extraction.
 - Each timing model is written in a session of its own with one corner
   loaded, from the constraints without their driving cells. The router's
   model writer leaves input drivers out of the arcs in any case: models

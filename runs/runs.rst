@@ -31,6 +31,7 @@ r4   5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11
 h1   4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
 h2   32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
 r5   9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
+r6   2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -56,3 +57,7 @@ the same run on the RTL with the class bank balance (all pass).
 
 [6] Record r5_signoff_pass.rst. The netlist of commit 32e172c placed and
 routed in the frozen outline.
+
+[7] ``signoff run signoff/hif.toml --release`` on the layout of run r5:
+30 checks pass, nothing is open, and the record check finds all 26 figures
+within 2 % of run r5's (runs/r6_release_report.txt).

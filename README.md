@@ -9,42 +9,76 @@ every earlier data write has been accepted. It is one flat ASAP7 block at
 1.0 GHz with 21 SRAMs and a thermal and droop sensor macro, in a 4:1 strip
 between the packet core (north) and the controller (south).
 
-![Routed layout, run r3](runs/r3_final.png)
+![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-The block signs off: the whole sign-off of run r3, in both modes at SS, TT
-and FF, gives SIGNOFF PASS, and the project's own checks pass on its final
-layout. The RTL is frozen at commit 36179d8 with the outline below, which
-never grows after this. Two testbench mutants survive (see the
-specification, section Testbench).
+This is release 1.0 of the block. Its figures come from run r5, the layout of
+commit 9854470, whose whole sign-off in both modes at SS, TT and FF gives
+SIGNOFF PASS with 29 checks. The release run of the sign-off command and a
+clean `make signoff` are recorded in [runs/runs.rst](runs/runs.rst). The
+RTL was frozen at commit 36179d8, and one change followed with its reason
+(commit 32e172c, the class bank balance, see below). The outline has not
+grown since the freeze.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | setup met, worst +25.8 ps, both modes, every corner | r3, 459f602 |
-| hold | closed, FF | worst +9.5 ps at FF | r3 |
-| sustained throughput | 1 beat per cycle | 1.000 beat per cycle | bench workload, 36179d8 |
-| release latency without contention | at most 12 cycles | 8 cycles | bench latency, 36179d8 |
-| size | about 50,000 cells | 50,014 cells at synthesis, four classes | r3, 36179d8 |
-| starting utilization | 46% | 46.0% (50.8% routed) | r3 |
-| outline | 4:1, fixed at RTL freeze | die 519.426 x 131.760 um (68,440 um2), core 517.266 x 129.600 um | r3 |
-| SLVT share | at most 25% of cells | 2.3% routed | r3 |
-| scan | 20 chains within 10% | 20 chains of 828 to 829 flops, all shift their pattern | r3 |
-| clock slew at registers, TT | at most 60 ps | 24.5 ps | r3 |
-| port register skew | within 30 ps of the mean | 23.4 ps | r3 |
-| static IR drop | 3% core | VDD 2.47%, VSS 2.09% (estimate) | r3 |
-| sensor supply | 2% (14 mV), drop plus ground rise | 12.56 mV (estimate) | r3 |
-| DRC | no class of error beyond a stock block's | 0 judged markers | r3 |
-| LVS | clean | pass | r3 |
-| clock-domain crossings | every one listed with its scheme | pass, 0 unlisted | r3 |
-| power (workload, TT) | | 163.1 mW (estimate) | r3 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | setup met in both modes at every corner, worst +27.5 ps | r5, 9854470 |
+| hold | closed at FF | worst +6.5 ps at FF, at least the 6 ps that a flat top takes | r5, 9854470 |
+| APB clock | 100 MHz, asynchronous | timed at 10 ns, crossings listed, 0 unlisted | r5, 9854470 |
+| uncertainty | 30 ps setup, 10 ps hold | in both modes' constraints and the hand-off files | r5, 9854470 |
+| port delays | north 400 ps, south 450 ps, APB and alarm 5 ns | met in function mode, against the mean port register clock | r5, 9854470 |
+| modes | function and scan shift at 100 MHz | both signed off | r5, 9854470 |
+| scan | 20 chains within 10% | 20 chains of 832 to 833 flops, all shift their patterns | r5, 9854470 |
+| clock gating | used | integrated clock gates behind the clock-gate wrapper | r5, 9854470 |
+| sustained throughput | 1 beat per cycle, writes of 128 B or more | 1.000 beat per cycle in and out | bench workload, 32e172c |
+| throughput with a class held | 1 beat per cycle, writes of 128 B or more | 1.000 beat per cycle in while the buffer has room, others at their offered rate | bench held (run h2), 32e172c |
+| release latency without contention | at most 12 cycles | 8 cycles | bench latency, 32e172c |
+| size | about 50,000 cells | 50,938 cells at synthesis, four classes | r5, 32e172c |
+| starting utilization, outline | 46%, never grows after RTL freeze | die 519.426 x 131.760 um (68,440 um2, the goal), 50.8% routed | r5, 9854470 |
+| SLVT share | at most 25% of cells | 3.8% | r5, 9854470 |
+| static IR drop, core | 3% | VDD 2.49%, VSS 2.07% (estimate) | r5, 9854470 |
+| sensor supply | 2% (14 mV), drop and ground rise | 12.64 mV (estimate) | r5, 9854470 |
+| sensor | middle third, 5 um keep-out, no routing over it | placed at x = 248 to 272 um of 519 um, keep-out and routing checks pass | r5, 9854470 |
+| clock slew at registers, TT | at most 60 ps | 27.0 ps | r5, 9854470 |
+| port register skew | within 50 ps of the mean (the sign-off command's bar) | 21.4 ps | r5, 9854470 |
+| DRC | no class of error beyond a stock block's | 0 judged markers | r5, 9854470 |
+| LVS | clean | pass | r5, 9854470 |
+| power (workload, TT) | | 163.8 mW (estimate) | r5, 9854470 |
+| hand-off views | GDS, netlist, SPEF, LEF, Liberty, SDC, sensor views, pin orders | built by `make handoff`; the models agree with the netlist at a test top within 1.2 ps | r5, 9854470 |
 
-Run r3 is the layout of commit 459f602, which froze the outline, with the
-netlist of the frozen RTL (commit 36179d8). Its record is
-[runs/r3_signoff_pass.rst](runs/r3_signoff_pass.rst). A `make signoff` from
-a clean checkout (run rel) rebuilt the same final layout byte for byte and
-passed again. Figures that involve the SRAMs rest on their abstract models and are
-estimates. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Figures that involve the SRAMs rest on their abstract models and are
+estimates. Run r5's record is [runs/r5_signoff_pass.rst](runs/r5_signoff_pass.rst),
+and the held-class runs are in [runs/h1_held_class.rst](runs/h1_held_class.rst).
+
+## Closed and open
+
+Closed in this release:
+
+- A class without credits no longer fills one buffer bank (review item F3).
+  On the frozen RTL five of ten held-class trials at 128 bytes or more
+  missed the throughput target (run h1). The staging unit now balances each
+  class's beats across the banks, and all trials pass (run h2).
+- A testbench run sweeps an MSI-X table write across an interrupt's release,
+  one core cycle at a time, and the interface specification gives both
+  outcomes.
+- The outline is a sign-off goal and passes.
+- The hand-off views stand alone: constraints per mode, a model per mode and
+  corner, and an abstract with the bump pads, each checked at a test top.
+
+Open, each listed in the specification or the integration notes:
+
+- Mutants 21 and 98 survive. Mutant 21 shows the ports a table write landing
+  one cycle later, which the interface allows. Mutant 98 is equivalent.
+- A held class that gets one-beat writes, below the 128-byte target, can
+  still slow the input to 0.86 beat per cycle, limited by the descriptor
+  memory port.
+- The router's model writer leaves input drivers out of the arcs in any case,
+  so the test top could not be shown failing on a model written with the
+  driving cell in. It was shown failing on other faulty models.
+- The typical-corner models are written but not checked at the test top.
+- The flow leaves `test_mode` free, so its repair sees a path from `rst_n`
+  to `tx_valid` that sign-off holds off. This costs repair effort only.
 
 ## Building and testing
 
@@ -60,17 +94,22 @@ against the RTL, the sign-off command's early run on the placed DEF, the
 floorplan and scan check, the Vt mix, a scan shift through all 20 chains and
 a four-state reset check. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
-whole sign-off and the project's own checks on the final layout (scan shift,
-four-state reset check, Vt mix, floorplan and scan targets, clock trees,
-sensor supply) and writes the hand-off views to `build/handoff/`: GDS,
-netlist, SPEF, SDC, the abstract LEF, a Liberty model for each corner, the
-sensor's views and both pin orders. It takes about half an hour. Other
-targets: `make synth`, `make place`, `make final`, `make early`,
-`make equivalence`, `make check-floorplan`, `make clock-report`,
-`make check-sensor-supply`, `make handoff`, `make bench`, `make bench-sim`,
-`make scan-shift`, `make reset-xcheck` and `make model` (the Murphi models,
-outside CI). The build folder is `build/`.
+`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+hand-off views to `build/handoff/`, runs the whole sign-off (which also
+compares the views committed in `handoff/` with the rebuilt ones) and the
+project's own checks on the final layout: scan shift, four-state reset
+check, Vt mix, floorplan and scan targets, clock trees, sensor supply, the
+hand-off constraints read back and the test top. The views are GDS, netlist,
+SPEF, stand-alone constraints for each mode, the abstract LEF, a Liberty
+model for each mode and corner, the port clock latencies, the sensor's views
+and both pin orders (see [doc/integration.rst](doc/integration.rst)). It
+takes about 45 minutes. Other targets: `make synth`, `make place`,
+`make final`, `make early`, `make equivalence`, `make check-floorplan`,
+`make clock-report`, `make check-sensor-supply`, `make handoff`,
+`make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
+(copies rebuilt views into `handoff/`), `make overview`, `make bench`,
+`make bench-sim`, `make scan-shift`, `make reset-xcheck` and `make model`
+(the Murphi models, outside CI). The build folder is `build/`.
 
 ## Tools
 
@@ -87,7 +126,8 @@ outside CI). The build folder is `build/`.
 - `tb/`: the self-checking testbench; `model/`: the Python reference model
   and the Murphi models; `tests/cases/`: directed cases written by the model.
 - `constraints/`: constraints for function and shift; `views/`: the sensor's
-  abstract and timing view.
+  abstract and timing view; `handoff/`: the block's abstract, timing models
+  and stand-alone constraints, generated by `make handoff`.
 - `flow/`: floorplan, pins, power grid, scan and flow settings;
   `scripts/`: the project's own checks.
 - `doc/`: the specification, the interface, the design review and the
