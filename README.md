@@ -50,6 +50,9 @@ grown since the freeze.
 Figures that involve the SRAMs rest on their abstract models and are
 estimates. Run r5's record is [runs/r5_signoff_pass.rst](runs/r5_signoff_pass.rst),
 and the held-class runs are in [runs/h1_held_class.rst](runs/h1_held_class.rst).
+The routed layout and the congestion map of run r5 are
+[runs/r5_final.png](runs/r5_final.png) and
+[runs/r5_congestion.png](runs/r5_congestion.png).
 
 ## Closed and open
 
