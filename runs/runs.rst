@@ -32,6 +32,7 @@ h1   4cc6efc  testbench      --        --   --         --        --   --      --
 h2   32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
 r5   9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
 r6   2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
+rel1 8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [8]
 ===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -61,3 +62,12 @@ routed in the frozen outline.
 [7] ``signoff run signoff/hif.toml --release`` on the layout of run r5:
 30 checks pass, nothing is open, and the record check finds all 26 figures
 within 2 % of run r5's (runs/r6_release_report.txt).
+
+[8] ``make signoff`` on a clean clone of commit 8bad462 with an empty build
+folder, in 36 minutes: synthesis, the flow to GDS, the hand-off views, the
+whole sign-off and the project's own checks. The final DEF equals that of
+run r5 byte for byte. The sign-off gives SIGNOFF PASS with 30 checks, the
+rebuilt views equal the committed ones (9 of 9), and the record check holds
+26 of 26 figures. Scan shift, the reset check, the Vt mix, the floorplan
+and scan targets, the clock trees, the sensor supply, the hand-off
+constraints and the test top all pass (runs/rel1_make_signoff.txt).

@@ -11,10 +11,13 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.0 of the block. Its figures come from run r5, the layout of
-commit 9854470, whose whole sign-off in both modes at SS, TT and FF gives
-SIGNOFF PASS with 29 checks. The release run of the sign-off command and a
-clean `make signoff` are recorded in [runs/runs.rst](runs/runs.rst). The
+This is release 1.0 of the block, at commit 8bad462. Its figures come from
+run r5, the layout of commit 9854470, whose whole sign-off in both modes at
+SS, TT and FF gives SIGNOFF PASS. The release run of the sign-off command
+(run r6) passes with nothing open, and a clean `make signoff` of commit
+8bad462 (run rel1) rebuilt the same layout byte for byte and passed the
+sign-off and every project check. Both are recorded in
+[runs/runs.rst](runs/runs.rst). The
 RTL was frozen at commit 36179d8, and one change followed with its reason
 (commit 32e172c, the class bank balance, see below). The outline has not
 grown since the freeze.
@@ -35,7 +38,7 @@ grown since the freeze.
 | throughput with a class held | 1 beat per cycle, writes of 128 B or more | 1.000 beat per cycle in while the buffer has room, others at their offered rate | bench held (run h2), 32e172c |
 | release latency without contention | at most 12 cycles | 8 cycles | bench latency, 32e172c |
 | size | about 50,000 cells | 50,938 cells at synthesis, four classes | r5, 32e172c |
-| starting utilization, outline | 46%, never grows after RTL freeze | die 519.426 x 131.760 um (68,440 um2, the goal), 50.8% routed | r5, 9854470 |
+| starting utilization, outline | 46%, never grows after RTL freeze | outline of the frozen RTL kept: die 519.426 x 131.760 um (68,440 um2, the goal); 46.1% at the start with the balance logic, 50.8% routed | r5, 9854470 |
 | SLVT share | at most 25% of cells | 3.8% | r5, 9854470 |
 | static IR drop, core | 3% | VDD 2.49%, VSS 2.07% (estimate) | r5, 9854470 |
 | sensor supply | 2% (14 mV), drop and ground rise | 12.64 mV (estimate) | r5, 9854470 |
