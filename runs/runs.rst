@@ -11,29 +11,29 @@ sign-off command's worst over both modes, and hold is at FF. DRC counts markers 
 stock blocks do not break. Figures that involve the
 SRAMs rest on their abstract models and are estimates.
 
-===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-run  commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
-===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-s1   -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
-s2   -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
-s3   -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
-s4   -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
-p1   -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
-p2   -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
-p3   331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
-p4   ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
-r1   0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
-r8   2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
-r2   d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
-r3   459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
-rel  e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
-r4   5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
-h1   4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
-h2   32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
-r5   9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
-r6   2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
-rel1 8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [8]
-===  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+run   commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
+====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+s1    -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
+s2    -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
+s3    -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
+s4    -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
+p1    -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
+p2    -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
+p3    331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
+p4    ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
+r1    0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
+r8    2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
+r2    d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
+r3    459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
+rel   e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
+r4    5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
+h1    4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
+h2    32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
+r5    9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
+r6    2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
+rel1  8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [8]
+====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
 committed versions differ in fixes found by the bench, not in structure.
