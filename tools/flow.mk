@@ -221,9 +221,9 @@ check-handoff-sdc:
 		--wide-hold-tolerance 4.0
 
 # TEST TOP
-# Registers on both sides of every port group, timed at SS and FF in each mode with the block as
+# Registers on both sides of every port group, timed at SS, TT and FF in each mode with the block as
 # its model and abstract, then as its netlist and parasitics. Slack at each group must agree.
-TEST_TOP_CORNERS   ?= slow fast
+TEST_TOP_CORNERS   ?= slow typical fast
 TEST_TOP_TOLERANCE ?= 3.0
 
 check-test-top:
