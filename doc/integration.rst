@@ -212,7 +212,7 @@ How each view was checked (run r5):
   hold arcs carry the block's, so a top applies its cell derate to the
   ``hif`` cell like any other cell.
 - ``make check-test-top`` builds a top with a register on each side of
-  every port bit and times it at SS and FF in both modes, once with the
+  every port bit and times it at SS, TT and FF in both modes, once with the
   block as its model and abstract and once as its netlist and parasitics.
   Worst setup and hold slack of each port group agree within 1.2 ps, against
   a tolerance of 3 ps. The check failed by up to 7.4 ps while the clock

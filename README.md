@@ -82,7 +82,6 @@ Open, each listed in the specification or the integration notes:
 - The router's model writer leaves input drivers out of the arcs in any case,
   so the test top could not be shown failing on a model written with the
   driving cell in. It was shown failing on other faulty models.
-- The typical-corner models are written but not checked at the test top.
 - The flow leaves `test_mode` free, so its repair sees a path from `rst_n`
   to `tx_valid` that sign-off holds off. This costs repair effort only.
 
