@@ -511,7 +511,9 @@ core        517.266 x 129.600 from (1.080,    67,038
             1.080)
 ==========  ================================  ============
 
-Utilization is 46.0 % at the start and 50.8 % after routing (run r3). The
+Utilization is 46.0 % at the start and 50.8 % after routing (run r3). With
+the balance rule's cells (run r5) it is 46.1 % at the start and 50.8 %
+routed, in the same outline. The
 frozen outline is 1.7 um wider and 0.3 um taller than that of run p3, which
 moves the macros by at most 1.7 um in x and 0.15 um in y. The sensor keeps
 its place on the bump column. These figures rest on the SRAMs' abstract
@@ -631,10 +633,10 @@ the strip so that port registers on both long edges lie within 30 ps of the
 mean arrival, which the port budgets are taken against. Clock slew at
 register pins is at most 60 ps at TT.
 
-On the final layout of run r3 the ``clk`` tree has an insertion delay of
-314 ps at SS, 238 ps at TT and 194 ps at FF over its 16,373 registers, with
-a spread of 46, 37 and 32 ps. Port registers lie within 23 ps of the mean
-at every corner, and clock slew at register pins reaches 24.5 ps at TT.
+On the final layout of run r5 the ``clk`` tree has an insertion delay of
+311 ps at SS, 230 ps at TT and 184 ps at FF over its 16,443 registers, with
+a spread of 52, 34 and 27 ps. Port registers lie within 21 ps of the mean
+at every corner, and clock slew at register pins reaches 27.0 ps at TT.
 ``make clock-report`` gives these figures for each clock, mode and corner.
 
 SRAM clock pins are clocked about 60 ps early. This covers most of the SRAMs'
@@ -727,16 +729,16 @@ current at the worst point. Sign-off judges 3 % on every net, so a project
 script holds the sum of the ``VDD_SNS`` drop and the VSS rise at the
 sensor's pins to 14 mV from the IR report's voltages.
 
-Results on the grid as built (run r3, static, fed only at the bumps,
+Results on the grid as built (run r5, static, fed only at the bumps,
 estimates):
 
 ==========================  ==================  ================================
 net                         worst               where
 ==========================  ==================  ================================
-VDD drop                    2.47 % (17.3 mV)    window memories beside the sensor
-VSS rise                    2.09 % (14.6 mV)    west buffer memories
+VDD drop                    2.49 % (17.4 mV)    clock buffer beside the sensor
+VSS rise                    2.07 % (14.5 mV)    west buffer memories
 ``VDD_SNS`` drop            0.29 % (2.02 mV)    sensor
-sensor pins, drop and rise  12.56 mV            limit 14 mV
+sensor pins, drop and rise  12.64 mV            limit 14 mV
 ==========================  ==================  ================================
 
 
@@ -1033,18 +1035,19 @@ figure                              value                                   sour
 cells, 4, 6 and 8 classes           49,342, 54,903 and 61,853               runs s3, s4, s2
 ``NUM_CLASSES`` for the hand-off    4                                       runs s2, s3, s4
 cells of the frozen netlist         50,014 (commit 36179d8)                 run r3
-outline                             519.4 x 131.8 um die, 46.0 % at the     run r3
+cells with the balance rule         50,938 (commit 32e172c)                 run r5
+outline                             519.4 x 131.8 um die, 46.1 % at the     run r5
                                     start, 50.8 % routed (estimate)
-flops and chain length              16,573 scan flops in 20 chains of 828   run r3
-                                    to 829
-setup at SS                         +25.8 ps, TNS 0 (estimate)              run r3
-hold at FF                          +9.5 ps (estimate)                      run r3
-global route, detailed route        no edge over its tracks, 0 violations   run r3
-static IR drop                      VDD 2.47 %, VSS 2.09 %, ``VDD_SNS``     run r3
+flops and chain length              16,643 scan flops in 20 chains of 832   run r5
+                                    to 833
+setup at SS                         +27.5 ps, TNS 0 (estimate)              run r5
+hold at FF                          +6.5 ps (estimate)                      run r5
+global route, detailed route        no edge over its tracks, 0 violations   run r5
+static IR drop                      VDD 2.49 %, VSS 2.07 %, ``VDD_SNS``     run r5
                                     0.29 % (estimate)
-sensor pins, drop and rise          12.56 mV (estimate)                     run r3
-power, workload at TT               163.1 mW (estimate)                     run r3
-sign-off verdict                    SIGNOFF PASS                            run r3
+sensor pins, drop and rise          12.64 mV (estimate)                     run r5
+power, workload at TT               163.8 mW (estimate)                     run r5
+sign-off verdict                    SIGNOFF PASS, also with ``--release``   runs r5, r6
 sustained beats per cycle           1.0000 at four classes                  testbench,
                                                                             ``+test=workload``
 release latency (cycles)            8                                       testbench,

@@ -108,7 +108,7 @@ hand-off constraints read back and the test top. The views are GDS, netlist,
 SPEF, stand-alone constraints for each mode, the abstract LEF, a Liberty
 model for each mode and corner, the port clock latencies, the sensor's views
 and both pin orders (see [doc/integration.rst](doc/integration.rst)). It
-takes about 45 minutes. Other targets: `make synth`, `make place`,
+takes about 40 minutes. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
