@@ -32,7 +32,8 @@ h1    4cc6efc  testbench      --        --   --         --        --   --      -
 h2    32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
 r5    9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
 r6    2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
-rel1  8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [8]
+rel1  8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
+rel2  96ee13d  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -71,3 +72,8 @@ rebuilt views equal the committed ones (9 of 9), and the record check holds
 26 of 26 figures. Scan shift, the reset check, the Vt mix, the floorplan
 and scan targets, the clock trees, the sensor supply, the hand-off
 constraints and the test top all pass (runs/rel1_make_signoff.txt).
+
+[9] ``make signoff`` on a clean clone of commit 96ee13d, the release, in 27
+minutes, with the test top now also at TT. The final DEF again equals that
+of run r5, and everything passes as in run rel1
+(runs/rel2_make_signoff.txt).

@@ -11,11 +11,11 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.0 of the block, at commit 8bad462. Its figures come from
+This is release 1.0 of the block, at commit 96ee13d. Its figures come from
 run r5, the layout of commit 9854470, whose whole sign-off in both modes at
 SS, TT and FF gives SIGNOFF PASS. The release run of the sign-off command
 (run r6) passes with nothing open, and a clean `make signoff` of commit
-8bad462 (run rel1) rebuilt the same layout byte for byte and passed the
+96ee13d (run rel2) rebuilt the same layout byte for byte and passed the
 sign-off and every project check. Both are recorded in
 [runs/runs.rst](runs/runs.rst). The
 RTL was frozen at commit 36179d8, and one change followed with its reason
