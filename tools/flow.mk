@@ -245,3 +245,46 @@ update-handoff:
 
 clean-run:
 	rm -rf $(WORK)
+
+# FUNCTION-MASK ECO (release 1.1)
+# flow/eco_function_mask.tcl edits release 1.0's final database of the main run, and the flow's
+# final report and GDS merge finish it in a run of its own. The run is made again when the start
+# layout, the script or a hook that it reads changes in content.
+ECO_WORK    = $(ROOT)/build/flow/eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/hif/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/hif/base
+ECO_LOGS    = $(ECO_WORK)/logs/asap7/hif/base
+ECO_LAYOUT ?= $(ROOT)/build/eco/final
+ECO_INPUTS  = $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(ROOT)/flow/eco_function_mask.tcl \
+	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
+ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(ECO_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(ROOT)/build/eco/synth/hif_synth.v HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	-o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-layout
+
+eco-layout:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_LAYOUT)
+	stamp=$$(cat $(ECO_INPUTS) | md5sum | cut -c1-32); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "the ECO layout is current"; \
+	else \
+		rm -f $(ECO_RESULTS)/* $(ECO_REPORTS)/*; \
+		cp $(ROOT)/build/eco/synth/hif_synth.v $(ECO_RESULTS)/1_2_yosys.v; \
+		cp $(SDC) $(ECO_RESULTS)/1_2_yosys.sdc; \
+		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_function_mask.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			HIF_ECO_START=$(RESULTS)/6_final.odb HIF_ECO_SDC=$(RESULTS)/6_final.sdc \
+			HIF_ECO_REPORT=$(ECO_REPORTS)/eco_function_mask.rpt > /dev/null \
+			|| { tail -30 $(ECO_LOGS)/5_4_eco.log; exit 1; }; \
+		$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 \
+			|| { tail -30 $(ECO_LOGS)/6_eco_finish.log; exit 1; }; \
+		echo $$stamp > $(ECO_RESULTS)/eco_inputs.md5; \
+	fi
+	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/hif_fmask_final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT)/hif_fmask_final.gds
+	cat $(ECO_REPORTS)/eco_function_mask.rpt | grep -v '^rerouted '

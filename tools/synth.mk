@@ -20,3 +20,25 @@ EQCHECK_DIR ?= build/eqcheck
 
 equivalence: $(SYNTH_NETLIST)
 	python3 tools/eqcheck/run.py --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) --threads $(THREADS)
+
+# FUNCTION-MASK ECO: synthesis of the patched RTL, for the ECO's equivalence checks
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/hif_synth.v
+
+.PHONY: eco-synth eco-equivalence
+
+eco-synth: eco-sources
+	mkdir -p $(ECO_SYNTH_DIR)
+	stamp=$$(cat tools/synth.tcl constraints/hif.sdc views/hif_sensor.lib $$(ls build/eco/src/rtl/*.sv | sort) | md5sum | cut -c1-32); \
+	if [ -f $(ECO_SYNTH_NETLIST) ] && [ "$$(cat $(ECO_SYNTH_DIR)/inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "$(ECO_SYNTH_NETLIST) is current"; exit 0; fi; \
+	rm -f $(ECO_SYNTH_DIR)/inputs.md5; \
+	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(THREADS) $$(ls build/eco/src/rtl/*.sv | sort) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
+	echo $$stamp > $(ECO_SYNTH_DIR)/inputs.md5
+
+ECO_NETLIST ?= build/flow/eco/results/asap7/hif/base/6_final.v
+ECO_EQCHECK_DIR ?= build/eco/eqcheck
+
+eco-equivalence:
+	python3 tools/eqcheck/run.py --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH_DIR)/stages --work $(ECO_EQCHECK_DIR) --threads $(THREADS)
