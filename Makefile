@@ -10,6 +10,7 @@ all: place
 
 include tools/*.mk
 -include model/model.mk
+include eco/eco.mk
 
 # SIGN-OFF CHECKS
 bench:

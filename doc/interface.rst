@@ -285,6 +285,44 @@ write:
   access. A pending bit reads 1 until the interrupt sent from it is granted.
 
 
+Function mask (release 1.1)
+---------------------------
+
+Release 1.1 adds FMASK at 0x00C, whose bit 0 mirrors the Function Mask bit
+of the MSI-X Message Control register (PCI Express Base Specification, MSI-X
+Capability). It lives in the core and is reached through the same handshake
+as the MSI-X table. While it is set, every vector counts as masked, in
+addition to its own mask bit, under every rule of the section above:
+
+- A write that sets FMASK takes effect in the core in one cycle, before its
+  APB access completes. A write in core cycle *T* holds back every grant
+  from cycle *T* + 2 on, and an interrupt that was released or waits for
+  credits is withdrawn with its pending bit set. An interrupt requested in
+  cycle *T* + 1 can still be granted in that cycle, because the arbiter
+  picks on the request of the same cycle. An interrupt granted by then can
+  still start on ``tx_`` after the APB access has completed, as for a
+  vector's mask.
+- After an APB write that sets FMASK has completed, and until a write that
+  clears it starts, an interrupt TLP starts on ``tx_`` (``tx_sop`` with
+  ``tx_valid``) only for an interrupt that was due before the write
+  completed. Every other interrupt sets its vector's pending bit, within 12
+  cycles after it is due without contention.
+- FMASK neither reads nor changes the vectors' mask bits. A table write to
+  a vector's entry, its mask included, takes effect as before while FMASK is
+  set.
+- A vector is sent from its pending bit only when its own mask and FMASK are
+  both clear, by the rules above: lowest vector first, one TLP for all the
+  interrupts dropped meanwhile, TC 0, the entry's address and data at its
+  grant, each waiting for the credits of class 0. Once the write that clears
+  FMASK has taken effect in the core, each vector that is pending and whose
+  own mask is clear is sent so. A vector still masked by its own bit waits
+  for the write that clears that bit.
+- Completions are not affected: they leave under the release rule whatever
+  FMASK holds, and a pending vector held by FMASK never holds them back.
+- A core reset clears FMASK. An APB reset alone does not, because it lives
+  in the core: the first access after the APB reset reads the core's value.
+
+
 Where requests meet
 -------------------
 
@@ -323,6 +361,42 @@ reset                                  take effect. The table is initialised aga
                                        reset in any case.
 APB table or PBA access, MSI-X         The access waits until the initialisation is done and
 initialisation after a core reset      then completes normally.
+FMASK write setting it, interrupt      The interrupt is withdrawn with its pending bit set, unless
+released, waiting for credits or       it was granted by the cycle after the write took effect in
+sent from its pending bit              the core (write in core cycle *T*: granted in *T* + 1 or
+                                       earlier). A granted interrupt is sent even if ``tx_ready``
+                                       holds it until after the APB access completes.
+FMASK write clearing it, interrupt     One interrupt is sent in either order: with its own TC if
+falling due in the same core cycle     it is released after the write has taken effect, or else
+                                       from the pending bit with TC 0.
+FMASK write clearing it, vectors       Each vector whose own mask is clear is sent once from its
+pending                                pending bit, the lowest first, with the entry at its grant.
+                                       A vector whose own mask is set stays pending until that
+                                       mask is cleared.
+FMASK set, write to a vector's mask    The vector's mask bit changes in the table as without
+                                       FMASK, and no interrupt of the vector is sent. After FMASK
+                                       clears, the vector is sent from its pending bit only if its
+                                       own mask is clear then. Whichever of the two is cleared
+                                       last, one TLP leaves for the vector, once that write has
+                                       taken effect.
+FMASK set or cleared, vector mask      The two writes take effect in the core in the order in
+write to a vector in flight            which the core serves them, each in one cycle. An
+                                       interrupt is sent only after both clear, and withdrawn at
+                                       whichever sets first.
+FMASK set, write to a vector's         The write takes effect as without FMASK. The TLP sent after
+address or data                        FMASK clears carries the entry at its grant.
+FMASK set, PBA read                    The PBA read returns the pending bits as the core holds
+                                       them: each interrupt dropped while FMASK is set reads 1.
+FMASK access, core in reset            The access ends with PSLVERR and reads 0. FMASK is 0 after
+                                       the reset.
+FMASK access, MSI-X initialisation     The access does not wait for the initialisation and
+after a core reset                     completes normally.
+APB reset with FMASK set               FMASK stays set in the core. The first access after the
+                                       APB reset reads 1. An FMASK write that the APB reset cuts
+                                       takes effect whole or not at all.
+Core reset with FMASK set              FMASK clears with the pending bits. The first interrupts
+                                       after the reset are handled by the vectors' own mask bits,
+                                       which the initialisation sets.
 APB write clearing an ALARM bit, new   The event wins, and the bit stays set.
 alarm in the same ``pclk`` cycle
 APB write clearing a STATUS bit, new   The event wins. The bit reads 0 until the clear is
@@ -365,8 +439,9 @@ Registers
 Registers are 32 bits wide at byte addresses, and ``apb_paddr[1:0]`` is
 ignored. Unmapped addresses read 0 and ignore writes without an error.
 Register accesses end with ``apb_pready`` in their first access cycle,
-except just after an APB reset (see Resets). Table and PBA accesses go
-through the core and take a handshake each way. They complete within 64
+except just after an APB reset (see Resets). Table, PBA and FMASK accesses
+go through the core and take a handshake each way; an FMASK access
+completes only once it has taken effect in the core. They complete within 64
 ``pclk`` cycles once the core has finished initialising, and end with
 ``apb_pslverr`` if the core is in reset. An access that ends with
 ``apb_pslverr`` reads 0.
@@ -378,6 +453,8 @@ address            name          access  fields (default)
 0x004              CONFIG        RO      [3:0] ``NUM_CLASSES``
 0x008              STATUS        RW1C    [0] seq_error, [1] kind_error, sticky;
                                          [8] core_in_reset, RO, live
+0x00C              FMASK         RW      [0] function mask (0), release 1.1; in
+                                         release 1.0 an unmapped address
 0x010 + 4 *c*      WEIGHT[c]     RW      [7:0] weight of class *c* in output beats (16)
 0x040              SENSOR_LIMIT  RW      [9:0] temperature threshold (10'h3C0),
                                          [23:16] droop threshold (8'hC0)
@@ -411,6 +488,9 @@ Notes on the fields:
   threshold. ``sensor_alarm`` is the registered OR of the ALARM bits.
 - PBA ignores writes. MSI-X entries are 256 (*n* < 256). Vector control bits
   other than the mask read 0.
+- FMASK bits 31 to 1 read 0 and ignore writes. The section Function mask
+  gives its rules. Unlike the table and PBA, an FMASK access does not wait
+  for the MSI-X initialisation after a core reset.
 
 
 Resets

@@ -1,0 +1,47 @@
+# FUNCTION-MASK ECO (release 1.1)
+# The change is kept as patches against the release 1.0 sources. eco-sources applies them, with no
+# fuzz, to a fresh copy of rtl/, tb/ and model/ and then brings build/eco/src up to that copy by
+# content, so a file keeps its date (and its results) while its content stays the same. A patch
+# that no longer applies stops the build.
+ECO_BUILD   ?= $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := eco/function_mask_rtl.patch eco/function_mask_model.patch
+
+.PHONY: eco-sources
+
+eco-sources:
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new
+	cp -r rtl tb model $(ECO_BUILD)/src.new/
+	for p in $(ECO_PATCHES); do \
+		echo "applying $$p"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/src.new < $$p \
+			|| { echo "$$p does not apply to the release sources"; exit 1; }; \
+	done
+	if find $(ECO_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+		echo "a patch left rejects"; exit 1; fi
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new
+
+# RELEASE 1.1 MESSAGES MODEL
+# The patched model is built once eco-sources has brought its copy up to date.
+ECO_MODEL_BUILD := $(ECO_BUILD)/model
+
+.PHONY: model-fmask
+
+model: model-fmask
+
+$(ECO_MODEL_BUILD)/messages.c: $(ECO_SRC)/model/messages.m
+	@command -v $(RUMUR) >/dev/null || { echo "$(RUMUR) not found (Debian package rumur)"; exit 1; }
+	mkdir -p $(ECO_MODEL_BUILD)
+	$(RUMUR) --deadlock-detection stuck --output $@ $<
+
+$(ECO_MODEL_BUILD)/messages: $(ECO_MODEL_BUILD)/messages.c
+	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
+
+model-fmask: eco-sources
+	$(MAKE) --no-print-directory $(ECO_MODEL_BUILD)/messages
+	@echo "model messages, release 1.1"
+	@$(ECO_MODEL_BUILD)/messages > $(ECO_MODEL_BUILD)/messages.log 2>&1; status=$$?; \
+	  grep -v '^	 ' $(ECO_MODEL_BUILD)/messages.log | tail -n 8; exit $$status
