@@ -255,7 +255,9 @@ ECO_RESULTS = $(ECO_WORK)/results/asap7/hif/base
 ECO_REPORTS = $(ECO_WORK)/reports/asap7/hif/base
 ECO_LOGS    = $(ECO_WORK)/logs/asap7/hif/base
 ECO_LAYOUT ?= $(ROOT)/build/eco/final
+ECO_SPEF_DIR ?= $(ROOT)/build/signoff/hif/parasitics
 ECO_INPUTS  = $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(ROOT)/flow/eco_function_mask.tcl \
+	$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef \
 	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -279,6 +281,7 @@ eco-layout:
 		cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_function_mask.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			HIF_ECO_START=$(RESULTS)/6_final.odb HIF_ECO_SDC=$(RESULTS)/6_final.sdc \
+			HIF_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 			HIF_ECO_REPORT=$(ECO_REPORTS)/eco_function_mask.rpt > /dev/null \
 			|| { tail -30 $(ECO_LOGS)/5_4_eco.log; exit 1; }; \
 		$(ECO_ORFS) do-6_final.sdc do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 \

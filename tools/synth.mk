@@ -41,4 +41,5 @@ ECO_NETLIST ?= build/flow/eco/results/asap7/hif/base/6_final.v
 ECO_EQCHECK_DIR ?= build/eco/eqcheck
 
 eco-equivalence:
-	python3 tools/eqcheck/run.py --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH_DIR)/stages --work $(ECO_EQCHECK_DIR) --threads $(THREADS)
+	python3 tools/eqcheck/run.py --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH_DIR)/stages --work $(ECO_EQCHECK_DIR) \
+		--threads $(THREADS) --sources $$(ls build/eco/src/rtl/*.sv | sort)
