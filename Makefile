@@ -50,4 +50,35 @@ signoff:
 	$(MAKE) check-sensor-supply || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; \
 	$(MAKE) check-test-top || status=1; \
+	$(MAKE) signoff-fmask || status=1; \
 	exit $$status
+
+# RELEASE 1.1
+# The function-mask ECO on release 1.0's final layout, its hand-off views, its sign-off and the
+# same project checks on its layout, with the project's own equivalence proof against the patched
+# RTL. The ECO's run folder takes the patched synthesis as its netlist.
+ECO_RUN_VARS = RUN=eco NETLIST=$(CURDIR)/build/eco/synth/hif_synth.v HANDOFF=$(CURDIR)/build/eco/handoff
+ECO_FINAL    = build/flow/eco/results/asap7/hif/base/6_final
+
+.PHONY: eco signoff-fmask update-eco-handoff
+
+eco: eco-synth eco-layout
+
+signoff-fmask:
+	$(MAKE) eco
+	status=0; \
+	$(MAKE) handoff $(ECO_RUN_VARS) || status=1; \
+	signoff run signoff/hif_fmask.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(ECO_FINAL).v SIM_DIR=build/eco/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(ECO_FINAL).v SIM_DIR=build/eco/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(ECO_FINAL).v || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_FINAL).def || status=1; \
+	$(MAKE) clock-report $(ECO_RUN_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif_fmask/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(ECO_RUN_VARS) || status=1; \
+	$(MAKE) check-test-top $(ECO_RUN_VARS) || status=1; \
+	$(MAKE) eco-equivalence ECO_NETLIST=$(ECO_FINAL).v || status=1; \
+	exit $$status
+
+update-eco-handoff:
+	$(MAKE) update-handoff $(ECO_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.1

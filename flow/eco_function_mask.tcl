@@ -174,6 +174,19 @@ set core_reset_select [named_inst u_core_reset.u_select]
 
 puts $report "ECO function mask: start [file tail $::env(HIF_ECO_START)]"
 
+# TIMING BEFORE
+# Release 1.0's sign-off parasitics give the slack that the ECO starts from.
+foreach {corner name} {slow SS fast FF} {
+  set spef $::env(HIF_ECO_SPEF_DIR)/$name.spef
+  if {![file exists $spef]} {
+    utl::error FLW 973 "no sign-off parasitics $spef: sign off release 1.0 first"
+  }
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+puts $report [format "before: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
+
 # FLOPS
 # SDFH gives QN only, so each new register is read inverted and the gates below are written for it.
 set fmask_bundle_qn [new_net eco_fmask_bundle_qn]
@@ -217,6 +230,16 @@ add_cell eco_fmask_nor_b NOR3x1_ASAP7_75t_L [list A $paddr(9) B $paddr(8) C $pad
 add_cell eco_fmask_nor_c NOR3x1_ASAP7_75t_L [list A $paddr(6) B $paddr(5) C $paddr(4) Y $high_c]
 add_cell eco_fmask_decode AND5x1_ASAP7_75t_L [list A $high_a B $high_b C $high_c D $paddr(3) E $paddr(2) \
   Y $fmask_setup]
+
+# The port's minimum input delay leaves the decode 24 ps short of hold at the bundle flag (FF), as
+# the release's own bundle flops are short without their hold buffers. Six buffers give it back.
+set hold_net $fmask_setup
+for {set stage 1} {$stage <= 6} {incr stage} {
+  set delayed [new_net eco_fmask_setup_hold_$stage]
+  add_cell eco_fmask_setup_hold_$stage BUFx2_ASAP7_75t_L [list A $hold_net Y $delayed]
+  set hold_net $delayed
+}
+move_pin [$bundle_flop findITerm D] $hold_net
 add_cell eco_fmask_decode_inv INVx1_ASAP7_75t_L [list A $fmask_setup Y $fmask_setup_n]
 
 foreach {bit master pins} [list \
@@ -359,17 +382,17 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 
 # SCAN
-# Each new flop goes at the end of the chain whose last flop is nearest, and takes over that
-# chain's path to its scan_out port. A chain that ends on a flop of the same clock is taken first.
-# Every stitched chain ends on a clk flop, so the pclk flop follows a lockup latch on the last
-# flop's clock, as where the stitched chains change clock.
+# A clk flop goes at the end of the chain whose last flop is nearest, and takes over that chain's
+# path to its scan_out port. Every stitched chain ends on a clk flop, and a pclk flop there would
+# give scan_out a pclk source, which the crossing check refuses in function mode. The pclk flop
+# therefore follows the nearest chained pclk flop instead, ahead of that flop's successor.
 proc chain_ends {} {
   set ends {}
   foreach bterm [$::block getBTerms] {
     if {![string match {scan_out*} [$bterm getName]]} {
       continue
     }
-    set hop ""
+    set hop $bterm
     set net [$bterm getNet]
     while {1} {
       set driver [driver_inst $net]
@@ -387,51 +410,88 @@ proc chain_ends {} {
   return $ends
 }
 
+# The first pin on a flop's way to the next SI, where that way carries nothing else
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc scan_hop {flop} {
+  foreach iterm [input_loads [pin_net $flop QN]] {
+    set load $iterm
+    while {[is_repeater [$load getInst]] && ![inverts [$load getInst]]} {
+      set next [input_loads [pin_net [$load getInst] Y]]
+      if {[llength $next] != 1} {
+        break
+      }
+      set load [lindex $next 0]
+    }
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc connect_scan {flop net hop} {
+  set out [pin_net $flop QN]
+  if {[string match {*dbBTerm*} $hop]} {
+    $hop disconnect
+    $hop connect $out
+  } else {
+    move_pin $hop $out
+  }
+  [$flop findITerm SI] connect $net
+  if {[lsearch -exact $::touched_nets $net] < 0} {
+    lappend ::touched_nets $net
+  }
+}
+
 proc join_chain {flop} {
   set root [clock_root $flop]
   lassign [inst_center $flop] x y
   set best ""
   foreach end [chain_ends] {
     lassign $end port last net hop
-    if {![string match {SDF*} [[$last getMaster] getName]]} {
+    if {![string match {SDF*} [[$last getMaster] getName]] || [clock_root $last] ne $root} {
       continue
     }
     lassign [inst_center $last] end_x end_y
     set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
-    set other [expr {[clock_root $last] ne $root}]
-    if {$best eq "" || $other < [lindex $best 0] || ($other == [lindex $best 0] && $distance < [lindex $best 1])} {
-      set best [list $other $distance $port $last $net $hop]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance "the end of $port" $last $net $hop]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 970 "no chain ends on a $root flop"
+    foreach inst [$::block getInsts] {
+      if {![string match {SDF*} [[$inst getMaster] getName]] || $inst eq $flop} {
+        continue
+      }
+      lassign [inst_center $inst] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      if {[clock_root $inst] ne $root} {
+        continue
+      }
+      set hop [scan_hop $inst]
+      if {$hop ne ""} {
+        set best [list $distance "a chain" $inst [pin_net $inst QN] $hop]
+      }
+    }
   }
-  lassign $best other distance port last net hop
-  set out [pin_net $flop QN]
-  if {$hop eq ""} {
-    set bterm [$::block findBTerm $port]
-    $bterm disconnect
-    $bterm connect $out
-  } else {
-    move_pin $hop $out
+  if {$best eq ""} {
+    utl::error FLW 970 "no chained $root flop for [$flop getName]"
   }
-  set last_root [clock_root $last]
-  if {$last_root ne $root} {
-    regexp {[0-9]+} $port chain
-    set shifted [new_net eco_fmask_lockup_${chain}_q]
-    set latch [add_cell scan_lockup_eco_fmask_$chain $::env(HIF_LOCKUP_CELL) \
-      [list CLK [pin_net $last CLK] D $net Q $shifted]]
-    lassign [inst_center $last] end_x end_y
-    $latch setLocation $end_x $end_y
-    $latch setPlacementStatus PLACED
-    set net $shifted
-    puts $::report "scan: lockup latch [$latch getName] on the $last_root clock of [$last getName]"
-  }
-  [$flop findITerm SI] connect $net
-  if {[lsearch -exact $::touched_nets $net] < 0} {
-    lappend ::touched_nets $net
-  }
-  puts $::report "scan: [$flop getName] ($root) joins the end of $port after [$last getName] ($last_root),\
+  lassign $best distance where last net hop
+  connect_scan $flop $net $hop
+  puts $::report "scan: [$flop getName] ($root) joins $where after [$last getName],\
     [format %.1f [expr {double($distance) / $::dbu}]] um away"
 }
 

@@ -13,7 +13,7 @@ gds = "build/eco/final/hif_fmask_final.gds"
 [frozen]
 start = "build/flow/final/hif_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.table_fmask_bundle", "u_regs.tbl_fmask", "u_completion.function_mask"]
+except = ["u_regs.table_fmask_bundle*", "u_regs.tbl_fmask*", "u_completion.function_mask*"]
 reason = "the three flops that the function mask adds (its bundle flag, the flag in the core and the mask itself) are new sinks of the existing clock nets"
 
 [[mode]]
