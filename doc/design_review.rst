@@ -285,3 +285,79 @@ and its findings are rows F1 to F9.
        (508 or 252 writes in a class window, 124 completions).
      - ``order`` (stall after 32,744 to 32,751 writes), ``full`` (stalls at
        508 held writes and 124 held completions)
+
+The function mask of release 1.1 (FMASK) had a review of its own before the
+patch was applied to the routed design. The reviewer had the interface text,
+the design page (Mirfak-HIF function mask) and the patched RTL, and swept an
+FMASK write from three core cycles before to three after an interrupt's
+release in a unit testbench of the completion unit, with an arbiter stub
+timed like the real one. Its findings are rows G1 to G6. Cycle *R* is the
+reply cycle of the FMASK write, in which ``function_mask`` takes its value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - With no request lowered ahead of an FMASK write that sets it, an
+       interrupt requesting with credits in *R* + 1 was picked by the
+       arbiter and withdrawn by the completion unit in the same cycle. The
+       TLP left with vector 9's address and the next completion's payload,
+       and after FMASK cleared the vector was sent a second time from its
+       pending bit. The deferred slot did the same when class 0 credits
+       came in *R* + 1.
+     - serious, one interrupt sent twice and a TLP with another entry's
+       data
+     - The reply cycle of a write that sets FMASK lowers the request of the
+       deferred slot and of an interrupt at the head, as a vector's mask
+       write does. A completion's request is never lowered. The text is
+       back to grants from *T* + 1 on.
+     - ``fmask_sweep`` (set write swept across a head and a slot release and
+       across credits arriving), model case M7
+   * - G2
+     - An FMASK clear was no search event. In *R* + 1 the search result
+       still showed no vector, the head was released with its own TC 3, and
+       the pending, unmasked vector 5 followed with TC 0. A completion just
+       behind a head dropped in *R* overtook the pending vector in *R* + 2.
+     - serious, the pending vector must go ahead of the next release
+     - An FMASK write is a search event, so the head waits the two cycles in
+       which the search catches up.
+     - ``fmask_sweep`` (clear write swept across a head release with a
+       vector pending), model case M9
+   * - G3
+     - Release 1.0's RTL lets PBA accesses, and so FMASK, run during the
+       MSI-X initialisation after a core reset, while the interface said
+       that PBA accesses wait for it. A PBA read within the 256 cycles
+       completed at once and read 0.
+     - medium, the interface disagreed with the design
+     - The interface now says that table accesses wait and that PBA and
+       FMASK accesses do not. Release 1.0's RTL stays as released.
+     - ``fmask`` (FMASK and PBA accesses at once after a core reset)
+   * - G4
+     - The text gave no outcome for an FMASK access at the edges of a core
+       reset. An access in the first ``pclk`` cycles after ``rst_n`` rose
+       ended with PSLVERR while the core ran, and one that the core
+       acknowledged just before its reset could end without it.
+     - medium, an outcome the testbench could not judge
+     - The row "FMASK access, core in reset" gives both outcomes, judged by
+       STATUS[8] as for table accesses. FMASK is 0 after the reset in
+       either case.
+     - ``fmask`` (FMASK written and read at each ``pclk`` offset after
+       ``rst_n`` rises)
+   * - G5
+     - The design page said the mask withdraws a request only from the cycle
+       after *R* + 1 and that the search result is current at once.
+     - low, wrong text
+     - The page now describes the lowering and the search event.
+     - review of the page
+   * - G6
+     - The release 1.0 ``apb`` run expects 0x00C unmapped, and fails on
+       release 1.1 (4 wait states).
+     - low, a test of the old register map
+     - The testbench patch makes 0x00C the FMASK register in that run.
+     - ``apb``

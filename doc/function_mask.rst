@@ -45,19 +45,22 @@ Completion unit (``hif_completion``)
   table and ``mask_bits`` are not changed.
 - The pending search keeps running, but ``search_valid`` is forced low
   while ``function_mask`` is set. The deferred slot then loads no vector,
-  and the queue head (completions included) is released as before. When
-  FMASK clears, ``search_valid`` comes back one cycle later with a search
-  result that is already current, since FMASK does not change
-  ``ready_bits``.
-- No request is lowered ahead of an FMASK write, unlike a vector's mask
-  write, whose head patch must not meet a grant. An interrupt requested in
-  the cycle after the write can therefore still be granted in that cycle,
-  and from the next cycle on the new mask withdraws it. Its APB access
-  completes later than that, so the rule at the ports holds.
+  and the queue head (completions included) is released as before.
+- An FMASK write is a search event, like a vector's mask write. The queue
+  head then waits the two cycles in which ``search_valid`` catches up with
+  the new mask and with a head dropped in the reply cycle, so pending
+  vectors still go ahead of the next release once FMASK clears.
+- The arbiter picks on ``cpl_req_valid`` in the same cycle and grants a
+  cycle later, so the reply cycle of a write that sets FMASK lowers the
+  request of an interrupt (``fmask_lowers``): that of the deferred slot
+  while it releases or requests, and that of the head when it holds an
+  interrupt. In the next cycle the new mask withdraws the request, and no
+  grant can meet the withdrawal. A completion's request is never lowered.
 
 What it costs
 -------------
 
 Three flops join the scan chains (one on ``pclk``, two on ``clk``). The
 remaining logic is the address decode and remap (three address bits), the
-read select (32 bits), the write enable and the three mask terms. The ECO's records in runs/ give the cells, nets and figures.
+read select (32 bits), the write enable, the three mask terms, the
+search event and the request lowering. The ECO's records in runs/ give the cells, nets and figures.

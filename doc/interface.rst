@@ -295,13 +295,11 @@ as the MSI-X table. While it is set, every vector counts as masked, in
 addition to its own mask bit, under every rule of the section above:
 
 - A write that sets FMASK takes effect in the core in one cycle, before its
-  APB access completes. A write in core cycle *T* holds back every grant
-  from cycle *T* + 2 on, and an interrupt that was released or waits for
-  credits is withdrawn with its pending bit set. An interrupt requested in
-  cycle *T* + 1 can still be granted in that cycle, because the arbiter
-  picks on the request of the same cycle. An interrupt granted by then can
-  still start on ``tx_`` after the APB access has completed, as for a
-  vector's mask.
+  APB access completes. A write in core cycle *T* counts for grants from
+  cycle *T* + 1 on: from then on no interrupt is granted, and an interrupt
+  that was released or waits for credits is withdrawn with its pending bit
+  set. An interrupt granted before that can still start on ``tx_`` after the
+  APB access has completed, as for a vector's mask.
 - After an APB write that sets FMASK has completed, and until a write that
   clears it starts, an interrupt TLP starts on ``tx_`` (``tx_sop`` with
   ``tx_valid``) only for an interrupt that was due before the write
@@ -359,20 +357,22 @@ bits set, class 0 without credits      until their grants, and once class 0 has 
 APB table or PBA access, core in       The access ends with PSLVERR. A write may or may not
 reset                                  take effect. The table is initialised again after the
                                        reset in any case.
-APB table or PBA access, MSI-X         The access waits until the initialisation is done and
-initialisation after a core reset      then completes normally.
+APB table access, MSI-X                The access waits until the initialisation is done and
+initialisation after a core reset      then completes normally. A PBA access does not wait, and
+                                       reads the pending bits, which the reset has cleared.
 FMASK write setting it, interrupt      The interrupt is withdrawn with its pending bit set, unless
-released, waiting for credits or       it was granted by the cycle after the write took effect in
-sent from its pending bit              the core (write in core cycle *T*: granted in *T* + 1 or
-                                       earlier). A granted interrupt is sent even if ``tx_ready``
-                                       holds it until after the APB access completes.
+released, waiting for credits or       it was granted before the write took effect in the core
+sent from its pending bit              (write in core cycle *T*: granted in *T* or earlier). A
+                                       granted interrupt is sent even if ``tx_ready`` holds it
+                                       until after the APB access completes.
 FMASK write clearing it, interrupt     One interrupt is sent in either order: with its own TC if
 falling due in the same core cycle     it is released after the write has taken effect, or else
                                        from the pending bit with TC 0.
 FMASK write clearing it, vectors       Each vector whose own mask is clear is sent once from its
-pending                                pending bit, the lowest first, with the entry at its grant.
-                                       A vector whose own mask is set stays pending until that
-                                       mask is cleared.
+pending, queue head ready for release  pending bit, the lowest first, with the entry at its grant,
+                                       each ahead of the next release from the queue. A vector
+                                       whose own mask is set stays pending until that mask is
+                                       cleared.
 FMASK set, write to a vector's mask    The vector's mask bit changes in the table as without
                                        FMASK, and no interrupt of the vector is sent. After FMASK
                                        clears, the vector is sent from its pending bit only if its
@@ -388,7 +388,11 @@ address or data                        FMASK clears carries the entry at its gra
 FMASK set, PBA read                    The PBA read returns the pending bits as the core holds
                                        them: each interrupt dropped while FMASK is set reads 1.
 FMASK access, core in reset            The access ends with PSLVERR and reads 0. FMASK is 0 after
-                                       the reset.
+                                       the reset. As for table and PBA accesses, the APB side
+                                       judges the core's reset by STATUS[8]: an access whose setup
+                                       falls while STATUS[8] still reads 1 after ``rst_n`` rose
+                                       ends with PSLVERR, and one that the core acknowledged just
+                                       before its reset was asserted can end without it.
 FMASK access, MSI-X initialisation     The access does not wait for the initialisation and
 after a core reset                     completes normally.
 APB reset with FMASK set               FMASK stays set in the core. The first access after the
@@ -514,8 +518,8 @@ Core reset (``rst_n``):
 - ``fc_ready`` rises in the cycle after the synchronizer's release, within
   5 ``clk`` cycles of ``rst_n`` rising.
 - The core then sets every MSI-X entry to address 0, data 0 and mask set,
-  which takes 256 cycles, and raises ``pkt_ready`` only after that. Table and
-  PBA accesses wait for it.
+  which takes 256 cycles, and raises ``pkt_ready`` only after that. Table
+  accesses wait for it. PBA and FMASK accesses do not.
 - The APB side sends all WEIGHT values to the core when it sees the core
   leave reset. APB registers other than STATUS[1:0] keep their values.
 - The controller returns its whole pool after the reset.

@@ -1007,6 +1007,83 @@ What they leave out:
   checked against the table in the core rather than against the end of the
   APB access
 
+Release 1.1 extends the messages model with the function mask. Software gets two more APB
+writes, one that sets FMASK and one that clears it, each taken as one step like the vector's own
+accesses, and makes four accesses in all. While FMASK is set the vector counts as masked at the
+release, while the interrupt is requested and for the pending bit. Completions are released as
+before.
+
+================================================  ==========  ============  ======  ==========
+model                                             states      rules fired   time    result
+================================================  ==========  ============  ======  ==========
+messages, three writes, function mask (1.1)       10,800,030  63,320,195    57 s    no error
+================================================  ==========  ============  ======  ==========
+
+The time is with 4 threads (226 s of CPU, 470 MB). Four APB accesses are the fewest at which a
+pending vector has both masks set and then cleared in either order. With three, neither order is
+reached.
+
+Besides the checks above, it checks that:
+
+- no interrupt is granted while FMASK is set
+- every interrupt is either sent once or leaves the pending bit set, and no TLP is sent from a
+  pending bit that no interrupt set
+- the queue head never waits for a pending vector while FMASK is set, so FMASK holds no
+  completion
+- no run ends with the vector pending while both masks are clear. Every run of the model is
+  finite, so with the deadlock check such a vector is sent on every path.
+
+What we decided in extending it:
+
+- A vector that can be sent from its pending bit goes ahead of the queue head, which waits
+  meanwhile, as in the RTL. The release 1.0 model let the head go first.
+- FMASK changes neither the vector's mask bit nor its pending bit.
+
+====  ===============================================  ============  =====  ==============================  =====
+case  change to the model                              failure       steps  fix                             run
+====  ===============================================  ============  =====  ==============================  =====
+M6    pending release tested against the vector's      interrupt     7      ``deferred_masked`` and the     ``fmask``
+      mask only                                        sent under           search stopped while FMASK is
+                                                       FMASK                set
+M7    FMASK tested at release only                     interrupt     7      ``head_masked`` and             ``fmask``
+                                                       sent under           ``deferred_masked`` up to the
+                                                       FMASK                grant, request lowered in the
+                                                                            reply cycle of the set
+M8    pending search not stopped by FMASK              completion    9      ``search_valid`` low while      ``fmask``
+                                                       held                 FMASK is set
+M9    search enabled again by a table write only       deadlock      19     search result from the current  ``fmask``
+                                                                            ready bits one cycle after the
+                                                                            clear
+M10   interrupt dropped under FMASK alone discarded    interrupt     6      a dropped head sets its         ``fmask``
+                                                       lost                 pending bit under either mask
+M11   FMASK set also sets the pending bit              interrupt     3      FMASK changes no pending bit    ``fmask``
+                                                       with no
+                                                       cause
+====  ===============================================  ============  =====  ==============================  =====
+
+In M7 the interrupt is released and FMASK is set before its grant. In M8 an interrupt on an
+unmasked vector is dropped under FMASK and the completion behind it waits for a search that
+still shows the vector. Without the invariant on the head the same change deadlocks in 14 steps.
+In M9 three interrupts are dropped on a masked vector, the vector is unmasked, and FMASK is set
+and cleared before the pending grant, so no vector is sent. The steps are the rules after the
+start state, with one thread.
+
+We also ran it with properties that must fail. It reached a pending vector sent after both masks
+were set, its own mask cleared last (10 steps) and FMASK cleared last (10), a completion granted
+while the vector is held pending by FMASK (11), a requested interrupt withdrawn by FMASK alone
+(7), a granted interrupt not yet taken by the controller when FMASK is set (7) and a pending
+vector sent with an address that software changed under FMASK (9).
+
+What the extension leaves out:
+
+- the FMASK crossing, which the model takes as one step, so the rule is checked against FMASK
+  in the core rather than against the end of the APB access
+- the registered search and the deferred slot (the model sends a pending vector in one step),
+  which the testbench races cover
+- more than one vector, so the lowest-first order is left to the reference model and the
+  testbench
+- resets, so the core reset's clearing of FMASK
+
 
 RTL freeze
 ----------

@@ -51,7 +51,7 @@ rtl/ itself stays as released in 1.0.
  );
  
      localparam int QUEUE_DEPTH = 128;
-@@ -409,6 +412,24 @@
+@@ -409,6 +412,26 @@
      logic         pending_set;
      logic         pending_clear;
  
@@ -60,10 +60,12 @@ rtl/ itself stays as released in 1.0.
 +    // FMASK comes as a PBA access with its own flag and is written in the reply cycle, the edge at which
 +    // the acknowledge rises. While it is set every vector counts as masked
 +    logic fmask_write;
++    logic fmask_set_ahead;
 +    logic head_masked;
 +    logic deferred_masked;
 +
 +    assign fmask_write = (table_state == TABLE_REPLY) && tbl_fmask && tbl_write;
++    assign fmask_set_ahead = fmask_write && tbl_wdata[0];
 +
 +    always_ff @(posedge clk) begin
 +        if (reset) begin
@@ -76,7 +78,7 @@ rtl/ itself stays as released in 1.0.
      // PENDING SEARCH
  
      logic [255:0]                ready_bits;      // pending and unmasked
-@@ -431,7 +452,7 @@
+@@ -431,7 +454,7 @@
              for (int group = 0; group < SEARCH_GROUPS; group++) begin
                  group_ready[group] <= |ready_bits[16 * group +: 16];
              end
@@ -85,7 +87,24 @@ rtl/ itself stays as released in 1.0.
          end
      end
  
-@@ -561,19 +582,22 @@
+@@ -446,7 +469,7 @@
+ 
+     // A pending clear or a mask write reaches the result two cycles later, and the slot must not load a
+     // vector that the result still shows from before it
+-    assign search_event = pending_clear || (table_write_go && table_dword_select[3]);
++    assign search_event = pending_clear || (table_write_go && table_dword_select[3]) || fmask_write;
+     assign search_quiet = (search_settle == 2'b00);
+ 
+     always_ff @(posedge clk) begin
+@@ -550,6 +573,7 @@
+     logic                   table_write_ahead;
+     logic                   head_write_ahead;
+     logic                   deferred_write_ahead;
++    logic                   fmask_lowers;
+ 
+     // A class blocks the head while its oldest write has an earlier tag
+     always_comb begin
+@@ -561,19 +585,22 @@
  
      // The deferred interrupt goes ahead of the head, also while the search still has a vector for it
      assign deferred_go = (out_state == OUT_IDLE) && deferred_valid && !table_write_go;
@@ -113,6 +132,28 @@ rtl/ itself stays as released in 1.0.
      assign out_leave = out_finish || out_withdraw;
      assign head_leave = head_drop || (out_leave && !out_select);
      assign deferred_leave = deferred_drop || (out_leave && out_select);
+@@ -584,6 +611,11 @@
+     assign head_write_ahead = table_write_ahead && head_kind && head_index_hit;
+     assign deferred_write_ahead = table_write_ahead && deferred_index_hit;
+ 
++    // A write that sets FMASK lowers an interrupt's request in its reply cycle, as a vector's mask write
++    // does: the slot's while it releases or requests, the head's when it holds an interrupt
++    assign fmask_lowers = fmask_set_ahead
++                       && (head_kind || (deferred_valid && (out_select || (out_state == OUT_IDLE))));
++
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             out_state <= OUT_IDLE;
+@@ -625,6 +657,9 @@
+                     end
+                 end
+             endcase
++            if (fmask_lowers) begin
++                cpl_req_valid <= 1'b0;
++            end
+ 
+             if (head_load_completion || head_load_interrupt) begin
+                 head_valid <= 1'b1;
 --- a/rtl/hif_regs.sv
 +++ b/rtl/hif_regs.sv
 @@ -32,8 +32,10 @@

@@ -356,8 +356,40 @@ proc mask_release {flop name} {
 mask_release $head_mask head_mask
 mask_release $deferred_mask deferred_mask
 
-# The pending search reports no vector while FMASK is set
+# The pending search reports no vector while FMASK is set, and an FMASK write holds the queue head
+# for the two cycles that the search takes to settle, as a vector's mask write does
 gate_input $search_valid D eco_fmask_search AND2x2_ASAP7_75t_L [list B $function_mask_qn]
+set settle_event [new_net eco_fmask_settle_event]
+add_cell eco_fmask_settle_event NOR2x1_ASAP7_75t_L [list A $reset_net B $write_enable_n Y $settle_event]
+gate_input [register_inst {u_completion.search_settle[0]}] D eco_fmask_settle OR2x2_ASAP7_75t_L \
+  [list B $settle_event]
+
+# REQUEST LOWERED
+# The arbiter picks on cpl_req_valid in the same cycle, so the reply cycle of a write that sets FMASK
+# lowers the request of the deferred slot (while it releases or requests) and of an interrupt at the
+# head. The mask withdraws it in the next cycle.
+set out_state_n [lmap bit {0 1} {pin_net [register_inst "u_completion.out_state\[$bit\]"] QN}]
+set out_select_n [pin_net [register_inst u_completion.out_select] QN]
+set deferred_valid_n [pin_net [register_inst u_completion.deferred_valid] QN]
+set head_kind_n [pin_net [register_inst u_completion.head_kind] QN]
+foreach name {set_ahead out_busy slot_selected deferred_valid slot_lowers head_kind interrupt lowers_n} {
+  set lower($name) [new_net eco_fmask_$name]
+}
+add_cell eco_fmask_set_ahead NOR2x1_ASAP7_75t_L [list A $write_enable_n B [pin_net $write_data_0 QN] \
+  Y $lower(set_ahead)]
+add_cell eco_fmask_out_busy NAND2x1_ASAP7_75t_L [list A [lindex $out_state_n 0] B [lindex $out_state_n 1] \
+  Y $lower(out_busy)]
+add_cell eco_fmask_slot_selected NAND2x1_ASAP7_75t_L [list A $out_select_n B $lower(out_busy) \
+  Y $lower(slot_selected)]
+add_cell eco_fmask_deferred_valid INVx1_ASAP7_75t_L [list A $deferred_valid_n Y $lower(deferred_valid)]
+add_cell eco_fmask_slot_lowers AND2x2_ASAP7_75t_L [list A $lower(deferred_valid) B $lower(slot_selected) \
+  Y $lower(slot_lowers)]
+add_cell eco_fmask_head_kind INVx1_ASAP7_75t_L [list A $head_kind_n Y $lower(head_kind)]
+add_cell eco_fmask_interrupt OR2x2_ASAP7_75t_L [list A $lower(head_kind) B $lower(slot_lowers) \
+  Y $lower(interrupt)]
+add_cell eco_fmask_lowers_n NAND2x1_ASAP7_75t_L [list A $lower(set_ahead) B $lower(interrupt) Y $lower(lowers_n)]
+gate_input [register_inst u_completion.cpl_req_valid] D eco_fmask_request AND2x2_ASAP7_75t_L \
+  [list B $lower(lowers_n)]
 
 # FMASK READ
 # The read data taken on the acknowledge is the function mask for an FMASK access.
