@@ -5,7 +5,7 @@
 # that no longer applies stops the build.
 ECO_BUILD   ?= $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/function_mask_rtl.patch eco/function_mask_model.patch
+ECO_PATCHES := eco/function_mask_rtl.patch eco/function_mask_model.patch eco/function_mask_tb.patch
 
 .PHONY: eco-sources
 

@@ -29,6 +29,12 @@ step model-tests /usr/bin/python3 -m pytest -q -p no:cacheprovider model
 # FUNCTION
 step signoff-function signoff run signoff/hif.toml --only lock,design,bench,coverage,mutants
 
+# RELEASE 1.1: the function-mask patches apply, and the patched model and testbench pass
+step eco-sources make eco-sources
+step model-tests-fmask /usr/bin/python3 -m pytest -q -p no:cacheprovider build/eco/src/model
+step signoff-function-fmask signoff run signoff/hif_fmask.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/hif_fmask_function
+
 step bench-simulator make bench-sim
 
 # FLOW THROUGH GLOBAL PLACEMENT
