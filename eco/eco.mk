@@ -45,3 +45,17 @@ model-fmask: eco-sources
 	@echo "model messages, release 1.1"
 	@$(ECO_MODEL_BUILD)/messages > $(ECO_MODEL_BUILD)/messages.log 2>&1; status=$$?; \
 	  grep -v '^	 ' $(ECO_MODEL_BUILD)/messages.log | tail -n 8; exit $$status
+
+# ECO PICTURE
+# The ECO's cells by group over the rerouted nets' wires, from the ECO run's DEF and report.
+ECO_REPORTS_DIR := $(BUILD)/flow/eco/reports/asap7/hif/base
+ECO_MACRO_LEFS  := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	views/hif_sensor.lef
+
+.PHONY: eco-picture
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/eco_picture.py \
+		-rd def_file=$(BUILD)/flow/eco/results/asap7/hif/base/6_final.def \
+		-rd report_file=$(ECO_REPORTS_DIR)/eco_function_mask.rpt \
+		-rd lef_files="$(ECO_MACRO_LEFS)" -rd image_file=$(ECO_REPORTS_DIR)/6_eco.png
