@@ -206,6 +206,17 @@ set mask_flop [add_cell {u_completion.function_mask$_SDFFE_PP0P_} SDFHx1_ASAP7_7
   QN $function_mask_qn]]
 add_cell eco_fmask_core_d_inv INVx1_ASAP7_75t_L [list A $fmask_bundle_qn Y $fmask_core_d]
 
+# Shift mode times the bundle flag into the core flag, and the two flops sit 30 um apart on their
+# clock leaves: with the inverter alone that path held by 0.3 ps at FF (run e5). Three buffers
+# give it the margin that the release's own bundle bits have.
+set hold_net $fmask_core_d
+for {set stage 1} {$stage <= 3} {incr stage} {
+  set delayed [new_net eco_fmask_core_d_hold_$stage]
+  add_cell eco_fmask_core_d_hold_$stage BUFx2_ASAP7_75t_L [list A $hold_net Y $delayed]
+  set hold_net $delayed
+}
+move_pin [$core_flop findITerm D] $hold_net
+
 # ADDRESS DECODE AND REMAP
 # The port buffers' outputs feed the APB decode. FMASK (word 0x003) is decoded from them, and the
 # decode then sees PBA word 0 (0x800) in its place: bit 11 set, bits 3 and 2 cleared.
@@ -528,8 +539,10 @@ proc join_chain {flop} {
 }
 
 # PLACEMENT
-# Each new cell starts at the mean of the release cells on its nets (clock, enable and reset
-# nets aside) and then of the new cells too, and the legaliser moves only the new cells.
+# A new flop starts among the other sinks of its clock leaf, so that its clock pin sees the slew
+# of its neighbours. Each other new cell starts at the mean of the cells on its nets (clock,
+# enable and reset nets aside), new cells once they have a place, and the legaliser moves only
+# the new cells.
 remove_fillers
 set wide_nets [dict create]
 foreach net $touched_nets {
@@ -546,9 +559,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added_cells {
     set xs {}
     set ys {}
+    set flop [string match {SDF*} [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $wide_nets [$net getName]]} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$flop != ([[$iterm getMTerm] getName] eq "CLK")} {
+        continue
+      }
+      if {!$flop && [dict exists $wide_nets [$net getName]]} {
         continue
       }
       foreach other [$net getITerms] {
