@@ -232,7 +232,7 @@ Release 1.1
 
 Release 1.1 is release 1.0 with the function-mask ECO (FMASK at 0x00C, see
 the interface specification, section Function mask). Its views are in
-``handoff/release_1.1/`` and are written from the ECO's layout (run e4) by
+``handoff/release_1.1/`` and are written from the ECO's layout (run e6) by
 the same targets. A chip top that takes release 1.1 takes over the
 following from release 1.0:
 
@@ -240,32 +240,33 @@ following from release 1.0:
   and two constraint files of ``handoff/release_1.1/``.
 - Nothing at the pins: the abstract equals release 1.0's byte for byte, and
   the pin orders, the bump map and the supply pads are unchanged.
-- The scan chains: chain 13 now has 834 flops and ends on the function-mask
+- The scan chains: chain 15 now has 834 flops and ends on the function-mask
   flop, and chain 19 has 833 flops with the FMASK bundle flag after
-  ``u_regs.weight_register[3]``. The tester's chain lengths change with
-  them. All 20 chains shift their patterns on the ECO's netlist.
+  ``u_regs.apb_prdata[7]``. The tester's chain lengths change with them.
+  All 20 chains shift their patterns on the ECO's netlist.
 - Software can mask every vector with one APB write to FMASK.
 
 What changed in the models (``scripts/compare_views.py``, release 1.0
-against release 1.1; of 5,706 arcs in function mode 60 to 69 moved by 1 ps
-or more, and 75 to 85 of 5,728 in shift mode):
+against release 1.1; of 5,706 arcs in function mode 54 to 64 moved by 1 ps
+or more, and 70 to 80 of 5,728 in shift mode):
 
 =========================  ===================================  ==============  ==============
 port                       arc                                  SS              FF
 =========================  ===================================  ==============  ==============
 ``apb_paddr[12:2]``        setup                                +5 to +249      +3 to +118
-``apb_paddr[12:2]``        hold                                 -29 to +4       -15 to +14
-``scan_out[13]``           clock to output                      +218            +131
+``apb_paddr[12:2]``        hold                                 -29 to -2       -15 to -2
+``scan_out[15]``           clock to output                      +224            +129
 ``rst_n``                  setup                                +44             +23
-``pclk``                   longest clock tree path              +13             +10
+``presetn``                setup                                +8              +5
 =========================  ===================================  ==============  ==============
 
 The address inputs now also feed the FMASK decode and its hold buffers, and
-the setup still leaves most of the 5 ns APB budget. ``scan_out[13]`` is
+the setup still leaves most of the 5 ns APB budget. ``scan_out[15]`` is
 driven from the new chain end, about 350 um from the west edge, within the
-2 ns that shift mode gives the scan ports. The port clock latencies of
+2 ns that shift mode gives the scan ports. Every other arc moves by 3 ps
+or less. The port clock latencies of
 ``hif_port_latency.txt`` move by 0.5 ps or less in their means, and the
-test top's hold slack per port group is that of release 1.0 within 0.1 ps.
+test top's hold slack per port group is that of release 1.0 within 0.2 ps.
 The models agree with the netlist at the test top within 3 ps, and the
 constraints read back with the same warnings and slack as the project's
-(run e4).
+(run e6).

@@ -34,6 +34,12 @@ r5    9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  1
 r6    2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
 rel1  8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
 rel2  96ee13d  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
+e1    bc53b35  ECO sign-off   --        --   --         --        --   --      --        a cell and a net shared a name [10]
+e2    -- [11]  ECO sign-off   +26.7     0    -24.4      --        --   50,982  --        no pclk flop at a chain end [10]
+e3    8ab26db  ECO sign-off   +27.5     0    +6.4       --        --   50,982  11,572    chain splice, decode hold [10]
+e4    0d8b21d  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
+e5    -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
+e6    f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -77,3 +83,15 @@ constraints and the test top all pass (runs/rel1_make_signoff.txt).
 minutes, with the test top now also at TT. The final DEF again equals that
 of run r5, and everything passes as in run rel1
 (runs/rel2_make_signoff.txt).
+
+[10] Record e_function_mask.rst. Runs e1 to e6 apply the function-mask ECO
+to run r5's database and run the release 1.1 sign-off
+(``signoff/hif_fmask.toml``) on the result: checks of the script's own
+concern for e1 to e3 and the whole sign-off from e4 on. Cells are those of
+the patched RTL's synthesis. Run e6 ran with ``--record``
+(runs/e6_signoff_report.txt).
+
+[11] The script of commit bc53b35 with the nets' own suffix and a lockup
+latch at the chain end, not committed.
+
+[12] The script of commit f29072e without the core flag's hold buffers.

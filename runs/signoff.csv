@@ -23,3 +23,27 @@ hif,setup_slack_ns,0.027517
 hif,synth_cells,50938
 hif,timed_endpoints,74240
 hif,wire_length_um,972344
+hif_fmask,bench_cycles,10559
+hif_fmask,bench_held_class_input_beats_per_cycle,1
+hif_fmask,bench_held_class_offered_beats_per_cycle,0.6249
+hif_fmask,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif_fmask,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif_fmask,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif_fmask,bench_held_class_output_beats_per_cycle,0.6144
+hif_fmask,bench_release_latency_cycles,8
+hif_fmask,bench_sustained_beats_per_cycle,1
+hif_fmask,bench_workload_window_end_ns,10518
+hif_fmask,bench_workload_window_start_ns,2518
+hif_fmask,cell_area_um2,11572.5
+hif_fmask,core_area_um2,67037.7
+hif_fmask,die_area_um2,68439.6
+hif_fmask,excepted_endpoints,256
+hif_fmask,exceptions,8
+hif_fmask,hold_slack_ns,0.006434
+hif_fmask,max_delays_ns,1
+hif_fmask,period_ns,1
+hif_fmask,power_mw,163.809
+hif_fmask,setup_slack_ns,0.027517
+hif_fmask,synth_cells,50982
+hif_fmask,timed_endpoints,74252
+hif_fmask,wire_length_um,974996

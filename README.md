@@ -11,7 +11,9 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.0 of the block, at commit 96ee13d. Its figures come from
+This is release 1.1 of the block: release 1.0 with the function-mask ECO
+(see Release 1.1 below). Release 1.0 stands at commit 96ee13d, and
+`make signoff` still rebuilds it exactly. Its figures come from
 run r5, the layout of commit 9854470, whose whole sign-off in both modes at
 SS, TT and FF gives SIGNOFF PASS. The release run of the sign-off command
 (run r6) passes with nothing open, and a clean `make signoff` of commit
@@ -57,6 +59,74 @@ The routed layout and the congestion map of run r5 are
 [runs/r5_final.png](runs/r5_final.png) and
 [runs/r5_congestion.png](runs/r5_congestion.png).
 
+## Release 1.1
+
+Release 1.1 adds FMASK at 0x00C, the MSI-X Function Mask: one APB write
+masks every vector, interrupts collect in the pending bits, and clearing it
+sends each pending vector whose own mask is clear. Its rules stand in the
+interface specification (sections Function mask and Where requests meet)
+and its design in [doc/function_mask.rst](doc/function_mask.rst). It was
+added the way a late change reaches a handed-off block:
+
+- The RTL, testbench and reference model changes are patches in `eco/`,
+  which `make eco-sources` applies with no fuzz to a copy under
+  `build/eco/src`. `rtl/`, `tb/` and `model/` stay as released in 1.0.
+- `flow/eco_function_mask.tcl` adds the new cells to release 1.0's routed
+  database by script and routes only the nets whose pins changed. No cell
+  of release 1.0 moved, was resized or removed. The sign-off configuration
+  `signoff/hif_fmask.toml` holds release 1.0's final DEF as its frozen
+  start, with ports, pins, pin order, outline, placement and clock tree
+  kept.
+- The change was reviewed before the patch (design review rows G1 to G6),
+  and the messages model was extended with it (cases M6 to M11).
+
+| figure | release 1.0 (run r5, commit 9854470) | release 1.1 (run e6, commit f29072e) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| setup, worst, SS | +27.5 ps | +27.5 ps |
+| hold, worst, FF | +6.5 ps | +6.4 ps |
+| IR drop VDD, VSS, VDD_SNS (estimate) | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % |
+| sensor supply (estimate) | 12.64 mV of 14 | 12.64 mV of 14 |
+| power, workload, TT (estimate) | 163.8 mW | 163.8 mW |
+| cells at synthesis | 50,938 | 50,982 |
+| cells added by the ECO, nets rerouted | | 86, 165 |
+| clock slew at registers, TT | 27.0 ps | 27.0 ps |
+| port register skew | 21.4 ps | 21.4 ps |
+| scan | 20 chains of 832 to 833 flops | 20 chains of 832 to 834 flops |
+| throughput, latency | 1.000 beat per cycle, 8 cycles | 1.000 beat per cycle, 8 cycles |
+| coverage, lines and branches | 99.7, 99.1 % | 99.7, 99.1 % |
+| mutants caught, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| hand-off views | `handoff/` | `handoff/release_1.1/`, abstract equal to 1.0's |
+
+The ECO runs are recorded in [runs/e_function_mask.rst](runs/e_function_mask.rst),
+with the added cells over the rerouted wires in
+[runs/e6_eco.png](runs/e6_eco.png). What a chip top takes over from 1.0 is
+in the integration notes, section Release 1.1.
+
+Closed in release 1.1:
+
+- FMASK, with every rule of the interface tested: directed cases, sweeps
+  of the set and clear writes across a release one core cycle a step, all
+  24 orders of FMASK and vector-mask set and clear, PBA reads, each reset
+  alone, and an access in the first cycle after each reset.
+- Review G1 and G2, two faults of the first patch (an interrupt sent twice
+  when the arbiter's grant met the withdrawal, and the queue overtaking a
+  pending vector after a clear), fixed in the patch and caught by the sweep.
+- Review G3 and G4: the interface now says that PBA and FMASK accesses do
+  not wait for the MSI-X initialisation, as the RTL has always done, and
+  gives an FMASK access's outcome at a core reset's edges.
+
+Open in release 1.1, besides release 1.0's list below:
+
+- No drawn mutant fell in the function-mask lines. Hand mutants of every
+  FMASK term were each caught, the search event only by the sweep.
+- One check of the model's case M11 (the count of TLPs after FMASK set and
+  cleared alone) cannot fail, because an unexpected TLP is reported by the
+  scoreboard first. The case's other checks and the scoreboard do fail on
+  a design that sends then.
+- The FMASK crossing is taken as one step in the messages model, which has
+  one vector and no resets; the testbench covers those.
+
 ## Closed and open
 
 Closed in this release:
@@ -97,9 +167,13 @@ in the four-state simulator, synthesis, the flow through placement with a
 check of the placed design, the equivalence check of the placed netlist
 against the RTL, the sign-off command's early run on the placed DEF, the
 floorplan and scan check, the Vt mix, a scan shift through all 20 chains and
-a four-state reset check. `.ci/run` installs what it needs and calls it.
+a four-state reset check. For release 1.1 it applies the patches in `eco/`,
+runs the patched reference model's tests and the sign-off command's
+function checks on the patched RTL and testbench. `.ci/run` installs what
+it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+`make signoff` rebuilds release 1.0 and then release 1.1 from a clean
+checkout and signs off both. For release 1.0 it rebuilds the block to GDS, writes the
 hand-off views to `build/handoff/`, runs the whole sign-off (which also
 compares the views committed in `handoff/` with the rebuilt ones) and the
 project's own checks on the final layout: scan shift, four-state reset
@@ -107,14 +181,20 @@ check, Vt mix, floorplan and scan targets, clock trees, sensor supply, the
 hand-off constraints read back and the test top. The views are GDS, netlist,
 SPEF, stand-alone constraints for each mode, the abstract LEF, a Liberty
 model for each mode and corner, the port clock latencies, the sensor's views
-and both pin orders (see [doc/integration.rst](doc/integration.rst)). It
-takes about 40 minutes. Other targets: `make synth`, `make place`,
+and both pin orders (see [doc/integration.rst](doc/integration.rst)). Then
+`make signoff-fmask` applies the patches, synthesizes the patched RTL, runs
+the ECO on release 1.0's database, writes release 1.1's views to
+`build/eco/handoff/`, runs its whole sign-off (`signoff/hif_fmask.toml`),
+the same project checks on its layout and the project's equivalence proof
+of its netlist against the patched RTL. Both together take about 75 minutes. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
 (copies rebuilt views into `handoff/`), `make overview`, `make bench`,
 `make bench-sim`, `make scan-shift`, `make reset-xcheck` and `make model`
-(the Murphi models, outside CI). The build folder is `build/`.
+(the Murphi models, release 1.1's too, outside CI), `make eco-sources`,
+`make eco-synth`, `make eco-layout`, `make eco-equivalence`,
+`make eco-picture` and `make update-eco-handoff`. The build folder is `build/`.
 
 ## Tools
 
@@ -135,5 +215,7 @@ takes about 40 minutes. Other targets: `make synth`, `make place`,
   and stand-alone constraints, generated by `make handoff`.
 - `flow/`: floorplan, pins, power grid, scan and flow settings;
   `scripts/`: the project's own checks.
-- `doc/`: the specification, the interface, the design review and the
-  integration notes; `runs/`: run records.
+- `doc/`: the specification, the interface, the function-mask design, the
+  design review and the integration notes; `runs/`: run records.
+- `eco/`: release 1.1's patches, its design description for the sign-off
+  command and the make include that applies them.
