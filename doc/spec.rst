@@ -1099,6 +1099,16 @@ staging unit and the class of each released slot to the reader, because the
 item F3). Its netlist has 50,960 cells and 8,431 um² of cells, and it is
 placed and routed in the frozen outline.
 
+Release 1.1 adds the function mask (FMASK) without touching ``rtl/``, the
+testbench or the model: their changes are patches in ``eco/``, and the
+layout change is an ECO on release 1.0's routed database, designed in the
+Mirfak-HIF function mask page and recorded as runs e1 to e6. The patched
+RTL synthesizes to 50,982 cells. In the patched testbench the ``msix`` run
+also runs the FMASK cases (``test_fmask``, with the protocol model's cases
+M6 to M11 and the review's G3 and G4) and the ``table_sweep`` run the FMASK
+sweeps (``test_fmask_sweep``), since the sign-off command takes at most
+twelve runs.
+
 
 Figures from later runs
 -----------------------
@@ -1125,6 +1135,11 @@ static IR drop                      VDD 2.49 %, VSS 2.07 %, ``VDD_SNS``     run 
 sensor pins, drop and rise          12.64 mV (estimate)                     run r5
 power, workload at TT               163.8 mW (estimate)                     run r5
 sign-off verdict                    SIGNOFF PASS, also with ``--release``   runs r5, r6
+release 1.1 (FMASK ECO)             86 cells added, 165 nets rerouted,      run e6
+                                    none moved; 50,982 cells synthesized
+release 1.1 setup and hold          +27.5 ps at SS, +6.4 ps at FF           run e6
+                                    (estimate)
+release 1.1 sign-off verdict        SIGNOFF PASS, 30 checks                 run e6
 sustained beats per cycle           1.0000 at four classes                  testbench,
                                                                             ``+test=workload``
 release latency (cycles)            8                                       testbench,
