@@ -317,8 +317,9 @@ reply cycle of the FMASK write, in which ``function_mask`` takes its value.
        deferred slot and of an interrupt at the head, as a vector's mask
        write does. A completion's request is never lowered. The text is
        back to grants from *T* + 1 on.
-     - ``fmask_sweep`` (set write swept across a head and a slot release and
-       across credits arriving), model case M7
+     - ``table_sweep`` (its FMASK sweep: the set write moved across a head
+       and a slot release and across credits arriving, with a completion
+       behind), model case M7
    * - G2
      - An FMASK clear was no search event. In *R* + 1 the search result
        still showed no vector, the head was released with its own TC 3, and
@@ -327,8 +328,9 @@ reply cycle of the FMASK write, in which ``function_mask`` takes its value.
      - serious, the pending vector must go ahead of the next release
      - An FMASK write is a search event, so the head waits the two cycles in
        which the search catches up.
-     - ``fmask_sweep`` (clear write swept across a head release with a
-       vector pending), model case M9
+     - ``table_sweep`` (its FMASK sweep, the review's cases A and B: the
+       clear write moved across a head release with a vector pending), model
+       case M9
    * - G3
      - Release 1.0's RTL lets PBA accesses, and so FMASK, run during the
        MSI-X initialisation after a core reset, while the interface said
@@ -337,7 +339,8 @@ reply cycle of the FMASK write, in which ``function_mask`` takes its value.
      - medium, the interface disagreed with the design
      - The interface now says that table accesses wait and that PBA and
        FMASK accesses do not. Release 1.0's RTL stays as released.
-     - ``fmask`` (FMASK and PBA accesses at once after a core reset)
+     - ``msix`` (its FMASK case G3: FMASK and PBA accesses at once after a
+       core reset)
    * - G4
      - The text gave no outcome for an FMASK access at the edges of a core
        reset. An access in the first ``pclk`` cycles after ``rst_n`` rose
@@ -347,8 +350,8 @@ reply cycle of the FMASK write, in which ``function_mask`` takes its value.
      - The row "FMASK access, core in reset" gives both outcomes, judged by
        STATUS[8] as for table accesses. FMASK is 0 after the reset in
        either case.
-     - ``fmask`` (FMASK written and read at each ``pclk`` offset after
-       ``rst_n`` rises)
+     - ``msix`` (its FMASK case G4: FMASK written and read at each ``pclk``
+       offset after ``rst_n`` rises)
    * - G5
      - The design page said the mask withdraws a request only from the cycle
        after *R* + 1 and that the search result is current at once.

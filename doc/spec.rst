@@ -1042,21 +1042,21 @@ What we decided in extending it:
 ====  ===============================================  ============  =====  ==============================  =====
 case  change to the model                              failure       steps  fix                             run
 ====  ===============================================  ============  =====  ==============================  =====
-M6    pending release tested against the vector's      interrupt     7      ``deferred_masked`` and the     ``fmask``
+M6    pending release tested against the vector's      interrupt     7      ``deferred_masked`` and the     ``msix``
       mask only                                        sent under           search stopped while FMASK is
                                                        FMASK                set
-M7    FMASK tested at release only                     interrupt     7      ``head_masked`` and             ``fmask``
+M7    FMASK tested at release only                     interrupt     7      ``head_masked`` and             ``msix``
                                                        sent under           ``deferred_masked`` up to the
                                                        FMASK                grant, request lowered in the
                                                                             reply cycle of the set
-M8    pending search not stopped by FMASK              completion    9      ``search_valid`` low while      ``fmask``
+M8    pending search not stopped by FMASK              completion    9      ``search_valid`` low while      ``msix``
                                                        held                 FMASK is set
-M9    search enabled again by a table write only       deadlock      19     search result from the current  ``fmask``
+M9    search enabled again by a table write only       deadlock      19     search result from the current  ``msix``
                                                                             ready bits one cycle after the
                                                                             clear
-M10   interrupt dropped under FMASK alone discarded    interrupt     6      a dropped head sets its         ``fmask``
+M10   interrupt dropped under FMASK alone discarded    interrupt     6      a dropped head sets its         ``msix``
                                                        lost                 pending bit under either mask
-M11   FMASK set also sets the pending bit              interrupt     3      FMASK changes no pending bit    ``fmask``
+M11   FMASK set also sets the pending bit              interrupt     3      FMASK changes no pending bit    ``msix``
                                                        with no
                                                        cause
 ====  ===============================================  ============  =====  ==============================  =====

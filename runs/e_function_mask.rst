@@ -114,3 +114,26 @@ floorplan and scan targets, the clock trees (26.9 ps slew at TT), the
 sensor supply, the hand-off constraints read back, the test top (models
 within 3 ps of the netlist) and the project's equivalence proof against the
 patched RTL (equivalent, 19 s).
+
+The patches
+-----------
+
+``make eco-sources`` applies the three patches with no fuzz to a fresh copy
+of ``rtl/``, ``tb/`` and ``model/``. Seen failing on a bad input: with one
+line of ``rtl/hif_regs.sv`` changed in a scratch clone, it stopped with
+"Hunk #2 FAILED at 50" and "eco/function_mask_rtl.patch does not apply to
+the release sources", and left ``build/eco/src`` as it was.
+
+The testbench checks that the patches add were each seen to fail on
+deliberately wrong RTL that is not kept: the FMASK sweep on the RTL
+without the request lowering (review G1) and without the search event (G2),
+and the directed cases of the model's M6 to M11 and the review's G3 and G4
+on wrong variants of the withdrawal, the pending bits, the search gate, the
+initialisation wait and the reset of FMASK. One check of case M11, the
+count of TLPs sent after FMASK was set and cleared alone, cannot fail,
+because the scoreboard reports such a TLP as unexpected first. It stays in,
+listed as a weakness, and the case's other checks and the scoreboard catch
+a design that sends there. The G4 case, an FMASK write at each ``pclk``
+offset after ``rst_n`` rises, passes only if both outcomes occur, and only
+offset 0 ended with PSLVERR on the design; a one-cycle shift of the reset
+crossing would leave it without that outcome.
