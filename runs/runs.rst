@@ -40,6 +40,7 @@ e3    8ab26db  ECO sign-off   +27.5     0    +6.4       --        --   50,982  1
 e4    0d8b21d  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
 e5    -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
 e6    f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
+rel3  5115bbf  GDS, sign-off  +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -95,3 +96,12 @@ the patched RTL's synthesis. Run e6 ran with ``--record``
 latch at the chain end, not committed.
 
 [12] The script of commit f29072e without the core flag's hold buffers.
+
+[13] ``make signoff`` on a clean clone of commit 5115bbf, the release 1.1
+commit, in 51 minutes: release 1.0 as in run rel2 (SIGNOFF PASS with 30
+checks, the final DEF equal to run r5's), then the patches, the synthesis
+of the patched RTL, the ECO, release 1.1's views, its whole sign-off
+(SIGNOFF PASS with 31 checks, the nine rebuilt views equal to the committed
+ones and 26 of 26 figures against run e6's record) and the project's checks
+on its layout, all passing. The ECO's final DEF equals run e6's byte for
+byte (runs/rel3_make_signoff.txt).

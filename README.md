@@ -11,9 +11,12 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.1 of the block: release 1.0 with the function-mask ECO
-(see Release 1.1 below). Release 1.0 stands at commit 96ee13d, and
-`make signoff` still rebuilds it exactly. Its figures come from
+This is release 1.1 of the block, at commit 5115bbf: release 1.0 with the
+function-mask ECO (see Release 1.1 below). A clean `make signoff` of that
+commit (run rel3, 51 minutes) rebuilt release 1.0 and then release 1.1 byte
+for byte and signed off both with SIGNOFF PASS, and every project check
+passed on each. Release 1.0 stands at commit 96ee13d, and `make signoff`
+still rebuilds it exactly. Its figures come from
 run r5, the layout of commit 9854470, whose whole sign-off in both modes at
 SS, TT and FF gives SIGNOFF PASS. The release run of the sign-off command
 (run r6) passes with nothing open, and a clean `make signoff` of commit
@@ -186,7 +189,7 @@ and both pin orders (see [doc/integration.rst](doc/integration.rst)). Then
 the ECO on release 1.0's database, writes release 1.1's views to
 `build/eco/handoff/`, runs its whole sign-off (`signoff/hif_fmask.toml`),
 the same project checks on its layout and the project's equivalence proof
-of its netlist against the patched RTL. Both together take about 75 minutes. Other targets: `make synth`, `make place`,
+of its netlist against the patched RTL. Both together take about 50 minutes. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
