@@ -30,7 +30,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff check-handoff-sdc check-test-top update-handoff clean-run
+.PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff check-handoff-sdc check-test-top update-handoff clean-run leakage-report
 
 # The flow never remakes a stage whose results exist, so a netlist or constraints file whose
 # content differs from the run's copy drops every result of the run before it is copied in.
@@ -291,3 +291,111 @@ eco-layout:
 	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/hif_fmask_final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT)/hif_fmask_final.gds
 	cat $(ECO_REPORTS)/eco_function_mask.rpt | grep -v '^rerouted '
+
+# SPARE CELLS (hif_spares)
+# flow/eco_spares.tcl adds the spare clusters to release 1.1's final database in a run folder of
+# its own, which the flow's final report and GDS merge then finish. The run is made again when
+# the start layout, the script or a hook that it reads changes in content.
+SPARES_WORK    = $(ROOT)/build/flow/spares
+SPARES_RESULTS = $(SPARES_WORK)/results/asap7/hif/base
+SPARES_REPORTS = $(SPARES_WORK)/reports/asap7/hif/base
+SPARES_LOGS    = $(SPARES_WORK)/logs/asap7/hif/base
+SPARES_LAYOUT ?= $(ROOT)/build/spares/final
+SPARES_SPEF_DIR ?= $(ROOT)/build/signoff/hif_fmask/parasitics
+SPARES_INPUTS  = $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ROOT)/flow/eco_spares.tcl $(ROOT)/flow/eco_common.tcl \
+	$(SPARES_SPEF_DIR)/SS.spef $(SPARES_SPEF_DIR)/FF.spef \
+	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
+SPARES_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(SPARES_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(ROOT)/build/eco/synth/hif_synth.v HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	-o $(SPARES_RESULTS)/1_2_yosys.v -o $(SPARES_RESULTS)/1_2_yosys.sdc
+
+.PHONY: spares-layout
+
+spares-layout:
+	mkdir -p $(SPARES_RESULTS) $(SPARES_REPORTS) $(SPARES_LOGS) $(SPARES_LAYOUT)
+	stamp=$$(cat $(SPARES_INPUTS) | md5sum | cut -c1-32); \
+	if [ -f $(SPARES_RESULTS)/6_final.gds ] && [ "$$(cat $(SPARES_RESULTS)/eco_inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "the spare-cell layout is current"; \
+	else \
+		rm -f $(SPARES_RESULTS)/* $(SPARES_REPORTS)/*; \
+		cp $(ROOT)/build/eco/synth/hif_synth.v $(SPARES_RESULTS)/1_2_yosys.v; \
+		cp $(SDC) $(SPARES_RESULTS)/1_2_yosys.sdc; \
+		cp $(RESULTS)/5_route.sdc $(SPARES_RESULTS)/5_route.sdc; \
+		$(SPARES_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			HIF_ECO_START=$(ECO_RESULTS)/6_final.odb HIF_ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
+			HIF_ECO_SPEF_DIR=$(SPARES_SPEF_DIR) \
+			HIF_ECO_REPORT=$(SPARES_REPORTS)/eco_spares.rpt > /dev/null \
+			|| { tail -30 $(SPARES_LOGS)/5_4_eco.log; exit 1; }; \
+		$(SPARES_ORFS) do-6_final.sdc do-6_report do-gds > $(SPARES_LOGS)/6_eco_finish.log 2>&1 \
+			|| { tail -30 $(SPARES_LOGS)/6_eco_finish.log; exit 1; }; \
+		echo $$stamp > $(SPARES_RESULTS)/eco_inputs.md5; \
+	fi
+	cp $(SPARES_RESULTS)/6_final.def $(SPARES_LAYOUT)/hif_spares_final.def
+	cp $(SPARES_RESULTS)/6_final.gds $(SPARES_LAYOUT)/hif_spares_final.gds
+	grep -v '^rerouted \|^cell ' $(SPARES_REPORTS)/eco_spares.rpt
+
+# SENSOR ALARM ENABLE (hif_alarm_enable)
+# The metal-only change on hif_spares' final database: flow/eco_alarm_enable.tcl rewires spares
+# and writes the rewired DEF, flow/eco_held_route.tcl routes only the changed nets in a scratch
+# database with every other wire held, scripts/splice_routes.py puts those wires into the rewired
+# DEF, and flow/eco_read_def.tcl reads it back for the flow's final report and GDS merge.
+ALARM_WORK    = $(ROOT)/build/flow/alarm
+ALARM_RESULTS = $(ALARM_WORK)/results/asap7/hif/base
+ALARM_REPORTS = $(ALARM_WORK)/reports/asap7/hif/base
+ALARM_LOGS    = $(ALARM_WORK)/logs/asap7/hif/base
+ALARM_LAYOUT ?= $(ROOT)/build/alarm/final
+ALARM_NETLIST ?= $(ROOT)/build/alarm/synth/hif_synth.v
+ALARM_INPUTS  = $(SPARES_RESULTS)/6_final.def $(SPARES_RESULTS)/6_final.sdc $(ROOT)/flow/eco_alarm_enable.tcl \
+	$(ROOT)/flow/eco_held_route.tcl $(ROOT)/flow/eco_read_def.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/scripts/splice_routes.py \
+	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
+ALARM_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(ALARM_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(ALARM_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	-o $(ALARM_RESULTS)/1_2_yosys.v -o $(ALARM_RESULTS)/1_2_yosys.sdc
+ALARM_ECO_VARS = HIF_ECO_NETS=$(ALARM_RESULTS)/5_5_nets.txt HIF_ECO_REPORT=$(ALARM_REPORTS)/eco_alarm_enable.rpt
+
+.PHONY: alarm-layout
+
+alarm-layout:
+	mkdir -p $(ALARM_RESULTS) $(ALARM_REPORTS) $(ALARM_LOGS) $(ALARM_LAYOUT)
+	stamp=$$(cat $(ALARM_INPUTS) | md5sum | cut -c1-32); \
+	if [ -f $(ALARM_RESULTS)/6_final.gds ] && [ "$$(cat $(ALARM_RESULTS)/eco_inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "the alarm-enable layout is current"; \
+	else \
+		rm -f $(ALARM_RESULTS)/* $(ALARM_REPORTS)/*; \
+		cp $(ALARM_NETLIST) $(ALARM_RESULTS)/1_2_yosys.v; \
+		cp $(SDC) $(ALARM_RESULTS)/1_2_yosys.sdc; \
+		cp $(RESULTS)/5_route.sdc $(ALARM_RESULTS)/5_route.sdc; \
+		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_alarm_enable.tcl RUN_LOG_NAME_STEM=5_5_rewire $(ALARM_ECO_VARS) \
+			HIF_ECO_START=$(SPARES_RESULTS)/6_final.odb HIF_ECO_DEF=$(ALARM_RESULTS)/5_5_rewired.def > /dev/null \
+			|| { tail -30 $(ALARM_LOGS)/5_5_rewire.log; exit 1; }; \
+		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_6_held_route $(ALARM_ECO_VARS) \
+			HIF_ECO_DEF=$(ALARM_RESULTS)/5_5_rewired.def HIF_ECO_ROUTED_DEF=$(ALARM_RESULTS)/5_6_routed.def > /dev/null \
+			|| { tail -30 $(ALARM_LOGS)/5_6_held_route.log; exit 1; }; \
+		$(PYTHON) $(ROOT)/scripts/splice_routes.py --rewired $(ALARM_RESULTS)/5_5_rewired.def \
+			--routed $(ALARM_RESULTS)/5_6_routed.def --nets $(ALARM_RESULTS)/5_5_nets.txt \
+			--out $(ALARM_RESULTS)/5_7_spliced.def || exit 1; \
+		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_8_read_def \
+			HIF_ECO_DEF=$(ALARM_RESULTS)/5_7_spliced.def HIF_ECO_SDC=$(SPARES_RESULTS)/6_final.sdc > /dev/null \
+			|| { tail -30 $(ALARM_LOGS)/5_8_read_def.log; exit 1; }; \
+		$(ALARM_ORFS) do-6_final.sdc do-6_report do-gds > $(ALARM_LOGS)/6_eco_finish.log 2>&1 \
+			|| { tail -30 $(ALARM_LOGS)/6_eco_finish.log; exit 1; }; \
+		echo $$stamp > $(ALARM_RESULTS)/eco_inputs.md5; \
+	fi
+	cp $(ALARM_RESULTS)/6_final.def $(ALARM_LAYOUT)/hif_alarm_enable_final.def
+	cp $(ALARM_RESULTS)/6_final.gds $(ALARM_LAYOUT)/hif_alarm_enable_final.gds
+	grep -v '^routed \|^tapped ' $(ALARM_REPORTS)/eco_alarm_enable.rpt
+
+# LEAKAGE
+# The final layout's power report at each corner, for the leakage figures of the ECO records
+leakage-report: $(SYNTH_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage > /dev/null \
+		|| { tail -20 $(LOGS)/6_leakage.log; exit 1; }
+	grep -E '^(Corner|Group|Sequential|Combinational|Clock|Macro|Total)' $(LOGS)/6_leakage.log

@@ -43,3 +43,25 @@ ECO_EQCHECK_DIR ?= build/eco/eqcheck
 eco-equivalence:
 	python3 tools/eqcheck/run.py --netlist $(ECO_NETLIST) --stages $(ECO_SYNTH_DIR)/stages --work $(ECO_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/eco/src/rtl/*.sv | sort)
+
+# SENSOR ALARM ENABLE: synthesis of the patched RTL, for the metal-only change's equivalence checks
+ALARM_SYNTH_DIR ?= build/alarm/synth
+ALARM_SYNTH_NETLIST := $(ALARM_SYNTH_DIR)/hif_synth.v
+ALARM_FINAL_NETLIST ?= build/flow/alarm/results/asap7/hif/base/6_final.v
+ALARM_EQCHECK_DIR ?= build/alarm/eqcheck
+
+.PHONY: alarm-synth alarm-equivalence
+
+alarm-synth: alarm-sources
+	mkdir -p $(ALARM_SYNTH_DIR)
+	stamp=$$(cat tools/synth.tcl constraints/hif.sdc views/hif_sensor.lib $$(ls build/alarm/src/rtl/*.sv | sort) | md5sum | cut -c1-32); \
+	if [ -f $(ALARM_SYNTH_NETLIST) ] && [ "$$(cat $(ALARM_SYNTH_DIR)/inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "$(ALARM_SYNTH_NETLIST) is current"; exit 0; fi; \
+	rm -f $(ALARM_SYNTH_DIR)/inputs.md5; \
+	gatesyn tools/synth.tcl $(ALARM_SYNTH_DIR) $(THREADS) $$(ls build/alarm/src/rtl/*.sv | sort) > $(ALARM_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ALARM_SYNTH_DIR)/synth.log; exit 1; }; \
+	echo $$stamp > $(ALARM_SYNTH_DIR)/inputs.md5
+
+alarm-equivalence:
+	python3 tools/eqcheck/run.py --netlist $(ALARM_FINAL_NETLIST) --stages $(ALARM_SYNTH_DIR)/stages --work $(ALARM_EQCHECK_DIR) \
+		--threads $(THREADS) --sources $$(ls build/alarm/src/rtl/*.sv | sort)
