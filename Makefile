@@ -11,6 +11,7 @@ all: place
 include tools/*.mk
 -include model/model.mk
 include eco/eco.mk
+include eco/alarm.mk
 
 # SIGN-OFF CHECKS
 bench:
@@ -51,6 +52,8 @@ signoff:
 	$(MAKE) check-handoff-sdc || status=1; \
 	$(MAKE) check-test-top || status=1; \
 	$(MAKE) signoff-fmask || status=1; \
+	$(MAKE) signoff-spares || status=1; \
+	$(MAKE) signoff-alarm || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -82,3 +85,62 @@ signoff-fmask:
 
 update-eco-handoff:
 	$(MAKE) update-handoff $(ECO_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.1
+
+# SPARE CELLS (hif_spares)
+# The spare clusters on release 1.1's final layout, and the same project checks on that layout.
+# The run starts from release 1.1's sign-off parasitics, so signoff-fmask comes first.
+SPARES_RUN_VARS = RUN=spares NETLIST=$(CURDIR)/build/eco/synth/hif_synth.v HANDOFF=$(CURDIR)/build/spares/handoff
+SPARES_FINAL    = build/flow/spares/results/asap7/hif/base/6_final
+
+.PHONY: spares signoff-spares
+
+spares: eco-synth spares-layout
+
+signoff-spares:
+	$(MAKE) spares
+	status=0; \
+	$(MAKE) handoff $(SPARES_RUN_VARS) || status=1; \
+	signoff run signoff/hif_spares.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(SPARES_FINAL).v SIM_DIR=build/spares/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(SPARES_FINAL).v SIM_DIR=build/spares/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(SPARES_FINAL).v || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(SPARES_FINAL).def || status=1; \
+	$(MAKE) clock-report $(SPARES_RUN_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif_spares/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(SPARES_RUN_VARS) || status=1; \
+	$(MAKE) check-test-top $(SPARES_RUN_VARS) || status=1; \
+	exit $$status
+
+# RELEASE 1.2 (hif_alarm_enable)
+# The metal-only change on hif_spares' final layout, its hand-off views, its sign-off, the same
+# project checks, the check that sensor_alarm stays a pclk register, and the project's own
+# equivalence proof against the patched RTL.
+ALARM_RUN_VARS = RUN=alarm NETLIST=$(CURDIR)/build/alarm/synth/hif_synth.v HANDOFF=$(CURDIR)/build/alarm/handoff
+ALARM_FINAL    = build/flow/alarm/results/asap7/hif/base/6_final
+
+.PHONY: alarm signoff-alarm check-port-register update-alarm-handoff
+
+alarm: alarm-synth alarm-layout
+
+check-port-register:
+	$(PYTHON) scripts/check_port_register.py --netlist $(NETLIST) --port sensor_alarm=pclk
+
+signoff-alarm:
+	$(MAKE) alarm
+	status=0; \
+	$(MAKE) handoff $(ALARM_RUN_VARS) || status=1; \
+	signoff run signoff/hif_alarm_enable.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(ALARM_FINAL).v SIM_DIR=build/alarm/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(ALARM_FINAL).v SIM_DIR=build/alarm/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(ALARM_FINAL).v || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ALARM_FINAL).def || status=1; \
+	$(MAKE) clock-report $(ALARM_RUN_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif_alarm_enable/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(ALARM_RUN_VARS) || status=1; \
+	$(MAKE) check-test-top $(ALARM_RUN_VARS) || status=1; \
+	$(MAKE) check-port-register NETLIST=$(ALARM_FINAL).v || status=1; \
+	$(MAKE) alarm-equivalence ALARM_FINAL_NETLIST=$(ALARM_FINAL).v || status=1; \
+	exit $$status
+
+update-alarm-handoff:
+	$(MAKE) update-handoff $(ALARM_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.2

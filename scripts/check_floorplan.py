@@ -463,7 +463,17 @@ class Checker:
                 self.miss(f"scan chain {chain} ends on synchronizer stage {members[-1]}")
             lengths.append(len(members))
         scan_flops = {name for name in flops if SCAN_FLOP.match(master_of(name))}
-        loose = scan_flops - chained
+
+        # An unused spare flop stays out of the chains: D, SE and SI tied, QN open
+        def tied(cell, pin):
+            owner = driver.get(pin_net.get((cell, pin)), (None, None))[0]
+            return owner not in (None, "PIN") and master_of(owner).startswith("TIE")
+
+        spares = {name for name in scan_flops - chained
+                  if all(tied(name, pin) for pin in ("D", "SE", "SI")) and not loads.get(pin_net.get((name, "QN")))}
+        if spares:
+            self.notes.append(f"scan: {len(spares)} unused spare flops, tied and out of the chains")
+        loose = scan_flops - chained - spares
         if loose:
             self.miss(f"{len(loose)} scan flops on no chain, such as {sorted(loose)[0]}")
         if lengths and min(lengths) > 0:
