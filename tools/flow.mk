@@ -391,7 +391,7 @@ alarm-layout:
 	fi
 	cp $(ALARM_RESULTS)/6_final.def $(ALARM_LAYOUT)/hif_alarm_enable_final.def
 	cp $(ALARM_RESULTS)/6_final.gds $(ALARM_LAYOUT)/hif_alarm_enable_final.gds
-	grep -v '^routed \|^tapped ' $(ALARM_REPORTS)/eco_alarm_enable.rpt
+	grep -v "^routed " $(ALARM_REPORTS)/eco_alarm_enable.rpt
 
 # LEAKAGE
 # The final layout's power report at each corner, for the leakage figures of the ECO records

@@ -62,6 +62,11 @@ alarm-synth: alarm-sources
 		|| { tail -20 $(ALARM_SYNTH_DIR)/synth.log; exit 1; }; \
 	echo $$stamp > $(ALARM_SYNTH_DIR)/inputs.md5
 
+# The layout's report names the spare flop that holds each new register
+ALARM_ECO_REPORT ?= build/flow/alarm/reports/asap7/hif/base/eco_alarm_enable.rpt
+
 alarm-equivalence:
+	registers=$$(awk '$$1 == "register" {printf " --register %s=%s", $$2, $$3}' $(ALARM_ECO_REPORT)); \
+	[ -n "$$registers" ] || { echo "$(ALARM_ECO_REPORT) names no register"; exit 1; }; \
 	python3 tools/eqcheck/run.py --netlist $(ALARM_FINAL_NETLIST) --stages $(ALARM_SYNTH_DIR)/stages --work $(ALARM_EQCHECK_DIR) \
-		--threads $(THREADS) --sources $$(ls build/alarm/src/rtl/*.sv | sort)
+		--threads $(THREADS) --sources $$(ls build/alarm/src/rtl/*.sv | sort) $$registers

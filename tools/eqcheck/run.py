@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=600, help="seconds, after which the check fails")
     parser.add_argument("--sources", nargs="*", help="RTL files, by default rtl/*.sv")
+    parser.add_argument("--register", action="append", default=[], metavar="RTL=CELL",
+                        help="a register that a metal-only change made from a spare cell of another name")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its own folder
@@ -82,6 +84,24 @@ def main():
     # CANDIDATE AND HINTS
     without_scan_outputs(os.path.realpath(args.netlist), os.path.join(inputs, "net.v"))
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+
+    # A register made from a spare flop keeps the spare's name. The ladder of the synthesis hints
+    # then names that cell for the RTL register, which eqcheck takes as a guide and still proves.
+    if args.register:
+        ladder = os.path.join(inputs, "stages", "ladder.txt")
+        with open(ladder) as handle:
+            lines = handle.read().split("\n")
+        for item in args.register:
+            rtl, _, cell = item.partition("=")
+            found = [i for i, line in enumerate(lines) if line.split("\t")[:2] == [rtl, "kept"]]
+            if not cell or len(found) != 1:
+                sys.exit(f"run.py: the synthesis hints keep no single register {rtl}")
+            fields = lines[found[0]].split("\t")
+            fields[2] = cell
+            lines[found[0]] = "\t".join(fields)
+            print(f"hint: {rtl} is the cell {cell}")
+        with open(ladder, "w") as handle:
+            handle.write("\n".join(lines))
 
     # JOB
     with open(os.path.join(ROOT, "tools", "eqcheck", "hif.job")) as handle:
