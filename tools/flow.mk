@@ -359,7 +359,6 @@ ALARM_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) \
 	HIF_NETLIST=$(ALARM_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	-o $(ALARM_RESULTS)/1_2_yosys.v -o $(ALARM_RESULTS)/1_2_yosys.sdc
-ALARM_ECO_VARS = HIF_ECO_NETS=$(ALARM_RESULTS)/5_5_nets.txt HIF_ECO_REPORT=$(ALARM_REPORTS)/eco_alarm_enable.rpt
 
 .PHONY: alarm-layout
 
@@ -373,20 +372,12 @@ alarm-layout:
 		cp $(ALARM_NETLIST) $(ALARM_RESULTS)/1_2_yosys.v; \
 		cp $(SDC) $(ALARM_RESULTS)/1_2_yosys.sdc; \
 		cp $(RESULTS)/5_route.sdc $(ALARM_RESULTS)/5_route.sdc; \
-		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_alarm_enable.tcl RUN_LOG_NAME_STEM=5_5_rewire $(ALARM_ECO_VARS) \
+		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_alarm_enable.tcl RUN_LOG_NAME_STEM=5_5_rewire \
+			HIF_ECO_NETS=$(ALARM_RESULTS)/5_5_nets.txt HIF_ECO_REPORT=$(ALARM_REPORTS)/eco_alarm_enable.rpt \
 			HIF_ECO_START=$(SPARES_RESULTS)/6_final.odb HIF_ECO_DEF=$(ALARM_RESULTS)/5_5_rewired.def > /dev/null \
 			|| { tail -30 $(ALARM_LOGS)/5_5_rewire.log; exit 1; }; \
-		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_6_held_route $(ALARM_ECO_VARS) \
-			HIF_ECO_DEF=$(ALARM_RESULTS)/5_5_rewired.def HIF_ECO_ROUTED_DEF=$(ALARM_RESULTS)/5_6_routed.def > /dev/null \
-			|| { tail -30 $(ALARM_LOGS)/5_6_held_route.log; exit 1; }; \
-		$(PYTHON) $(ROOT)/scripts/splice_routes.py --rewired $(ALARM_RESULTS)/5_5_rewired.def \
-			--routed $(ALARM_RESULTS)/5_6_routed.def --nets $(ALARM_RESULTS)/5_5_nets.txt \
-			--out $(ALARM_RESULTS)/5_7_spliced.def || exit 1; \
-		$(ALARM_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_8_read_def \
-			HIF_ECO_DEF=$(ALARM_RESULTS)/5_7_spliced.def HIF_ECO_SDC=$(SPARES_RESULTS)/6_final.sdc > /dev/null \
-			|| { tail -30 $(ALARM_LOGS)/5_8_read_def.log; exit 1; }; \
-		$(ALARM_ORFS) do-6_final.sdc do-6_report do-gds > $(ALARM_LOGS)/6_eco_finish.log 2>&1 \
-			|| { tail -30 $(ALARM_LOGS)/6_eco_finish.log; exit 1; }; \
+		$(MAKE) --no-print-directory held-route HELD_WORK=$(ALARM_WORK) HELD_NETLIST=$(ALARM_NETLIST) \
+			HELD_SDC=$(SPARES_RESULTS)/6_final.sdc || exit 1; \
 		echo $$stamp > $(ALARM_RESULTS)/eco_inputs.md5; \
 	fi
 	cp $(ALARM_RESULTS)/6_final.def $(ALARM_LAYOUT)/hif_alarm_enable_final.def
@@ -399,3 +390,36 @@ leakage-report: $(SYNTH_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/leakage_report.tcl RUN_LOG_NAME_STEM=6_leakage > /dev/null \
 		|| { tail -20 $(LOGS)/6_leakage.log; exit 1; }
 	grep -E '^(Corner|Group|Sequential|Combinational|Clock|Macro|Total)' $(LOGS)/6_leakage.log
+
+# HELD-WIRE ROUTING
+# The ECO levels' last steps: the nets that the ECO script listed are routed in a scratch database
+# with every other wire held (flow/eco_held_route.tcl), their wires are spliced into the script's
+# DEF (scripts/splice_routes.py), and the result is read back (flow/eco_read_def.tcl) for the
+# flow's final report and GDS merge.
+HELD_RESULTS = $(HELD_WORK)/results/asap7/hif/base
+HELD_REPORTS = $(HELD_WORK)/reports/asap7/hif/base
+HELD_LOGS    = $(HELD_WORK)/logs/asap7/hif/base
+HELD_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(HELD_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(HELD_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	-o $(HELD_RESULTS)/1_2_yosys.v -o $(HELD_RESULTS)/1_2_yosys.sdc
+
+.PHONY: held-route
+
+held-route:
+	$(HELD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_6_held_route \
+		HIF_ECO_NETS=$(HELD_RESULTS)/5_5_nets.txt HIF_ECO_DEF=$(HELD_RESULTS)/5_5_rewired.def \
+		HIF_ECO_ROUTED_DEF=$(HELD_RESULTS)/5_6_routed.def \
+		HIF_ECO_REPORT=$(HELD_REPORTS)/5_6_held_route.rpt > /dev/null \
+		|| { tail -30 $(HELD_LOGS)/5_6_held_route.log; exit 1; }
+	$(PYTHON) $(ROOT)/scripts/splice_routes.py --rewired $(HELD_RESULTS)/5_5_rewired.def \
+		--routed $(HELD_RESULTS)/5_6_routed.def --nets $(HELD_RESULTS)/5_5_nets.txt \
+		--out $(HELD_RESULTS)/5_7_spliced.def
+	$(HELD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_8_read_def \
+		HIF_ECO_DEF=$(HELD_RESULTS)/5_7_spliced.def HIF_ECO_SDC=$(HELD_SDC) > /dev/null \
+		|| { tail -30 $(HELD_LOGS)/5_8_read_def.log; exit 1; }
+	$(HELD_ORFS) do-6_final.sdc do-6_report do-gds > $(HELD_LOGS)/6_eco_finish.log 2>&1 \
+		|| { tail -30 $(HELD_LOGS)/6_eco_finish.log; exit 1; }
