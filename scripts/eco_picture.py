@@ -4,14 +4,28 @@ import pya
 
 # GROUPS
 # The ECO's cells by the name that the ECO script gives them, and the wires of the nets it routed
-# again. The slew repair buffers carry the router's own names.
-GROUPS = [
-    (r"eco_fmask_(nor_|decode|paddr|setup)", "address decode and remap", "#6a3d9a"),
-    (r"eco_fmask_read_|eco_fmask_core_(qn_buffer|inv)", "FMASK read select", "#1b7a3a"),
-    (r"u_regs\.|u_completion\.function_mask", "new flops", "#d9480f"),
-    (r"eco_", "mask, search and request terms", "#c2185b"),
-    (r".*", "slew repair buffers on long new nets", "#2f5fb3"),
-]
+# again. The slew repair buffers carry the router's own names. groups picks the ECO.
+GROUP_SETS = {
+    "function_mask": [
+        (r"eco_fmask_(nor_|decode|paddr|setup)", "address decode and remap", "#6a3d9a"),
+        (r"eco_fmask_read_|eco_fmask_core_(qn_buffer|inv)", "FMASK read select", "#1b7a3a"),
+        (r"u_regs\.|u_completion\.function_mask", "new flops", "#d9480f"),
+        (r"eco_", "mask, search and request terms", "#c2185b"),
+        (r".*", "slew repair buffers on long new nets", "#2f5fb3"),
+    ],
+    "spares": [
+        (r"spare_.*_flop_", "spare flops", "#d9480f"),
+        (r"spare_.*_tielo_", "tie-low cells", "#888888"),
+        (r"spare_", "spare gates and tie-high cells", "#2f5fb3"),
+    ],
+    "alarm_enable": [
+        (r"spare_.*_flop_", "enable flop", "#d9480f"),
+        (r"spare_grid_south_", "SENSOR_CTRL word decode", "#6a3d9a"),
+        (r"spare_grid_north_", "write data buffer", "#1b7a3a"),
+        (r"spare_", "enable, alarm and read gates", "#c2185b"),
+    ],
+}
+GROUPS = GROUP_SETS[globals().get("groups", "function_mask")]
 FONT_FAMILY = "DejaVu Sans"
 WIDTH = int(globals().get("width", 1600))
 
@@ -38,9 +52,9 @@ def read_report(path):
     nets = set()
     for line in open(path):
         words = line.split()
-        if words[:1] == ["cell"]:
+        if words[:1] in (["cell"], ["spare"]):
             cells[words[1]] = words[2]
-        elif words[:1] == ["rerouted"]:
+        elif words[:1] in (["rerouted"], ["routed"]):
             nets.add(words[1])
     if not cells or not nets:
         raise RuntimeError("eco_picture: no cells or nets in %s" % path)
