@@ -4,7 +4,7 @@
 # build/alarm/src up to that copy by content. A patch that no longer applies stops the build.
 ALARM_BUILD   ?= $(BUILD)/alarm
 ALARM_SRC     := $(ALARM_BUILD)/src
-ALARM_PATCHES := $(ECO_PATCHES) eco/alarm_enable_rtl.patch
+ALARM_PATCHES := $(ECO_PATCHES) eco/alarm_enable_rtl.patch eco/alarm_enable_model.patch eco/alarm_enable_tb.patch
 
 .PHONY: alarm-sources
 
