@@ -364,3 +364,149 @@ reply cycle of the FMASK write, in which ``function_mask`` takes its value.
      - low, a test of the old register map
      - The testbench patch makes 0x00C the FMASK register in that run.
      - ``apb``
+
+The sensor alarm output enable of release 1.2 (SENSOR_CTRL[1]) had a review
+of its own before the testbench and the interface were changed. The reviewer
+had the fixed behaviour, the proposed interface text, the release 1.1 register
+unit and the release 1.1 testbench, and worked each case edge by edge in a
+unit testbench of the register unit, against the 1.2 unit and eight wrong
+variants of it. Its findings are rows H1 to H11. Edges are rising ``pclk``
+edges, and *A* is the access edge of a register write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - Software written for release 1.1 writes SENSOR_CTRL 0, then 1 at *A*
+       to restart sampling. The write of 1 clears alarm_enable, so events
+       set ALARM from *A* + 2 while ``sensor_alarm`` stays low at every
+       later edge. Release 1.1 raised it at *A* + 2, and its sensor test
+       failed on the release 1.2 RTL for this reason.
+     - high, an old driver turns the alarm output off unnoticed
+     - The gates stay, because the layout change is made from spare gates
+       to the fixed behaviour. The interface gives the software rule: write
+       3, or change SENSOR_CTRL by read-modify-write.
+     - ``apb`` (the sensor test writes 3 to sample with the output on, and
+       keeps the release 1.1 sequence of 0 then 1, which must give ALARM
+       0x3 with the port low at every edge until a write of 3 raises it at
+       its *A*)
+   * - H2
+     - alarm_enable 0, ALARM 0x1, port low, and ``presetn`` falls just
+       before an edge. With the port's enable taken after the reset term,
+       the reset reached the port flop's D along two paths of opposite
+       sense, and a timed model with assumed delays gave a one-cycle pulse
+       while the output was off.
+     - medium, an alarm pulse at the reset's assertion
+     - The port takes the written enable, before the reset term, so its D
+       has one reset path. Both forms are equal while the reset is low. The
+       interface says that the reset never raises the port.
+     - The layout script's gates (the port's AND takes the write mux's
+       output, read in the script), the equivalence check of the ECO
+       netlist to the patched RTL, and ``reset`` (APB reset falling at six
+       points across a SENSOR_CTRL write, port low from the second edge
+       after the fall). Simulation without delays cannot show the pulse
+       itself.
+   * - H3
+     - After ``presetn``, SENSOR_CTRL reads 3 where release 1.1 read 1. The
+       testbench compared it with mask 0x1 and kept only bit 0, so a unit
+       that never read bit 1 back passed.
+     - medium, a test gap and wrong text
+     - The interface says the block behaves as release 1.1 while
+       alarm_enable is set, except that SENSOR_CTRL reads 3. The testbench
+       default is 3, and its copy and reads cover bits 1:0 at full width.
+     - ``apb`` and ``reset`` (every default check and random read at full
+       width, 0xFFFF_FFFE reads 2, 0xFFFF_FFFF reads 3, 0xFFFF_FFFC reads
+       0), and every run (each ALARM and SENSOR_CTRL read compared with the
+       edge model)
+   * - H4
+     - alarm_enable 0, code low, ALARM 0x3. A clear of 0x1 at *A1* and a
+       SENSOR_CTRL write of 3 at *A1* + 2 leave the port high with no new
+       event. The row for a clear followed by a SENSOR_CTRL write said the
+       port rises only after an event.
+     - low, wrong text
+     - The row also names a bit that the clear did not write.
+     - ``apb`` (clear and write back to back in both orders, with the code
+       low, held high and rising at *A1* + 1, and with a partial clear)
+   * - H5
+     - A SENSOR_CTRL write of 3 with ALARM 0x1, and ``presetn`` falling just
+       before *A* and taken one edge late. The write takes effect at *A*,
+       and the port is high after *A* and low after *A* + 1. The row for an
+       APB reset during a SENSOR_CTRL write said the reset holds from the
+       first edge after the fall.
+     - low, wrong text
+     - The row gives the one-edge allowance of the section Resets and says
+       that the write can take effect before the reset holds.
+     - ``reset`` (``presetn`` falling 3.0, 10.3, 13.0, 19.0, 19.9 and
+       20.6 ns into a write of 0 or 3, registers and port judged from the
+       second edge after the fall)
+   * - H6
+     - ALARM 0x1, port high, SENSOR_CTRL written 1 at *A*. A unit whose port
+       takes the old alarm_enable (low only after *A* + 1), or follows
+       ``apb_pwdata`` during the access, passed, because the testbench
+       looked at the port about 10 cycles after each stimulus.
+     - medium, a test gap
+     - An edge model in the testbench steps ALARM, SENSOR_CTRL and the port
+       from the APB bus and the sensor codes, and compares the port 1 ns
+       after every edge and 1.5 ns before the next one.
+     - every run (the edge model), ``apb`` (enable written 0 or 1 one edge
+       before an event, at it and one edge after it)
+   * - H7
+     - SENSOR_CTRL 0x1 with the code high. No test had sampling on with the
+       output off, so a unit that blocked events or cleared ALARM while the
+       output was off passed.
+     - medium, a test gap
+     - None needed in the design.
+     - ``apb`` (all 16 start and written values of SENSOR_CTRL[1:0] with
+       the code high, the port checked at *A* - 1 to *A* + 3 and ALARM,
+       SENSOR_CTRL and SENSOR read after each)
+   * - H8
+     - SENSOR_CTRL 0x1, ALARM 0x1, code high, ``rst_n`` low for 40 ns. A
+       unit that also set alarm_enable at the core reset raised the port,
+       and no test kept alarm_enable 0 across a core reset.
+     - medium, a test gap
+     - None needed in the design.
+     - ``reset`` (core reset with the output off, SENSOR_CTRL read during
+       it and in the first ``pclk`` cycle after it, and a write of 3 during
+       a core reset and in the first cycle after one, each raising the port
+       at its *A*)
+   * - H9
+     - A patch without the reset term on alarm_enable leaves it unknown
+       from power-up, while the port reads 0 as long as ALARM is clear. The
+       four-state reset check holds the sensor code at 0, so it cannot see
+       this.
+     - medium, a test gap
+     - None needed in the design. The four-state reset check still holds
+       the code at 0.
+     - ``apb`` in the four-state simulator and ``reset`` from a random
+       start (temperature code above its threshold from before ``presetn``
+       rises, the port high from edge 4 with no SENSOR_CTRL access)
+   * - H10
+     - A port made as the AND of the ALARM flop and the alarm_enable flop
+       behaves the same at every edge, so simulation passes it, and the
+       equivalence check only compares with the patched RTL.
+     - medium, the registered-port rule untested
+     - alarm_enable is a plain ``pclk`` flop outside the bank clock gate,
+       matching the spare flop, and the port stays one flop.
+     - ``make check-port-register`` on the ECO netlist, part of ``make
+       signoff``: the port's driver, through buffers and inverters only, is
+       exactly one flop clocked from ``pclk`` (seen failing on a copy with a
+       gate after the flop).
+   * - H11
+     - The spare flops have SI and SE tied low, so alarm_enable would sit
+       outside the 20 chains, load function data during shift, and leave
+       the port's new input uncontrollable by ATPG.
+     - low, full scan is required
+     - The enable flop is stitched into the register unit's chain in metal
+       after ``u_regs.clear_hide[1]`` on its own clock leaf (SI from that
+       flop, SE from a copy of ``scan_en``), one flop more, well within the
+       10 % balance. The interface says that the port can toggle during
+       shift and that function starts again with the resets.
+     - The scan shift simulation through every chain of the ECO netlist,
+       and ``apb`` and ``reset`` (SENSOR_CTRL 3 and the port after
+       ``presetn``)

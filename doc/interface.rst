@@ -67,13 +67,17 @@ port               dir  width  meaning
 ``apb_prdata``     out  32     read data
 ``apb_pready``     out  1      access ends
 ``apb_pslverr``    out  1      access failed
-``sensor_alarm``   out  1      OR of the ALARM bits
+``sensor_alarm``   out  1      OR of the ALARM bits while
+                               SENSOR_CTRL.alarm_enable is set, registered on
+                               ``pclk``
 =================  ===  =====  ==================================================
 
 West edge, test: ``scan_in[19:0]`` (in), ``scan_out[19:0]`` (out), ``scan_en``
 (in) and ``test_mode`` (in). Both must be low in functional operation.
 ``test_mode`` high makes each reset follow its pin directly. The scan chains
 are inserted by the flow, so ``scan_out`` is constant in the RTL.
+``sensor_alarm`` can toggle with the chain data during scan shift, and
+function starts again with ``presetn`` and ``rst_n``.
 
 
 Input channel
@@ -403,6 +407,71 @@ Core reset with FMASK set              FMASK clears with the pending bits. The f
                                        which the initialisation sets.
 APB write clearing an ALARM bit, new   The event wins, and the bit stays set.
 alarm in the same ``pclk`` cycle
+Write clearing alarm_enable, event     A SENSOR_CTRL write clears alarm_enable at the edge at
+                                       which an alarm event lands. Both take effect. The ALARM
+                                       bit sets, and ``sensor_alarm`` is low after the edge.
+Write setting alarm_enable, event      A SENSOR_CTRL write sets alarm_enable at the edge at which
+                                       an alarm event lands. Both take effect. The ALARM bit
+                                       sets, and ``sensor_alarm`` is high after the edge.
+ALARM clear and SENSOR_CTRL write      They never share a cycle, because APB carries one access
+                                       at a time. Each takes effect at its own access edge, and
+                                       back to back the two edges are two ``pclk`` cycles apart.
+ALARM clear, then SENSOR_CTRL write    At the clear's edge the written bits clear unless an event
+                                       sets them there, and ``sensor_alarm`` follows them with
+                                       the old alarm_enable. At the write's edge it follows them
+                                       with the new alarm_enable. Written with alarm_enable set,
+                                       ``sensor_alarm`` is high after the write's edge only if
+                                       ALARM is not zero then, from a bit that the clear did not
+                                       write or from an event at the clear's edge or later.
+SENSOR_CTRL write, then ALARM clear    At the write's edge ``sensor_alarm`` follows the ALARM
+                                       bits with the new alarm_enable, and the bits stay as they
+                                       are. At the clear's edge the written bits clear unless an
+                                       event sets them there. Written with alarm_enable clear,
+                                       ``sensor_alarm`` falls at the write's edge and stays low.
+SENSOR_CTRL written 2'b11 at edge *A*  As in release 1.1, ``sensor_alarm`` follows ALARM.
+                                       Sampling goes on, or starts at *A* + 1 if enable was
+                                       clear, and then the first event can land at *A* + 2.
+SENSOR_CTRL written 2'b10 at edge *A*  Sampling stops after *A*, and ``sensor_alarm`` follows
+                                       ALARM. If enable was set, an event from the code
+                                       registered at *A* can still land at *A* + 1 and raise
+                                       ``sensor_alarm``, and SENSOR keeps that code.
+SENSOR_CTRL written 2'b01 at edge *A*  ``sensor_alarm`` is low from *A* on, and events set ALARM
+                                       bits as before. Sampling goes on, or starts at *A* + 1 if
+                                       enable was clear, and then the first event can land at
+                                       *A* + 2.
+SENSOR_CTRL written 2'b00 at edge *A*  ``sensor_alarm`` is low from *A* on, and sampling stops
+                                       after *A*. If enable was set, an event from the code
+                                       registered at *A* can still land at *A* + 1 and sets its
+                                       ALARM bit only, and SENSOR keeps that code.
+APB reset with alarm_enable clear      At the first ``pclk`` edge after ``presetn`` falls, or the
+                                       one after it (see Resets), alarm_enable returns to 1,
+                                       ALARM clears and ``sensor_alarm`` is low. The port does
+                                       not rise on the way. With a code at or above its
+                                       threshold, the next event lands at edge 4 after
+                                       ``presetn`` rises (see Resets), and ``sensor_alarm`` rises
+                                       with it unless a SENSOR_CTRL write clears alarm_enable at
+                                       that edge.
+APB reset during a SENSOR_CTRL write   The access is abandoned. Whether or not the write took
+                                       effect, SENSOR_CTRL holds its default of 2'b11 and ALARM
+                                       is clear from the first ``pclk`` edge after ``presetn``
+                                       falls, or the one after it (see Resets), and
+                                       ``sensor_alarm`` is low from there. If the reset is taken
+                                       one edge late, the write can take effect at its access edge
+                                       before that, and the port follows it there.
+First SENSOR_CTRL write after presetn  With edges counted as in Resets, a write whose setup cycle
+                                       ends at edge 1, 2 or 3 is taken up at edge 3 and takes
+                                       effect at edge 4, and a later one at its own access edge.
+                                       Edge 4 is also the first edge at which an event can set an
+                                       ALARM bit. Both count. With an event at edge 4, a write of
+                                       2'b01 leaves the bit set and ``sensor_alarm`` low, and a
+                                       write of 2'b11 raises ``sensor_alarm`` with the event.
+Core reset with alarm_enable clear     Nothing changes, whatever SENSOR_CTRL and ALARM hold.
+                                       alarm_enable, enable and ALARM keep their values, events
+                                       go on, and ``sensor_alarm`` keeps following them.
+SENSOR_CTRL access, core reset         A SENSOR_CTRL or ALARM access during a core reset, or
+                                       in the first ``pclk`` cycle after ``rst_n`` rises, ends
+                                       in its first access cycle and takes effect at its access
+                                       edge, as at any other time.
 APB write clearing a STATUS bit, new   The event wins. The bit reads 0 until the clear is
 event in the core cycle that takes     acknowledged and 1 after that.
 the clear
@@ -443,7 +512,10 @@ Registers
 Registers are 32 bits wide at byte addresses, and ``apb_paddr[1:0]`` is
 ignored. Unmapped addresses read 0 and ignore writes without an error.
 Register accesses end with ``apb_pready`` in their first access cycle,
-except just after an APB reset (see Resets). Table, PBA and FMASK accesses
+except just after an APB reset (see Resets). A register write takes effect
+at the ``pclk`` edge that ends the cycle in which ``apb_pready`` is high,
+called its access edge below. A register read returns the value that the
+register holds in the cycle before that one. Table, PBA and FMASK accesses
 go through the core and take a handshake each way; an FMASK access
 completes only once it has taken effect in the core. They complete within 64
 ``pclk`` cycles once the core has finished initialising, and end with
@@ -465,7 +537,8 @@ address            name          access  fields (default)
 0x044              SENSOR        RO      [9:0] last temperature code,
                                          [23:16] last droop code
 0x048              ALARM         RW1C    [0] temperature alarm, [1] droop alarm, sticky
-0x04C              SENSOR_CTRL   RW      [0] enable (1)
+0x04C              SENSOR_CTRL   RW      [0] enable (1), [1] alarm_enable, alarm
+                                         output enable (1), release 1.2
 0x800 + 4 *k*      PBA[k]        RO      bit *j* is the pending bit of vector 32 *k* + *j*
 0x1000 + 16 *n*    MSIX[n]       RW      +0 address[31:0] (bits 1:0 read 0),
                                          +4 address[63:32], +8 message data,
@@ -486,10 +559,34 @@ Notes on the fields:
   they live in the core, and the first access after the APB reset reads
   their core value. STATUS[8] follows the core's reset within 4 ``pclk``
   cycles of its assertion and of the synchronizer's release.
-- On every ``pclk`` cycle with SENSOR_CTRL.enable set, the sensor's codes are
-  sampled into SENSOR, and ALARM[0] is set if the temperature code is at or
-  above its threshold, ALARM[1] if the droop code is at or above its
-  threshold. ``sensor_alarm`` is the registered OR of the ALARM bits.
+- At every ``pclk`` edge that finds SENSOR_CTRL.enable set, the sensor
+  registers its temperature and droop codes, and SENSOR shows them. At the
+  next edge ALARM[0] is set if that temperature code is at or above its
+  threshold, and ALARM[1] if that droop code is at or above its threshold.
+  Such a setting is called an alarm event. A write to enable at access edge
+  *A* therefore changes sampling from edge *A* + 1 and events from edge
+  *A* + 2. After a write of 0, SENSOR keeps the code registered at *A* and
+  the last event can land at *A* + 1. After a write of 1, the first event
+  can land at *A* + 2.
+- ``sensor_alarm`` is a register on ``pclk``. After every ``pclk`` edge it
+  is high exactly when ALARM is not zero and SENSOR_CTRL.alarm_enable is
+  set, both as they stand after that edge. A SENSOR_CTRL write therefore
+  changes the port only at its access edge, and no input reaches the port
+  without passing a register. alarm_enable gates only the port. While it is
+  clear, events still set ALARM bits, which read and clear as before, and
+  setting it while an ALARM bit is set raises ``sensor_alarm`` at the access
+  edge. Software clears ALARM before it sets alarm_enable, to avoid
+  reporting events from the time the output was disabled.
+- SENSOR_CTRL bits 31 to 2 read 0 and ignore writes. A write sets enable
+  from bit 0 and alarm_enable from bit 1, and the two act independently. In
+  release 1.1 bit 1 reads 0 and ignores writes. While alarm_enable is set
+  the block behaves as release 1.1, except that SENSOR_CTRL reads 3 where
+  release 1.1 read 1.
+- Software writes SENSOR_CTRL with bit 1 set, 3 to sample with the alarm
+  output on, or changes it by read-modify-write. A write of 1, which
+  software written for release 1.1 uses to turn sampling on, now also
+  clears alarm_enable. Sampling and ALARM then work as before, but
+  ``sensor_alarm`` stays low until a write sets bit 1 again.
 - PBA ignores writes. MSI-X entries are 256 (*n* < 256). Vector control bits
   other than the mask read 0.
 - FMASK bits 31 to 1 read 0 and ignore writes. The section Function mask
@@ -521,17 +618,31 @@ Core reset (``rst_n``):
   which takes 256 cycles, and raises ``pkt_ready`` only after that. Table
   accesses wait for it. PBA and FMASK accesses do not.
 - The APB side sends all WEIGHT values to the core when it sees the core
-  leave reset. APB registers other than STATUS[1:0] keep their values.
+  leave reset. APB registers other than STATUS[1:0] keep their values,
+  SENSOR_CTRL.alarm_enable included. ALARM and ``sensor_alarm`` do not see
+  the core reset.
 - The controller returns its whole pool after the reset.
 
 APB reset (``presetn``):
 
-- APB registers return to their defaults, ALARM clears and
-  ``sensor_alarm`` falls. STATUS[1:0] keep their core value (see Registers).
+- APB registers return to their defaults (SENSOR_CTRL.enable and
+  alarm_enable to 1), ALARM clears and ``sensor_alarm`` falls. This happens
+  at the first ``pclk`` edge after ``presetn`` falls, or one edge later if it
+  falls close to that edge. STATUS[1:0] keep their core value (see
+  Registers).
+- The reset never raises ``sensor_alarm``. The port is low from the edge
+  that takes the reset, and at an edge before it the port follows ALARM
+  and alarm_enable as in Registers.
 - ``apb_pready`` is low until the APB side leaves reset through its
   synchronizer. An access whose setup cycle falls within 3 ``pclk`` cycles
   after ``presetn`` rises is taken up then and may see up to 3 wait states.
   Every later register access answers in its first access cycle.
+- Counting ``pclk`` edges from the first that finds ``presetn`` high (a rise
+  close to an edge can be taken one edge later), the APB side leaves reset
+  after edge 2. The first register write can take effect at edge 4. The
+  first alarm event can land at edge 4 as well, from the code that the
+  sensor registers at edge 3, and codes registered during the reset set no
+  ALARM bit.
 - The core keeps running with the weights it last received, so WEIGHT reads
   16 while the core may still use an older weight. The next WEIGHT write
   sends the whole set of weights to the core.

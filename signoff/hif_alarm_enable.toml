@@ -107,6 +107,21 @@ sources.VDD_SNS = [
     ["M9", 260.0, 94.0], ["M9", 260.0, 97.0], ["M9", 260.0, 100.0], ["M9", 260.0, 103.0], ["M9", 260.0, 106.0],
 ]
 
+# HAND-OFF VIEWS
+# make handoff with the alarm run's variables writes them into build/alarm/handoff, and make
+# update-alarm-handoff copies them here
+[[rebuilt]]
+committed = "handoff/release_1.2/hif.lef"
+built = "build/alarm/handoff/hif.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1.2/hif_*_*.lib"
+built = "build/alarm/handoff/hif_*_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1.2/hif_*.sdc"
+built = "build/alarm/handoff/hif_*.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
