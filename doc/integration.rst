@@ -270,3 +270,80 @@ test top's hold slack per port group is that of release 1.0 within 0.2 ps.
 The models agree with the netlist at the test top within 3 ps, and the
 constraints read back with the same warnings and slack as the project's
 (run e6).
+
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a spare-cell population (level
+``hif_spares``, Mirfak-HIF spare cells page) and the sensor alarm output
+enable, SENSOR_CTRL[1], made from those spares in metal alone (interface
+specification, section Registers). Its views are in ``handoff/release_1.2/``
+and are written from the metal-only change's layout (run al3). A chip top
+that takes release 1.2 takes over the following from release 1.1:
+
+- The GDS, netlist and SPEF of the layout, and the six timing models and two
+  constraint files of ``handoff/release_1.2/``. The base layers are those
+  of ``hif_spares``: a later metal-only change keeps them.
+- Nothing at the pins: the abstract equals release 1.1's byte for byte.
+- The scan chains: chain 19 has 834 flops, with the alarm enable flop
+  (``spare_regs_1_flop_pclk_1``) after ``u_regs.clear_hide[1]``. Chain 15
+  keeps 834. The tester's length of chain 19 changes with it.
+- Software must write SENSOR_CTRL with bit 1 set (3 to sample with the alarm
+  output on), or change it by read-modify-write. A write of 1, as software
+  for release 1.1 turns sampling on, now also turns ``sensor_alarm`` off.
+  SENSOR_CTRL reads 3 after an APB reset.
+
+Spare cells for the next change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout carries 34 clusters of spares, named ``spare_CLUSTER_FUNCTION_N``
+(the spare cells page gives the mix and the pattern, and
+``build/flow/spares/reports/asap7/hif/base/eco_spares.rpt`` lists every
+cell with its place):
+
+- 26 clusters on a 40 um grid (``grid_south_K`` and ``grid_north_K`` on the
+  strips below and above the macros, ``grid_middle_3`` in a channel) and 8
+  at the control units (``regs_0`` to ``regs_2``, ``arbiter_0`` and
+  ``_1``, ``completion_0`` and ``_1``, ``window_0``).
+- Each holds three NAND2, three NOR2, an AO22, an OA22, an XOR2, three
+  inverters, a BUFx4f and a tie-high cell, and where a clock leaf is near,
+  two SDFH flops hung on it (``flop_clk_N`` or ``flop_pclk_N``). 50 flops
+  in all, 6 of them on ``pclk`` near the register block.
+- Every spare input is tied to the cluster's ``tielo_1`` (gates) or
+  ``tielo_0`` (flops) cell, and every output is open. A spare flop's D, SE
+  and SI are tied, so it holds 0 and stays out of the scan chains.
+- A change uses a spare by moving the inputs it needs off the tie net and
+  routing the changed nets on M2 to M5 with every other wire held
+  (``flow/eco_alarm_enable.tcl`` and ``make held-route``). A spare flop
+  that a change uses joins the nearest chain of its leaf by metal.
+- Release 1.2 used 21 spares: ``regs_1`` (the flop, 2 NAND2, 2 NOR2, 3
+  inverters, AO22, OA22), ``regs_2`` (2 inverters), ``grid_south_12`` (3
+  NAND2, 3 NOR2, an inverter, the buffer) and ``grid_north_12`` (the
+  buffer). Those clusters have fewer left; the report of run al3 names them.
+
+What changed in the models (``scripts/compare_views.py``): between
+release 1.1 and ``hif_spares``, the spare flops on the clock leaves and the
+routing that made room for the spares moved 673 of 5,706 arcs in function
+mode by 1 ps or more at SS. Between ``hif_spares`` and release 1.2 only the
+APB inputs that feed the change moved.
+
+=========================  ===================================  ==============  ==============
+port                       arc                                  SS              FF
+=========================  ===================================  ==============  ==============
+``tx_data``, ``tx_strb``   clock to output (spares)             +1 to +13       +1 to +6
+``fc_ph``                  setup, hold (spares)                 -8, +8          -4, +4
+``apb_pwdata[1]``          setup                                +85 to +97      +42 to +49
+``apb_paddr[12:2]``        setup                                +35 to +51      +20 to +26
+``apb_paddr[12:2]``        hold                                 -48 to +1       -20 to -2
+``apb_pwrite``             setup                                +30 to +37      +17
+``apb_psel``, ``penable``  setup                                +21 to +25      +5 to +8
+``presetn`` (shift)        setup                                +126 to +129    +61
+=========================  ===================================  ==============  ==============
+
+The APB inputs keep most of their 5 ns budget. The constraint files name
+another ``pclk`` register as the reference pin for the APB ports, because
+the spare flops moved the mean ``pclk`` arrival. The port register skew
+stays at 21.5 ps. The models agree with the netlist at the test top and the
+constraints read back with the same warnings and slack as the project's
+(run al3).

@@ -1109,6 +1109,17 @@ M6 to M11 and the review's G3 and G4) and the ``table_sweep`` run the FMASK
 sweeps (``test_fmask_sweep``), since the sign-off command takes at most
 twelve runs.
 
+Release 1.2 first adds a spare-cell population to release 1.1's routed
+database (level ``hif_spares``, Mirfak-HIF spare cells page, runs sp1 to
+sp3), then makes SENSOR_CTRL[1], the alarm output enable, from those spares
+and new metal alone (runs al1 to al3). Its RTL, testbench and model changes
+are patches in ``eco/`` applied after release 1.1's, and ``rtl/``, ``tb/``
+and ``model/`` stay as released. The patched RTL synthesizes to 50,874
+cells, which serve as the reference of the equivalence checks, while the
+layout keeps the cells of ``hif_spares``. The new cases run inside the
+``apb`` and ``reset`` runs, and an edge model checks ``sensor_alarm`` in all
+twelve.
+
 
 Figures from later runs
 -----------------------
@@ -1140,6 +1151,15 @@ release 1.1 (FMASK ECO)             86 cells added, 165 nets rerouted,      run 
 release 1.1 setup and hold          +27.5 ps at SS, +6.4 ps at FF           run e6
                                     (estimate)
 release 1.1 sign-off verdict        SIGNOFF PASS, 30 checks                 run e6
+spare cells                         585 cells in 34 clusters (526 spares,   run sp2
+                                    59 tie cells), 1.0 % of the cells
+spare-cell level setup and hold     +27.5 ps at SS, +6.45 ps at FF          run sp2
+                                    (estimate)
+release 1.2 (metal-only change)     21 spares used, 0 cells added, 42       run al3
+                                    nets rerouted on M2 to M5, V5 to M9
+                                    unchanged
+release 1.2 setup and hold          +27.5 ps at SS, +6.45 ps at FF          run al3
+                                    (estimate)
 sustained beats per cycle           1.0000 at four classes                  testbench,
                                                                             ``+test=workload``
 release latency (cycles)            8                                       testbench,

@@ -27,9 +27,9 @@ sp2    The population of the spare cells page: 34 clusters, 585 cells, 50
        still fails any other flop that no chain takes (seen on a copy of the
        DEF with one spare's D moved onto a logic net).
 sp3    The tie nets and clock leaves routed with every other wire held, as
-       release 1.2's change is (flow/eco_held_route.tcl). The router stopped
-       with DRT-0073: ten pins of spare cells (AO22, INV and NAND2 inputs in
-       cluster arbiter_0 and others) had no access point, because release
+       release 1.2's change is (flow/eco_held_route.tcl). The router stopped:
+       ten pins of spare cells (AO22, INV and NAND2 inputs in cluster
+       arbiter_0 and others) had no access point, because release
        wires on M1 and M2 ran over the fill cells that the spares replaced.
        Those wires must move, so the level keeps run sp2's incremental
        routing. Not signed off.

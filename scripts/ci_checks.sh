@@ -35,6 +35,13 @@ step model-tests-fmask /usr/bin/python3 -m pytest -q -p no:cacheprovider build/e
 step signoff-function-fmask signoff run signoff/hif_fmask.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/hif_fmask_function
 
+# RELEASE 1.2: the alarm-enable patches apply after release 1.1's, and the patched model and
+# testbench pass
+step alarm-sources make alarm-sources
+step model-tests-alarm /usr/bin/python3 -m pytest -q -p no:cacheprovider build/alarm/src/model
+step signoff-function-alarm signoff run signoff/hif_alarm_enable.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/hif_alarm_function
+
 step bench-simulator make bench-sim
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -43,6 +50,13 @@ step placement make place place-netlist THREADS="${THREADS}"
 step placed-design make place-check
 step equivalence make equivalence NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step signoff-early make early
+
+# The ECO levels are not placed in CI: their constraints are held on the synthesized netlists
+step synthesis-fmask make eco-synth THREADS="${THREADS}"
+step signoff-early-fmask signoff run signoff/hif_fmask.toml --early build/eco/synth/hif_synth.v
+step signoff-early-spares signoff run signoff/hif_spares.toml --early build/eco/synth/hif_synth.v
+step synthesis-alarm make alarm-synth THREADS="${THREADS}"
+step signoff-early-alarm signoff run signoff/hif_alarm_enable.toml --early build/alarm/synth/hif_synth.v
 step floorplan-targets make check-floorplan
 step vt-mix make check-vt NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step scan-shift make scan-shift

@@ -11,21 +11,23 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.1 of the block, at commit 5115bbf: release 1.0 with the
-function-mask ECO (see Release 1.1 below). A clean `make signoff` of that
-commit (run rel3, 51 minutes) rebuilt release 1.0 and then release 1.1 byte
-for byte and signed off both with SIGNOFF PASS, and every project check
-passed on each. Release 1.0 stands at commit 96ee13d, and `make signoff`
-still rebuilds it exactly. Its figures come from
-run r5, the layout of commit 9854470, whose whole sign-off in both modes at
-SS, TT and FF gives SIGNOFF PASS. The release run of the sign-off command
-(run r6) passes with nothing open, and a clean `make signoff` of commit
-96ee13d (run rel2) rebuilt the same layout byte for byte and passed the
-sign-off and every project check. Both are recorded in
-[runs/runs.rst](runs/runs.rst). The
-RTL was frozen at commit 36179d8, and one change followed with its reason
-(commit 32e172c, the class bank balance, see below). The outline has not
-grown since the freeze.
+This is release 1.2 of the block: release 1.1 with a spare-cell population
+and the sensor alarm output enable (SENSOR_CTRL[1]) made from those spares
+in metal alone (see Release 1.2 below). Its layout (run al3, scripts of
+commit 993b612) and the spare-cell level under it (run sp2, commit
+9fbbff3) pass the whole sign-off and every project check. Release 1.1
+stands at commit 5115bbf and release 1.0 at commit 96ee13d, and `make
+signoff` still rebuilds both byte for byte before it goes on. A clean `make
+signoff` of release 1.1's commit (run rel3, 51 minutes) rebuilt release 1.0
+and release 1.1 and signed off both with SIGNOFF PASS. Release 1.0's
+figures come from run r5, the layout of commit 9854470, whose whole
+sign-off in both modes at SS, TT and FF gives SIGNOFF PASS. The release run
+of the sign-off command (run r6) passes with nothing open, and a clean
+`make signoff` of commit 96ee13d (run rel2) rebuilt the same layout byte
+for byte and passed the sign-off and every project check. All are recorded
+in [runs/runs.rst](runs/runs.rst). The RTL was frozen at commit 36179d8,
+and one change followed with its reason (commit 32e172c, the class bank
+balance, see below). The outline has not grown since the freeze.
 
 ## Targets and results
 
@@ -61,6 +63,81 @@ and the held-class runs are in [runs/h1_held_class.rst](runs/h1_held_class.rst).
 The routed layout and the congestion map of run r5 are
 [runs/r5_final.png](runs/r5_final.png) and
 [runs/r5_congestion.png](runs/r5_congestion.png).
+
+## Release 1.2
+
+Release 1.2 prepares the block for fixes after tape-out and makes one. Both
+steps are ECOs on routed databases:
+
+- Level `hif_spares` adds 585 cells to release 1.1's database by script
+  (`flow/eco_spares.tcl`): 34 clusters of NAND2, NOR2, AO22, OA22, XOR2,
+  inverters, a buffer, tie-high and, near a clock leaf, two flops, on a
+  40 um grid and at the control units, 1.0% of the cells. Inputs are tied,
+  outputs open, flops hung on the nearest clock leaf and out of the chains.
+  The plan is [doc/spares.rst](doc/spares.rst), and the clusters are drawn in
+  [runs/sp2_spares.png](runs/sp2_spares.png).
+- SENSOR_CTRL[1] turns `sensor_alarm` off while it is 0; ALARM still sets,
+  reads and clears. Its rules stand in the interface specification
+  (section Registers and the meeting table), written and then reviewed
+  before the patch (design review rows H1 to H11).
+  `flow/eco_alarm_enable.tcl` builds it from 21 spares found by query, with
+  no cell added, moved or resized, routes only the 42 nets whose pins
+  changed on M2 to M5 with every other wire held, and stitches the enable
+  flop into scan chain 19 by metal. Sign-off holds the base layers and every
+  wire and via from V5 up unchanged. The change is drawn in
+  [runs/al3_alarm_enable.png](runs/al3_alarm_enable.png).
+- Software writes SENSOR_CTRL with bit 1 set: a release 1.1 write of 1 now
+  also turns the alarm output off (integration notes, Release 1.2).
+
+| figure | release 1.0 (r5, 9854470) | release 1.1 (e6, f29072e) | hif_spares (sp2, 9fbbff3) | release 1.2 (al3, 993b612) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | PASS but record [1] | PASS but record [1] |
+| setup, worst, SS | +27.5 ps | +27.5 ps | +27.5 ps | +27.5 ps |
+| hold, worst, FF | +6.5 ps | +6.4 ps | +6.45 ps | +6.45 ps |
+| IR drop VDD, VSS, VDD_SNS (estimate) | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % |
+| sensor supply (estimate) | 12.64 mV | 12.64 mV | 12.65 mV | 12.65 mV |
+| power, workload, TT (estimate) | 163.8 mW | 163.8 mW | 163.9 mW | 163.9 mW |
+| leakage of the cells, SS | | 1.098 mW | 1.103 mW | 1.103 mW |
+| cells at synthesis | 50,938 | 50,982 | 50,982 | 50,874 |
+| cells added, nets rerouted | | 86, 165 | 551 [2], 160 | 0, 42 |
+| clock slew at registers, TT | 27.0 ps | 27.0 ps | 30.5 ps | 30.5 ps |
+| port register skew | 21.4 ps | 21.4 ps | 21.5 ps | 21.5 ps |
+| scan | 832 to 833 flops | 832 to 834 flops | 832 to 834 flops | 832 to 834 flops |
+| throughput, latency | 1.000, 8 cycles | 1.000, 8 cycles | as release 1.1 | 1.000, 8 cycles |
+| coverage, lines and branches | 99.7, 99.1 % | 99.7, 99.1 % | as release 1.1 | 99.7, 99.1 % |
+| mutants caught, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | as release 1.1 | 29 of 30, 19 of 20 |
+| hand-off views | `handoff/` | `handoff/release_1.1/` | not handed off | `handoff/release_1.2/`, abstract equal |
+
+[1] Every check passes but record, which the level's first run with
+`--record` writes; those runs follow. [2] The sign-off's count, without
+the 34 tie-high spares whose only pin is open; the script adds 585 cells.
+
+The runs are recorded in [runs/sp_spares.rst](runs/sp_spares.rst) and
+[runs/al_alarm_enable.rst](runs/al_alarm_enable.rst).
+
+Closed in release 1.2:
+
+- Spare cells: 526 spares in 34 clusters, with the plan, the ties, the
+  clocking and the scan choice written down, and the cost measured (clock
+  slew 27.0 to 30.5 ps, leakage +0.4%).
+- The alarm output enable, with every meeting in the interface tested in
+  the `apb` and `reset` runs and `sensor_alarm` checked against an edge
+  model at every `pclk` edge in all twelve runs.
+- Review H2 (a reset pulse through two paths) and H11 (the enable flop out
+  of the chains) changed the layout script before its first full sign-off;
+  H1, H3 to H5 changed the interface text; H6 to H9 added tests; H10 a
+  check that `sensor_alarm` stays a `pclk` register output.
+- Release 1.1's M11 count check can now fail on its own, and G4's sweep sees
+  each outcome at two offsets or more.
+
+Open in release 1.2, besides the earlier lists below:
+
+- The spare-cell level moved the wires of 71 neighbour nets besides its tie
+  nets and clock leaves, because they ran over the spares' pins (run sp3).
+- Simulation has no delays, so review H2's pulse rests on the layout
+  script's gate order and the equivalence proof, not on a test.
+- The edge model and the directed cases read the interface alike, so an
+  error common to both would pass.
 
 ## Release 1.1
 
@@ -172,8 +249,10 @@ against the RTL, the sign-off command's early run on the placed DEF, the
 floorplan and scan check, the Vt mix, a scan shift through all 20 chains and
 a four-state reset check. For release 1.1 it applies the patches in `eco/`,
 runs the patched reference model's tests and the sign-off command's
-function checks on the patched RTL and testbench. `.ci/run` installs what
-it needs and calls it.
+function checks on the patched RTL and testbench, and the same for release
+1.2's patches. It also runs the sign-off command's early run on the
+synthesized netlists of the three ECO levels. `.ci/run` installs what it
+needs and calls it.
 
 `make signoff` rebuilds release 1.0 and then release 1.1 from a clean
 checkout and signs off both. For release 1.0 it rebuilds the block to GDS, writes the
@@ -189,7 +268,12 @@ and both pin orders (see [doc/integration.rst](doc/integration.rst)). Then
 the ECO on release 1.0's database, writes release 1.1's views to
 `build/eco/handoff/`, runs its whole sign-off (`signoff/hif_fmask.toml`),
 the same project checks on its layout and the project's equivalence proof
-of its netlist against the patched RTL. Both together take about 50 minutes. Other targets: `make synth`, `make place`,
+of its netlist against the patched RTL. Then `make signoff-spares` adds the
+spare cells to release 1.1's database and signs off that level with the
+same checks, and `make signoff-alarm` applies release 1.2's patches,
+synthesizes them, makes the metal-only change, writes release 1.2's views
+to `build/alarm/handoff/`, and runs its sign-off, the same checks, the
+check that `sensor_alarm` is a register output and the equivalence proof. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
@@ -197,7 +281,11 @@ of its netlist against the patched RTL. Both together take about 50 minutes. Oth
 `make bench-sim`, `make scan-shift`, `make reset-xcheck` and `make model`
 (the Murphi models, release 1.1's too, outside CI), `make eco-sources`,
 `make eco-synth`, `make eco-layout`, `make eco-equivalence`,
-`make eco-picture` and `make update-eco-handoff`. The build folder is `build/`.
+`make eco-picture`, `make update-eco-handoff`, `make spares-layout`,
+`make alarm-sources`, `make alarm-synth`, `make alarm-layout`,
+`make alarm-equivalence`, `make check-port-register`,
+`make leakage-report`, `make spares-picture`, `make alarm-picture` and
+`make update-alarm-handoff`. The build folder is `build/`.
 
 ## Tools
 
@@ -219,6 +307,7 @@ of its netlist against the patched RTL. Both together take about 50 minutes. Oth
 - `flow/`: floorplan, pins, power grid, scan and flow settings;
   `scripts/`: the project's own checks.
 - `doc/`: the specification, the interface, the function-mask design, the
-  design review and the integration notes; `runs/`: run records.
-- `eco/`: release 1.1's patches, its design description for the sign-off
-  command and the make include that applies them.
+  spare cells, the design review and the integration notes; `runs/`: run
+  records.
+- `eco/`: the patches of releases 1.1 and 1.2, their design descriptions
+  for the sign-off command and the make includes that apply them.
