@@ -39,7 +39,9 @@ al3    The word decode sits beside the address buffers (cluster
        clock leaf (H11). 21 spares and 42 nets. Every physical check of
        sign-off passes. The equivalence step names the spare flop that holds
        ``u_regs.alarm_enable`` in its hints and proves the layout equal to
-       the patched RTL in 13 s.
+       the patched RTL in 13 s. The whole sign-off with ``--record`` on this layout and
+       the patched testbench gives SIGNOFF PASS with 30 checks, the nine
+       rebuilt views among them (runs/al3_signoff_report.txt).
 =====  =========================================================================
 
 Run al3

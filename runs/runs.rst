@@ -42,11 +42,11 @@ e5    -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  1
 e6    f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
 rel3  5115bbf  GDS, sign-off  +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
 sp1   -- [15]  ECO layout     --        --   --         --        --   50,982  --        spare flops only near a leaf [14]
-sp2   9fbbff3  ECO sign-off   +27.5     0    +6.45      --        0    50,982  11,636    spare cells, all but record [14]
+sp2   9fbbff3  ECO sign-off   +27.5     0    +6.45      --        0    50,982  11,636    spare cells: SIGNOFF PASS [14]
 sp3   -- [15]  ECO layout     --        --   --         --        --   50,982  --        spares keep incremental route [14]
 al1   -- [15]  ECO layout     --        --   --         --        --   50,874  --        changed nets routed whole [16]
 al2   -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
-al3   993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2 layout [16]
+al3   993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -121,5 +121,7 @@ database and run the sign-off of level ``hif_spares``
 [16] Record al_alarm_enable.rst. Runs al1 to al3 make the alarm enable from
 run sp2's spares and run the release 1.2 sign-off
 (``signoff/hif_alarm_enable.toml``): its physical checks for al2 and al3,
-without the testbench groups, which ran on the patched RTL alone. Cells are
+without the testbench groups, which ran on the patched RTL alone, and then
+the whole sign-off with ``--record`` on al3's layout
+(runs/al3_signoff_report.txt). Cells are
 those of the patched RTL's synthesis; the layout's cells are run sp2's.

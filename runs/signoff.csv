@@ -23,6 +23,30 @@ hif,setup_slack_ns,0.027517
 hif,synth_cells,50938
 hif,timed_endpoints,74240
 hif,wire_length_um,972344
+hif_alarm_enable,bench_cycles,10559
+hif_alarm_enable,bench_held_class_input_beats_per_cycle,1
+hif_alarm_enable,bench_held_class_offered_beats_per_cycle,0.6249
+hif_alarm_enable,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif_alarm_enable,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif_alarm_enable,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif_alarm_enable,bench_held_class_output_beats_per_cycle,0.6144
+hif_alarm_enable,bench_release_latency_cycles,8
+hif_alarm_enable,bench_sustained_beats_per_cycle,1
+hif_alarm_enable,bench_workload_window_end_ns,10518
+hif_alarm_enable,bench_workload_window_start_ns,2518
+hif_alarm_enable,cell_area_um2,11636.4
+hif_alarm_enable,core_area_um2,67037.7
+hif_alarm_enable,die_area_um2,68439.6
+hif_alarm_enable,excepted_endpoints,256
+hif_alarm_enable,exceptions,8
+hif_alarm_enable,hold_slack_ns,0.006453
+hif_alarm_enable,max_delays_ns,1
+hif_alarm_enable,period_ns,1
+hif_alarm_enable,power_mw,163.895
+hif_alarm_enable,setup_slack_ns,0.027517
+hif_alarm_enable,synth_cells,50874
+hif_alarm_enable,timed_endpoints,74256
+hif_alarm_enable,wire_length_um,976318
 hif_fmask,bench_cycles,10559
 hif_fmask,bench_held_class_input_beats_per_cycle,1
 hif_fmask,bench_held_class_offered_beats_per_cycle,0.6249
@@ -47,3 +71,27 @@ hif_fmask,setup_slack_ns,0.027517
 hif_fmask,synth_cells,50982
 hif_fmask,timed_endpoints,74252
 hif_fmask,wire_length_um,974996
+hif_spares,bench_cycles,10559
+hif_spares,bench_held_class_input_beats_per_cycle,1
+hif_spares,bench_held_class_offered_beats_per_cycle,0.6249
+hif_spares,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif_spares,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif_spares,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif_spares,bench_held_class_output_beats_per_cycle,0.6144
+hif_spares,bench_release_latency_cycles,8
+hif_spares,bench_sustained_beats_per_cycle,1
+hif_spares,bench_workload_window_end_ns,10518
+hif_spares,bench_workload_window_start_ns,2518
+hif_spares,cell_area_um2,11636.4
+hif_spares,core_area_um2,67037.7
+hif_spares,die_area_um2,68439.6
+hif_spares,excepted_endpoints,256
+hif_spares,exceptions,8
+hif_spares,hold_slack_ns,0.006453
+hif_spares,max_delays_ns,1
+hif_spares,period_ns,1
+hif_spares,power_mw,163.893
+hif_spares,setup_slack_ns,0.027517
+hif_spares,synth_cells,50982
+hif_spares,timed_endpoints,74252
+hif_spares,wire_length_um,975665

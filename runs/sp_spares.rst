@@ -25,7 +25,9 @@ sp2    The population of the spare cells page: 34 clusters, 585 cells, 50
        floorplan check failed on the 50 spare flops, which no chain takes.
        It now passes an unused spare flop (D, SE and SI tied, QN open) and
        still fails any other flop that no chain takes (seen on a copy of the
-       DEF with one spare's D moved onto a logic net).
+       DEF with one spare's D moved onto a logic net). Signed off again
+       with ``--record`` on the same layout: SIGNOFF PASS with 29 checks
+       (runs/sp2_signoff_report.txt).
 sp3    The tie nets and clock leaves routed with every other wire held, as
        release 1.2's change is (flow/eco_held_route.tcl). The router stopped:
        ten pins of spare cells (AO22, INV and NAND2 inputs in cluster

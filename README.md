@@ -15,7 +15,8 @@ This is release 1.2 of the block: release 1.1 with a spare-cell population
 and the sensor alarm output enable (SENSOR_CTRL[1]) made from those spares
 in metal alone (see Release 1.2 below). Its layout (run al3, scripts of
 commit 993b612) and the spare-cell level under it (run sp2, commit
-9fbbff3) pass the whole sign-off and every project check. Release 1.1
+9fbbff3) give SIGNOFF PASS in the whole sign-off with `--record`, and
+every project check passes on each. Release 1.1
 stands at commit 5115bbf and release 1.0 at commit 96ee13d, and `make
 signoff` still rebuilds both byte for byte before it goes on. A clean `make
 signoff` of release 1.1's commit (run rel3, 51 minutes) rebuilt release 1.0
@@ -91,7 +92,7 @@ steps are ECOs on routed databases:
 
 | figure | release 1.0 (r5, 9854470) | release 1.1 (e6, f29072e) | hif_spares (sp2, 9fbbff3) | release 1.2 (al3, 993b612) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | PASS but record [1] | PASS but record [1] |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | setup, worst, SS | +27.5 ps | +27.5 ps | +27.5 ps | +27.5 ps |
 | hold, worst, FF | +6.5 ps | +6.4 ps | +6.45 ps | +6.45 ps |
 | IR drop VDD, VSS, VDD_SNS (estimate) | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % | 2.49, 2.07, 0.29 % |
@@ -99,7 +100,7 @@ steps are ECOs on routed databases:
 | power, workload, TT (estimate) | 163.8 mW | 163.8 mW | 163.9 mW | 163.9 mW |
 | leakage of the cells, SS | | 1.098 mW | 1.103 mW | 1.103 mW |
 | cells at synthesis | 50,938 | 50,982 | 50,982 | 50,874 |
-| cells added, nets rerouted | | 86, 165 | 551 [2], 160 | 0, 42 |
+| cells added, nets rerouted | | 86, 165 | 551 [1], 160 | 0, 42 |
 | clock slew at registers, TT | 27.0 ps | 27.0 ps | 30.5 ps | 30.5 ps |
 | port register skew | 21.4 ps | 21.4 ps | 21.5 ps | 21.5 ps |
 | scan | 832 to 833 flops | 832 to 834 flops | 832 to 834 flops | 832 to 834 flops |
@@ -108,8 +109,7 @@ steps are ECOs on routed databases:
 | mutants caught, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | as release 1.1 | 29 of 30, 19 of 20 |
 | hand-off views | `handoff/` | `handoff/release_1.1/` | not handed off | `handoff/release_1.2/`, abstract equal |
 
-[1] Every check passes but record, which the level's first run with
-`--record` writes; those runs follow. [2] The sign-off's count, without
+[1] The sign-off's count, without
 the 34 tie-high spares whose only pin is open; the script adds 585 cells.
 
 The runs are recorded in [runs/sp_spares.rst](runs/sp_spares.rst) and
