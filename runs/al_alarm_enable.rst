@@ -68,7 +68,8 @@ NAND2, three NOR2, an inverter and a buffer for the word decode
 (``regs_1``), and a buffer on ``apb_pwdata[1]`` (``grid_north_12``). The 42
 routed nets are the 21 new nets between spares, the 5 tie nets that the
 used spares left, and 16 nets that gained or lost a pin. No other net's
-wires changed. The changed layers are M2 to M5 and the vias V1 to V4: over
+wires changed. The antenna check of the spliced layout finds no violation,
+so no repair by layer change was needed. The changed layers are M2 to M5 and the vias V1 to V4: over
 the 42 nets, M2 went from 58 to 150 um, M3 from 57 to 226 um, M4 from 65 to
 329 um and M5 from 61 to 187 um (from the DEFs of runs sp2 and al3).
 

@@ -47,6 +47,7 @@ sp3   -- [15]  ECO layout     --        --   --         --        --   50,982  -
 al1   -- [15]  ECO layout     --        --   --         --        --   50,874  --        changed nets routed whole [16]
 al2   -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
 al3   993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
+rel4  992d439  GDS, sign-off  +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -125,3 +126,13 @@ without the testbench groups, which ran on the patched RTL alone, and then
 the whole sign-off with ``--record`` on al3's layout
 (runs/al3_signoff_report.txt). Cells are
 those of the patched RTL's synthesis; the layout's cells are run sp2's.
+
+[17] ``make signoff`` on a clean clone of commit 992d439, the release 1.2
+commit, in 86 minutes: releases 1.0 and 1.1 as in run rel3, then the spare
+cells, the release 1.2 patches, the synthesis of the patched RTL, the
+metal-only change and its views. Each of the four levels gives SIGNOFF PASS
+(30, 31, 30 and 31 checks) with its record check at 26 of 26 figures and,
+where views are committed, 9 of 9 rebuilt views equal. Each level's final
+DEF equals that of runs r5, e6, sp2 and al3 byte for byte, and the
+project's checks pass on every level, with both equivalence proofs
+(runs/rel4_make_signoff.txt). Slack and cells are release 1.2's.

@@ -11,12 +11,14 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.2 of the block: release 1.1 with a spare-cell population
-and the sensor alarm output enable (SENSOR_CTRL[1]) made from those spares
-in metal alone (see Release 1.2 below). Its layout (run al3, scripts of
-commit 993b612) and the spare-cell level under it (run sp2, commit
-9fbbff3) give SIGNOFF PASS in the whole sign-off with `--record`, and
-every project check passes on each. Release 1.1
+This is release 1.2 of the block, at commit 992d439: release 1.1 with a
+spare-cell population and the sensor alarm output enable (SENSOR_CTRL[1])
+made from those spares in metal alone (see Release 1.2 below). A clean
+`make signoff` of that commit (run rel4, 86 minutes) rebuilt release 1.0,
+release 1.1, the spare-cell level and release 1.2 byte for byte and signed
+off all four with SIGNOFF PASS, and every project check passed on each.
+Its layout is that of run al3 (scripts of commit 993b612) on the spare-cell
+level of run sp2 (commit 9fbbff3). Release 1.1
 stands at commit 5115bbf and release 1.0 at commit 96ee13d, and `make
 signoff` still rebuilds both byte for byte before it goes on. A clean `make
 signoff` of release 1.1's commit (run rel3, 51 minutes) rebuilt release 1.0
@@ -273,7 +275,7 @@ spare cells to release 1.1's database and signs off that level with the
 same checks, and `make signoff-alarm` applies release 1.2's patches,
 synthesizes them, makes the metal-only change, writes release 1.2's views
 to `build/alarm/handoff/`, and runs its sign-off, the same checks, the
-check that `sensor_alarm` is a register output and the equivalence proof. Other targets: `make synth`, `make place`,
+check that `sensor_alarm` is a register output and the equivalence proof. All four levels take about 90 minutes (run rel4). Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
