@@ -22,12 +22,14 @@ PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
 # The netlist and constraints are copied in as the flow's synthesis results, and make is told
 # that they are current, so the synthesis stage is never run.
+# FLOW_VT widens the flavours that the run loads, for a layout that holds RVT cells too.
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
 	HIF_NETLIST=$(NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	$(if $(FLOW_VT),ASAP7_USE_VT='$(FLOW_VT)') \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts route final gds pictures overview outline place-def place-netlist place-report place-check check-floorplan clock-report handoff check-handoff-sdc check-test-top update-handoff clean-run leakage-report
@@ -383,6 +385,59 @@ alarm-layout:
 	cp $(ALARM_RESULTS)/6_final.def $(ALARM_LAYOUT)/hif_alarm_enable_final.def
 	cp $(ALARM_RESULTS)/6_final.gds $(ALARM_LAYOUT)/hif_alarm_enable_final.gds
 	grep -v "^routed " $(ALARM_REPORTS)/eco_alarm_enable.rpt
+
+# THRESHOLD RECOVERY (hif_power)
+# flow/eco_power.tcl raises cell thresholds on release 1.2's final database in a run folder of
+# its own, timed with release 1.2's sign-off parasitics, and the flow's final report and GDS merge
+# finish it. The run loads RVT as well, so that the merge takes the RVT layouts. It is made again
+# when the start layout, the script, the constraints or a setting that it reads changes in content.
+POWER_WORK    = $(ROOT)/build/flow/power
+POWER_RESULTS = $(POWER_WORK)/results/asap7/hif/base
+POWER_REPORTS = $(POWER_WORK)/reports/asap7/hif/base
+POWER_LOGS    = $(POWER_WORK)/logs/asap7/hif/base
+POWER_LAYOUT ?= $(ROOT)/build/power/final
+POWER_VT      = LVT SLVT RVT
+POWER_SPEF_DIR ?= $(ROOT)/build/signoff/hif_alarm_enable/parasitics
+POWER_SETUP_FLOOR ?= 22
+POWER_HOLD_FLOOR  ?= 6.9
+POWER_THRESHOLDS  ?= 400 200 120 80 60 45 35 28 24
+POWER_INPUTS  = $(ALARM_RESULTS)/6_final.def $(ALARM_RESULTS)/6_final.sdc $(ROOT)/flow/eco_power.tcl $(SDC) \
+	$(POWER_SPEF_DIR)/SS.spef $(POWER_SPEF_DIR)/FF.spef \
+	$(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
+POWER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(POWER_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	HIF_NETLIST=$(ALARM_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	ASAP7_USE_VT='$(POWER_VT)' \
+	-o $(POWER_RESULTS)/1_2_yosys.v -o $(POWER_RESULTS)/1_2_yosys.sdc
+
+.PHONY: power-layout
+
+power-layout:
+	mkdir -p $(POWER_RESULTS) $(POWER_REPORTS) $(POWER_LOGS) $(POWER_LAYOUT)
+	stamp=$$(echo "$(POWER_SETUP_FLOOR) $(POWER_HOLD_FLOOR) $(POWER_THRESHOLDS)" | cat - $(POWER_INPUTS) | md5sum | cut -c1-32); \
+	if [ -f $(POWER_RESULTS)/6_final.gds ] && [ "$$(cat $(POWER_RESULTS)/eco_inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+		echo "the threshold recovery layout is current"; \
+	else \
+		rm -f $(POWER_RESULTS)/* $(POWER_REPORTS)/*; \
+		cp $(ALARM_NETLIST) $(POWER_RESULTS)/1_2_yosys.v; \
+		cp $(SDC) $(POWER_RESULTS)/1_2_yosys.sdc; \
+		cp $(RESULTS)/5_route.sdc $(POWER_RESULTS)/5_route.sdc; \
+		$(POWER_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			HIF_ECO_START=$(ALARM_RESULTS)/6_final.odb HIF_ECO_SDC=$(ALARM_RESULTS)/6_final.sdc \
+			HIF_ECO_SPEF_DIR=$(POWER_SPEF_DIR) HIF_ECO_REPORT=$(POWER_REPORTS)/eco_power.rpt \
+			HIF_POWER_SETUP_FLOOR='$(POWER_SETUP_FLOOR)' HIF_POWER_HOLD_FLOOR='$(POWER_HOLD_FLOOR)' \
+			HIF_POWER_THRESHOLDS='$(POWER_THRESHOLDS)' > /dev/null \
+			|| { tail -30 $(POWER_LOGS)/5_4_eco.log; exit 1; }; \
+		$(POWER_ORFS) do-6_final.sdc do-6_report do-gds > $(POWER_LOGS)/6_eco_finish.log 2>&1 \
+			|| { tail -30 $(POWER_LOGS)/6_eco_finish.log; exit 1; }; \
+		echo $$stamp > $(POWER_RESULTS)/eco_inputs.md5; \
+	fi
+	cp $(POWER_RESULTS)/6_final.def $(POWER_LAYOUT)/hif_power_final.def
+	cp $(POWER_RESULTS)/6_final.gds $(POWER_LAYOUT)/hif_power_final.gds
+	grep -v '^swapped ' $(POWER_REPORTS)/eco_power.rpt
 
 # LEAKAGE
 # The final layout's power report at each corner, for the leakage figures of the ECO records

@@ -70,3 +70,12 @@ alarm-equivalence:
 	[ -n "$$registers" ] || { echo "$(ALARM_ECO_REPORT) names no register"; exit 1; }; \
 	python3 tools/eqcheck/run.py --netlist $(ALARM_FINAL_NETLIST) --stages $(ALARM_SYNTH_DIR)/stages --work $(ALARM_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/alarm/src/rtl/*.sv | sort) $$registers
+
+# THRESHOLD RECOVERY: release 1.3 changes no logic, so its netlist is proved against release 1.2's
+# RTL with release 1.2's synthesis hints and the same register names
+POWER_FINAL_NETLIST ?= build/flow/power/results/asap7/hif/base/6_final.v
+
+.PHONY: power-equivalence
+
+power-equivalence:
+	$(MAKE) alarm-equivalence ALARM_FINAL_NETLIST=$(POWER_FINAL_NETLIST) ALARM_EQCHECK_DIR=build/power/eqcheck
