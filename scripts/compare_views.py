@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--old", required=True, help="folder of the earlier views")
     parser.add_argument("--new", required=True, help="folder of the later views")
     parser.add_argument("--models", nargs="+", required=True, help="model file names, in both folders")
+    parser.add_argument("--groups", nargs="*", default=[],
+                        help="port name prefixes; each model's arcs are then summed up by group")
     args = parser.parse_args()
 
     status = 0
@@ -70,7 +72,26 @@ def main():
         print(f"{name:<24} {len(old):>6} {moved:>6} {max(delays)[0]:>15.3f} {max(checks, default=(0.0,))[0]:>15.3f}"
               f"  {worst[1][0]} from {worst[1][1]} ({worst[1][2]}, {worst[1][3]}): "
               f"{old[worst[1]]:.3f} to {new[worst[1]]:.3f}")
+        if args.groups:
+            print_groups(args.groups, old, new)
     return status
+
+
+def print_groups(prefixes, old, new):
+    """The change of each port group's arcs, in the earliest first table value (least slew and load)."""
+    rows = {}
+    for key in old:
+        group = next((prefix for prefix in prefixes if key[0].startswith(prefix)), "other")
+        kind = "check" if key[3].endswith("constraint") else "delay"
+        rows.setdefault((group, kind), []).append(new[key] - old[key])
+    print(f"    {'ports':<14} {'kind':<6} {'arcs':>5} {'moved':>6} {'least (ps)':>11} {'most (ps)':>10}")
+    for group in prefixes + ["other"]:
+        for kind in ("delay", "check"):
+            changes = rows.get((group, kind))
+            if not changes:
+                continue
+            moved = sum(1 for change in changes if abs(change) >= 1.0)
+            print(f"    {group:<14} {kind:<6} {len(changes):>5} {moved:>6} {min(changes):>11.3f} {max(changes):>10.3f}")
 
 
 if __name__ == "__main__":
