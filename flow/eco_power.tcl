@@ -95,9 +95,9 @@ set hold_floor [expr {min([worst_slack -min], $::env(HIF_POWER_HOLD_FLOOR))}]
 puts $report [format "floors: setup %.1f ps, hold %.2f ps" $setup_floor $hold_floor]
 
 # CANDIDATES
-# Left as they are: macros, fill, taps and decaps; the frozen clock tree with its gates (every
-# driver of a clock net); the synchronizer flops, whose resolution time sets the MTBF; and the
-# spares of doc/spares.rst.
+# Left as they are: macros; fill, taps, decaps and tie cells, which have no timing arc; the frozen
+# clock tree with its gates (every driver of a clock net); the synchronizer flops, whose
+# resolution time sets the MTBF; and the spares of doc/spares.rst.
 set clock_drivers [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
 }
 puts $report "candidates [llength $candidates]; kept [dict get $kept clock] clock tree cells,\
   [dict get $kept synchronizer] synchronizer flops, [dict get $kept spare] spares,\
-  [dict get $kept macro] macros, [dict get $kept physical] fill, tap and decap cells,\
+  [dict get $kept macro] macros, [dict get $kept physical] fill, tap, decap and tie cells,\
   [dict get $kept top] RVT cells"
 
 # SWAPS

@@ -213,7 +213,8 @@ def read_power(path):
         values = []
         for key in ("internal", "switching", "leakage", "total"):
             value = entry[key]
-            if not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
+            # Liberty's internal power tables may hold negative energies, so only the others are bounded
+            if not isinstance(value, (int, float)) or not math.isfinite(value) or (value < 0 and key != "internal"):
                 raise InputError(f"{where}: {key} is not a power")
             values.append(value * 1e3)
         if abs(sum(values[:3]) - values[3]) > 1e-4 * max(values[3], 1e-6):
