@@ -71,6 +71,30 @@ hif_fmask,setup_slack_ns,0.027517
 hif_fmask,synth_cells,50982
 hif_fmask,timed_endpoints,74252
 hif_fmask,wire_length_um,974996
+hif_power,bench_cycles,10559
+hif_power,bench_held_class_input_beats_per_cycle,1
+hif_power,bench_held_class_offered_beats_per_cycle,0.6249
+hif_power,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif_power,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif_power,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif_power,bench_held_class_output_beats_per_cycle,0.6144
+hif_power,bench_release_latency_cycles,8
+hif_power,bench_sustained_beats_per_cycle,1
+hif_power,bench_workload_window_end_ns,10518
+hif_power,bench_workload_window_start_ns,2518
+hif_power,cell_area_um2,11636.4
+hif_power,core_area_um2,67037.7
+hif_power,die_area_um2,68439.6
+hif_power,excepted_endpoints,256
+hif_power,exceptions,8
+hif_power,hold_slack_ns,0.009319
+hif_power,max_delays_ns,1
+hif_power,period_ns,1
+hif_power,power_mw,162.33
+hif_power,setup_slack_ns,0.022387
+hif_power,synth_cells,50874
+hif_power,timed_endpoints,74256
+hif_power,wire_length_um,976318
 hif_spares,bench_cycles,10559
 hif_spares,bench_held_class_input_beats_per_cycle,1
 hif_spares,bench_held_class_offered_beats_per_cycle,0.6249
