@@ -12,6 +12,7 @@ include tools/*.mk
 -include model/model.mk
 include eco/eco.mk
 include eco/alarm.mk
+include eco/power.mk
 
 # SIGN-OFF CHECKS
 bench:
@@ -21,8 +22,9 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/hif.toml --early $<
 
 # VT MIX
+# MAX_SLVT tightens the specification's 25% for a level that must not raise its share.
 check-vt:
-	$(PYTHON) scripts/check_vt.py $(NETLIST)
+	$(PYTHON) scripts/check_vt.py $(NETLIST) $(if $(MAX_SLVT),--max-slvt $(MAX_SLVT))
 
 # SENSOR SUPPLY
 # The sign-off IR analysis leaves the voltage at every supply pin in its ir folder.
@@ -54,6 +56,7 @@ signoff:
 	$(MAKE) signoff-fmask || status=1; \
 	$(MAKE) signoff-spares || status=1; \
 	$(MAKE) signoff-alarm || status=1; \
+	$(MAKE) signoff-power || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -144,3 +147,39 @@ signoff-alarm:
 
 update-alarm-handoff:
 	$(MAKE) update-handoff $(ALARM_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.2
+
+# RELEASE 1.3 (hif_power)
+# The threshold recovery on release 1.2's final layout, its hand-off views, its sign-off, the same
+# project checks, the targets that the command does not measure (cell leakage at SS, the SLVT
+# share), and the project's own equivalence proof against release 1.2's RTL. The recovery is timed
+# with release 1.2's sign-off parasitics, so signoff-alarm comes first.
+POWER_RUN_VARS = RUN=power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/alarm/synth/hif_synth.v HANDOFF=$(CURDIR)/build/power/handoff
+POWER_FINAL    = build/flow/power/results/asap7/hif/base/6_final
+# Release 1.3's target: cell leakage at SS 40% below release 1.2's 1,103 uW
+POWER_MAX_LEAKAGE_SS = 660
+
+.PHONY: power signoff-power update-power-handoff
+
+power: alarm-synth power-layout
+
+signoff-power:
+	$(MAKE) power
+	status=0; \
+	$(MAKE) handoff $(POWER_RUN_VARS) || status=1; \
+	signoff run signoff/hif_power.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(POWER_FINAL).v SIM_DIR=build/power/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(POWER_FINAL).v SIM_DIR=build/power/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(POWER_FINAL).v MAX_SLVT=3.8 || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(POWER_FINAL).def || status=1; \
+	$(MAKE) clock-report $(POWER_RUN_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif_power/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(POWER_RUN_VARS) || status=1; \
+	$(MAKE) check-test-top $(POWER_RUN_VARS) || status=1; \
+	$(MAKE) check-port-register NETLIST=$(POWER_FINAL).v || status=1; \
+	$(MAKE) power-equivalence POWER_FINAL_NETLIST=$(POWER_FINAL).v || status=1; \
+	$(MAKE) power-breakdown LEVEL=hif_alarm_enable || status=1; \
+	$(MAKE) power-breakdown LEVEL=hif_power BREAKDOWN_MAX_LEAKAGE_SS=$(POWER_MAX_LEAKAGE_SS) || status=1; \
+	exit $$status
+
+update-power-handoff:
+	$(MAKE) update-handoff $(POWER_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.3

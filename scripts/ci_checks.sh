@@ -57,6 +57,11 @@ step signoff-early-fmask signoff run signoff/hif_fmask.toml --early build/eco/sy
 step signoff-early-spares signoff run signoff/hif_spares.toml --early build/eco/synth/hif_synth.v
 step synthesis-alarm make alarm-synth THREADS="${THREADS}"
 step signoff-early-alarm signoff run signoff/hif_alarm_enable.toml --early build/alarm/synth/hif_synth.v
+
+# RELEASE 1.3: the threshold recovery changes no source, so its level is held to its lock and to
+# the constraints on release 1.2's synthesis
+step signoff-lock-power signoff run signoff/hif_power.toml --only lock --out build/signoff/hif_power_lock
+step signoff-early-power signoff run signoff/hif_power.toml --early build/alarm/synth/hif_synth.v
 step floorplan-targets make check-floorplan
 step vt-mix make check-vt NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step scan-shift make scan-shift
