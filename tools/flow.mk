@@ -388,8 +388,8 @@ alarm-layout:
 
 # THRESHOLD RECOVERY (hif_power)
 # flow/eco_power.tcl raises cell thresholds on release 1.2's final database in a run folder of
-# its own, timed with release 1.2's sign-off parasitics, and the flow's final report and GDS merge
-# finish it. The run loads RVT as well, so that the merge takes the RVT layouts. It is made again
+# its own, timed with release 1.2's sign-off parasitics and with the flow's own extraction that the
+# hand-off views are written from, and the flow's final report and GDS merge finish it. The run loads RVT as well, so that the merge takes the RVT layouts. It is made again
 # when the start layout, the script, the constraints or a setting that it reads changes in content.
 POWER_WORK    = $(ROOT)/build/flow/power
 POWER_RESULTS = $(POWER_WORK)/results/asap7/hif/base
@@ -401,7 +401,8 @@ POWER_SPEF_DIR ?= $(ROOT)/build/signoff/hif_alarm_enable/parasitics
 POWER_SETUP_FLOOR ?= 22
 POWER_HOLD_FLOOR  ?= 6.9
 POWER_THRESHOLDS  ?= 400 200 120 80 60 45 35 28 24
-POWER_INPUTS  = $(ALARM_RESULTS)/6_final.def $(ALARM_RESULTS)/6_final.sdc $(ROOT)/flow/eco_power.tcl $(SDC) \
+POWER_INPUTS  = $(ALARM_RESULTS)/6_final.def $(ALARM_RESULTS)/6_final.sdc $(ALARM_RESULTS)/6_final.spef \
+	$(ROOT)/flow/eco_power.tcl $(SDC) \
 	$(POWER_SPEF_DIR)/SS.spef $(POWER_SPEF_DIR)/FF.spef \
 	$(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 POWER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -427,7 +428,8 @@ power-layout:
 		cp $(RESULTS)/5_route.sdc $(POWER_RESULTS)/5_route.sdc; \
 		$(POWER_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			HIF_ECO_START=$(ALARM_RESULTS)/6_final.odb HIF_ECO_SDC=$(ALARM_RESULTS)/6_final.sdc \
-			HIF_ECO_SPEF_DIR=$(POWER_SPEF_DIR) HIF_ECO_REPORT=$(POWER_REPORTS)/eco_power.rpt \
+			HIF_ECO_SPEF_DIR=$(POWER_SPEF_DIR) HIF_ECO_VIEWS_SPEF=$(ALARM_RESULTS)/6_final.spef \
+			HIF_ECO_REPORT=$(POWER_REPORTS)/eco_power.rpt \
 			HIF_POWER_SETUP_FLOOR='$(POWER_SETUP_FLOOR)' HIF_POWER_HOLD_FLOOR='$(POWER_HOLD_FLOOR)' \
 			HIF_POWER_THRESHOLDS='$(POWER_THRESHOLDS)' > /dev/null \
 			|| { tail -30 $(POWER_LOGS)/5_4_eco.log; exit 1; }; \
