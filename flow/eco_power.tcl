@@ -26,6 +26,8 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 # SCENES
+# Sign-off's parasitics give the sign-off scenes. The hand-off views are written from the flow's
+# own extraction, which reads more capacitance on long nets, so its scenes keep the views' margin.
 # Sign-off never leaves the test controls free, so the flow's setting is dropped before the
 # constraints are read.
 foreach corner {SS FF} {
@@ -35,6 +37,7 @@ foreach corner {SS FF} {
   }
   read_spef -name $corner $spef
 }
+read_spef -name views $::env(HIF_ECO_VIEWS_SPEF)
 unset -nocomplain ::env(HIF_SCAN_FREE)
 set ::clock_tree_built 1
 foreach mode {func shift} {
@@ -44,16 +47,16 @@ foreach mode {func shift} {
 foreach mode {func shift} {
   define_scene ${mode}_SS -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef SS
   define_scene ${mode}_FF -mode $mode -liberty $::env(FAST_LIB_FILES) -spef FF
+  define_scene ${mode}_SS_views -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef views
+  define_scene ${mode}_FF_views -mode $mode -liberty $::env(FAST_LIB_FILES) -spef views
 }
-set scenes {func_SS func_FF shift_SS shift_FF}
+set scenes {func_SS func_FF shift_SS shift_FF func_SS_views func_FF_views shift_SS_views shift_FF_views}
 
 proc timing_summary {label} {
-  set line [format "%-8s" $label]
   foreach scene $::scenes {
-    append line [format "  %s setup %8.2f hold %6.2f" $scene \
+    puts $::report [format "%-8s %-14s setup %8.2f hold %6.2f" $label $scene \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
-  puts $::report $line
 }
 
 proc electrical_violations {} {
@@ -89,10 +92,22 @@ puts $report "before: slew, capacitance and fanout violations $start_electrical"
 # MARGINS
 # Setup keeps 20 ps at SS, the release's target, and this timer reads 1.7 ps below sign-off on
 # release 1.2, so 2 ps more is a guard and not a saving. Hold may not fall below release 1.2's
-# worst, since a flat top takes 4 to 6 ps of it.
-set setup_floor $::env(HIF_POWER_SETUP_FLOOR)
-set hold_floor [expr {min([worst_slack -min], $::env(HIF_POWER_HOLD_FLOOR))}]
-puts $report [format "floors: setup %.1f ps, hold %.2f ps" $setup_floor $hold_floor]
+# worst, since a flat top takes 4 to 6 ps of it. A scene that starts below a floor keeps its
+# start less 0.3 ps instead, which holds the views' scenes to release 1.2's. The 0.3 ps absorbs
+# the shift of clock arrival that swapped registers on other leaves cause (0.2 ps seen in one
+# round), which no round can trace to a cell of its own.
+proc floor {start nominal} {
+  if {$start < $nominal} {
+    return [expr {$start - 0.3}]
+  }
+  return $nominal
+}
+set floors [dict create]
+foreach scene $scenes {
+  dict set floors $scene [list [floor [worst_slack -max -scene $scene] $::env(HIF_POWER_SETUP_FLOOR)] \
+    [floor [worst_slack -min -scene $scene] $::env(HIF_POWER_HOLD_FLOOR)]]
+  puts $report [format "floors   %-14s setup %8.2f hold %6.2f" $scene {*}[dict get $floors $scene]]
+}
 
 # CANDIDATES
 # Left as they are: macros; fill, taps, decaps and tie cells, which have no timing arc; the frozen
@@ -187,14 +202,22 @@ proc path_cells {path_end} {
   return $names
 }
 
-# Cells that load a path's nets, whose input capacitance slows the path's drivers, and the
-# registers on the clock leaves of its two ends, whose clock pins move those ends' clock arrival
+# Cells that load a path's nets, whose input capacitance slows the path's drivers; the drivers of
+# the path cells' other inputs, since the timer gives an output the worst slew over all its
+# inputs; and the registers on the clock leaves of its two ends, whose clock pins move those
+# ends' clock arrival
 proc side_loads {path_end} {
   set nets {}
+  set names {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-      lappend nets {*}[get_nets -quiet -of_objects $pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    lappend nets {*}[get_nets -quiet -of_objects $pin]
+    set inputs [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == input"]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $inputs] -filter "direction == output"] {
+      lappend names [db_name [get_property $driver instance]]
     }
   }
   foreach end {startpoint endpoint} {
@@ -205,19 +228,20 @@ proc side_loads {path_end} {
     set clock_pins [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
     lappend nets {*}[get_nets -quiet -of_objects $clock_pins]
   }
-  set names {}
   foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
     lappend names [db_name [get_property $load instance]]
   }
   return $names
 }
 
+# A path that sits on its floor from the start, as a scene's worst may, is no miss
 proc violators {} {
   set ends {}
   foreach scene $::scenes {
-    lappend ends {*}[find_timing_paths -path_delay max -scene $scene -slack_max $::setup_floor \
+    lassign [dict get $::floors $scene] setup_floor hold_floor
+    lappend ends {*}[find_timing_paths -path_delay max -scene $scene -slack_max [expr {$setup_floor - 0.01}] \
       -group_path_count 100000 -endpoint_path_count 1]
-    lappend ends {*}[find_timing_paths -path_delay min -scene $scene -slack_max $::hold_floor \
+    lappend ends {*}[find_timing_paths -path_delay min -scene $scene -slack_max [expr {$hold_floor - 0.01}] \
       -group_path_count 100000 -endpoint_path_count 1]
   }
   return $ends
@@ -320,8 +344,11 @@ puts $report "cells_resized $swapped"
 puts $report "nets_rerouted 0"
 timing_summary final
 puts $report "final: slew, capacitance and fanout violations [electrical_violations]"
-if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-  utl::error FLW 1034 "the swaps left a path below its floor"
+foreach scene $scenes {
+  lassign [dict get $floors $scene] setup_floor hold_floor
+  if {[worst_slack -max -scene $scene] < $setup_floor - 0.01 || [worst_slack -min -scene $scene] < $hold_floor - 0.01} {
+    utl::error FLW 1034 "the swaps left a path of $scene below its floor"
+  }
 }
 close $report
 
