@@ -211,6 +211,7 @@ handoff: $(SYNTH_RESULTS)
 # setup, 3 in hold) with the clock path that the reference shares with the launching register,
 # so FF is held to 10 ps in setup and 4 ps in hold.
 SDC_CHECK_CORNERS ?= slow fast
+SDC_CHECK_WIDE_SETUP_TOLERANCE ?= 10.0
 
 check-handoff-sdc:
 	for mode in $(HANDOFF_MODES); do for corner in $(SDC_CHECK_CORNERS); do for constraints in project handoff; do \
@@ -219,7 +220,7 @@ check-handoff-sdc:
 			|| { tail -20 $(LOGS)/6_handoff_check_$${mode}_$${corner}_$$constraints.log; exit 1; }; \
 	done; done; done
 	$(PYTHON) $(ROOT)/scripts/check_handoff.py sdc --folder $(HANDOFF_WORK) --modes $(HANDOFF_MODES) \
-		--corners $(SDC_CHECK_CORNERS) --tolerance 1.0 --wide-corners fast --wide-tolerance 10.0 \
+		--corners $(SDC_CHECK_CORNERS) --tolerance 1.0 --wide-corners fast --wide-tolerance $(SDC_CHECK_WIDE_SETUP_TOLERANCE) \
 		--wide-hold-tolerance 4.0
 
 # TEST TOP
