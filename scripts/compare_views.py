@@ -82,11 +82,16 @@ def print_groups(prefixes, old, new):
     rows = {}
     for key in old:
         group = next((prefix for prefix in prefixes if key[0].startswith(prefix)), "other")
-        kind = "check" if key[3].endswith("constraint") else "delay"
+        if not key[3].endswith("constraint"):
+            kind = "delay"
+        elif key[2].startswith(("hold", "removal")):
+            kind = "hold"
+        else:
+            kind = "setup"
         rows.setdefault((group, kind), []).append(new[key] - old[key])
     print(f"    {'ports':<14} {'kind':<6} {'arcs':>5} {'moved':>6} {'least (ps)':>11} {'most (ps)':>10}")
     for group in prefixes + ["other"]:
-        for kind in ("delay", "check"):
+        for kind in ("delay", "setup", "hold"):
             changes = rows.get((group, kind))
             if not changes:
                 continue
