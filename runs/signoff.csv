@@ -87,11 +87,11 @@ hif_power,core_area_um2,67037.7
 hif_power,die_area_um2,68439.6
 hif_power,excepted_endpoints,256
 hif_power,exceptions,8
-hif_power,hold_slack_ns,0.009319
+hif_power,hold_slack_ns,0.008984
 hif_power,max_delays_ns,1
 hif_power,period_ns,1
-hif_power,power_mw,162.33
-hif_power,setup_slack_ns,0.022387
+hif_power,power_mw,162.342
+hif_power,setup_slack_ns,0.022138
 hif_power,synth_cells,50874
 hif_power,timed_endpoints,74256
 hif_power,wire_length_um,976318
