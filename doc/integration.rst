@@ -347,3 +347,110 @@ the spare flops moved the mean ``pclk`` arrival. The port register skew
 stays at 21.5 ps. The models agree with the netlist at the test top and the
 constraints read back with the same warnings and slack as the project's
 (run al3).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with its cells' thresholds raised where timing
+allows (level ``hif_power``, Mirfak-HIF power page, section Leakage
+recovery). Its views are in ``handoff/release_1.3/`` and are written from
+run pw4's layout. A chip top that takes release 1.3 takes over the
+following from release 1.2:
+
+- The GDS, netlist and SPEF of the layout, and the six timing models and two
+  constraint files of ``handoff/release_1.3/``. The cells, their places and
+  every wire and via are release 1.2's; only the threshold implants of the
+  swapped cells differ, so the change needs the base layers.
+- Nothing at the pins: the abstract equals release 1.2's byte for byte.
+- The scan chains, the spares and the software interface are release
+  1.2's.
+
+Power
+~~~~~
+
+Figures of runs pa1 and pa3 at TT with sign-off's workload activity. They
+rest on the SRAMs' abstract views and are estimates. The SRAMs' rows hold
+the specification's flat power of 4 mW per 256x128 SRAM and 2 mW per other
+SRAM, and the sensor's 0.5 mW, on top of what their views give.
+
+=============================  ===========  ===========  ===========  ===========
+group, TT, mW                  workload     workload     idle         idle
+                               1.2 (pa1)    1.3 (pa3)    1.2 (pa1)    1.3 (pa3)
+=============================  ===========  ===========  ===========  ===========
+clock network with its gates   9.02         8.99         5.75         5.74
+registers                      12.37        11.83        2.97         2.88
+combinational logic            13.84        13.16        0.06         0.02
+hold buffers                   2.92         2.62         0.01         0.00
+spares                         0.06         0.06         0.06         0.06
+SRAM 256x128 (11)              76.50        76.50        75.01        75.01
+SRAM 256x32 (8)                38.55        38.55        38.55        38.55
+SRAM 64x256 (2)                9.64         9.64         9.64         9.64
+sensor                         1.00         1.00         1.00         1.00
+total                          163.90       162.34       133.05       132.89
+=============================  ===========  ===========  ===========  ===========
+
+By unit, the staging unit (u_stage) and the retirement window (u_window)
+draw 64 and 54 mW of release 1.3's workload power, nearly all of it in
+their SRAMs, and the TLP builder (u_tlp) 16 mW in logic. The power page breaks
+both cases down by unit and cell class.
+
+Idle power (clocks running, no traffic, after reset) is estimated with
+every input and every register held at its workload state and every clock
+gate off. Cell leakage, in the workload's pin states:
+
+==========  ==================  ==================  =======================
+corner      release 1.2 (pa1)   release 1.3 (pa3)   SRAMs and sensor
+==========  ==================  ==================  =======================
+SS          1,159.9 uW          361.9 uW            3,206.9 uW (estimate)
+TT          133.2 uW            37.8 uW             3,206.9 uW (estimate)
+FF          76.1 uW             22.7 uW             3,206.9 uW (estimate)
+==========  ==================  ==================  =======================
+
+With the timer's default activity, the basis of the release's target, cell
+leakage at SS is 1,103.2 uW in release 1.2 and 343.3 uW in release 1.3.
+The SRAMs' and the sensor's views are typical only, so their leakage does
+not change with the corner.
+
+What moved at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The swapped cells are slower, so every port path that holds one moved
+(``scripts/compare_views.py --groups``, function mode, first table value).
+Each still meets the specification's budget: sign-off times the ports at
+their budgets on the final layout (run pw4), and the recovery kept the
+views' own timing, which comes from the flow's extraction, no worse than
+release 1.2's (worst +19.1 ps, least period of ``clk`` 980.9 ps at SS).
+
+==========================================  ==========================  ============  ============
+port                                        arc                         SS (ps)       FF (ps)
+==========================================  ==========================  ============  ============
+``pkt_`` inputs                             setup                       +43 to +91    +11 to +28
+``pkt_`` inputs                             hold                        -59 to -5     -19 to -2
+``pkt_ready``                               clock to output             +1 to +56     0 to +19
+``tx_data``, ``tx_strb``, ``tx_hdr``        clock to output             -5 to +117    -6 to +39
+``tx_ready``                                setup, hold                 +51, -31      +20, -10
+``fc_`` inputs                              setup                       +54 to +72    +17 to +22
+``fc_`` inputs                              hold                        -60 to -47    -19 to -14
+``fc_ready``                                clock to output             +2 to +39     0 to +13
+``apb_`` inputs                             setup                       +36 to +282   +11 to +87
+``apb_`` inputs                             hold                        -90 to -25    -27 to -10
+``apb_prdata``, ``pready``, ``pslverr``     clock to output             +2 to +97     +1 to +30
+``sensor_alarm``                            clock to output             +9 to +71     +2 to +22
+``scan_in``, ``scan_out`` (function mode)   setup, clock to output      +1 to +137    0 to +43
+``rst_n``, ``presetn``                      setup                       +77, +54      +25, +17
+``clk``, ``pclk``                           least pulse width           +15 to +28    +4 to +9
+==========================================  ==========================  ============  ============
+
+Setup at the inputs and clock to output grow, and hold at the inputs falls,
+so a top gains hold margin at every port and gives up setup margin that
+release 1.2 left unused. The APB ports moved most, since their 5 ns budget
+let the recovery swap every cell behind them. The models' least period of
+``pclk`` rises from 802.8 to 981.2 ps for the same reason, against its
+10 ns period. An RVT flop needs a wider clock pulse, so the least pulse
+width of ``clk`` rises to 136 ps at SS, against a 500 ps half period. The port register clock latencies fall by up to 0.3 ps, since
+an RVT flop's clock pin loads its leaf a little less. The models agree with
+the netlist at the test top within 1.3 ps. The constraints read back with
+the same warnings as the project's and the same slack at SS. At FF the
+output setup slack reads 11.4 ps lower under the hand-off file, which keeps
+the reference register that SS picks (run pw4, whose record gives the
+cause).

@@ -1120,6 +1120,11 @@ layout keeps the cells of ``hif_spares``. The new cases run inside the
 ``apb`` and ``reset`` runs, and an edge model checks ``sensor_alarm`` in all
 twelve.
 
+Release 1.3 changes no logic. It raises the threshold of 61,372 cells of
+release 1.2's layout where every mode and corner keeps its margin (level
+``hif_power``, Mirfak-HIF power page, runs pw1 to pw4), and the netlist is
+proved equal to release 1.2's RTL.
+
 
 Figures from later runs
 -----------------------
@@ -1160,6 +1165,13 @@ release 1.2 (metal-only change)     21 spares used, 0 cells added, 42       run 
                                     unchanged
 release 1.2 setup and hold          +27.5 ps at SS, +6.45 ps at FF          run al3
                                     (estimate)
+release 1.3 (threshold recovery)    61,372 cells resized, none moved, no    run pw4
+                                    net rerouted; SLVT 1.3 %
+release 1.3 setup and hold          +22.1 ps at SS, +8.98 ps at FF          run pw4
+                                    (estimate)
+cell leakage at SS                  1,103 uW in release 1.2, 343 uW in      runs pa1, pa3
+                                    release 1.3
+power, workload at TT, release 1.3  162.3 mW (estimate)                     run pw4
 sustained beats per cycle           1.0000 at four classes                  testbench,
                                                                             ``+test=workload``
 release latency (cycles)            8                                       testbench,

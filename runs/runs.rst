@@ -48,6 +48,13 @@ al1   -- [15]  ECO layout     --        --   --         --        --   50,874  -
 al2   -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
 al3   993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
 rel4  992d439  GDS, sign-off  +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
+pa1   f87180f  power report   --        --   --         --        --   50,874  11,636    release 1.2 breakdown [18]
+pw1   -- [15]  ECO timing     +24.7     0    +9.1       --        --   50,874  11,636    timer names; rounds put back [18]
+pw2   f87180f  ECO sign-off   +22.4     0    +9.32      --        0    50,874  11,636    PASS; views' clk over 1 ns [18]
+pa2   d56a113  power report   --        --   --         --        --   50,874  11,636    pw2: 334 uW at SS [18]
+pw3   -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
+pw4   8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
+pa3   8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -136,3 +143,11 @@ where views are committed, 9 of 9 rebuilt views equal. Each level's final
 DEF equals that of runs r5, e6, sp2 and al3 byte for byte, and the
 project's checks pass on every level, with both equivalence proofs
 (runs/rel4_make_signoff.txt). Slack and cells are release 1.2's.
+
+[18] Record pw_threshold_recovery.rst. Runs pa1 to pa3 are the power
+breakdowns of release 1.2 (run al3's layout) and of runs pw2 and pw4, and
+pw1 to pw4 the threshold recovery on run al3's database. pw1 ran
+sign-off's frozen, electrical, slack and clocks checks only; pw2 and pw4
+the whole sign-off of ``signoff/hif_power.toml`` with ``--record``
+(runs/pw2_signoff_report.txt, runs/pw4_signoff_report.txt). Cells are
+those of release 1.2's synthesis.
