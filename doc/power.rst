@@ -400,9 +400,11 @@ rounds at falling thresholds of cell slack: 400, 200, 120, 80, 60, 45, 35,
 the threshold goes up one flavour (SLVT to LVT, LVT to RVT), the timer
 updates incrementally, and every endpoint that falls below a floor in any
 scene is traced. The round's cells on that path go back to their flavour
-and are not tried again, and so do those that load its nets, drive its
-cells' other inputs (the timer gives an output the worst slew over all its
-inputs) or sit on the clock leaves of its two registers. A cell that went
+and are not tried again. Where the path holds none, the round's cells that
+load its nets, drive its cells' other inputs (the timer gives an output the
+worst slew over all its inputs) or sit on the clock leaves of its two
+registers go back instead, and only if there are none of those either does
+the whole round go back. A cell that went
 from SLVT to LVT in one round may go on to RVT in a later one. Slew,
 capacitance and fanout limits are checked after every round the same way.
 
@@ -413,19 +415,20 @@ The floors:
   so it is the more pessimistic of the two, and the 2 ps on top guard
   against a shift of that offset as cells change. The 5% OCV derates and
   the 30 ps uncertainty are in the constraints and count in both.
-- Hold at FF may not fall below release 1.2's worst (6.9 ps in this
-  timer, +6.45 ps in sign-off). Flat timing at a chip top reads hold
-  inside a block 4 to 6 ps worse than the block alone, and the release's
-  6 ps target covers that. A slower data cell only adds hold slack, but
+- Hold at FF may not fall below 6.9 ps in this timer, release 1.2's
+  worst (+6.45 ps in sign-off), less the 0.3 ps below. Flat timing at a
+  chip top reads hold inside a block 4 to 6 ps worse than the block alone,
+  and the release's 6 ps target covers that. A slower data cell only adds hold slack, but
   a swapped register's hold time and clock pin load change too, so hold
   is checked like setup.
 - The flow's extraction reads more capacitance on long nets than
   sign-off's (3.20 fF against 2.56 fF on the worst path's first net), so
   release 1.2's views already had only 19.15 ps of setup at SS in
   function mode. A scene that starts below a floor keeps its start less
-  0.3 ps. The 0.3 ps absorbs the shift of clock arrival that swapped
-  registers on other leaves cause, which no round can trace to a cell of
-  its own.
+  0.3 ps. With the floor at the start itself, the start's own worst path
+  counted as a miss in every round, and one round moved such a path by
+  0.2 ps with none of its cells on or beside it (run pw3), so the 0.3 ps
+  leaves room for these second-order shifts.
 
 Cells left at their flavour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,9 +93,9 @@ puts $report "before: slew, capacitance and fanout violations $start_electrical"
 # Setup keeps 20 ps at SS, the release's target, and this timer reads 1.7 ps below sign-off on
 # release 1.2, so 2 ps more is a guard and not a saving. Hold may not fall below release 1.2's
 # worst, since a flat top takes 4 to 6 ps of it. A scene that starts below a floor keeps its
-# start less 0.3 ps instead, which holds the views' scenes to release 1.2's. The 0.3 ps absorbs
-# the shift of clock arrival that swapped registers on other leaves cause (0.2 ps seen in one
-# round), which no round can trace to a cell of its own.
+# start less 0.3 ps instead, which holds the views' scenes to release 1.2's. With the floor at the
+# start itself, the start's own worst path failed every round, and a round shifted such a path by
+# 0.2 ps with none of its cells nearby (run pw3), so the 0.3 ps leaves room for those shifts.
 proc floor {start nominal} {
   if {$start < $nominal} {
     return [expr {$start - 0.3}]

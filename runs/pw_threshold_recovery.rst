@@ -43,13 +43,16 @@ pw2    Timer instances mapped to database names: 61,938 cells swapped,
        read -1.3 ps there and +22.4 ps in sign-off), and the recovery had
        spent the margin that it needs.
 pw3    Four more scenes on the flow's extraction, held at release 1.2's
-       worst (19.15 ps). With the floor equal to the start, that start path
-       counted as a miss in every round, so the floor is a start less
-       0.3 ps. The round at 120 ps then went back whole: a path of the
-       views' scene fell 1.5 ps with none of the round's cells on or beside
-       it. Its cells' other inputs were driven by swapped cells, and the
-       timer gives an output the worst slew over all its inputs. The undo
-       now also takes the drivers of the path cells' other inputs.
+       worst (19.15 ps). With the floor equal to the start, the start's own
+       worst path counted as a miss in every round; with 0.01 ps of
+       allowance, the first round moved it 0.2 ps below its start with none
+       of the round's cells on or beside it, and went back whole. The floor
+       became the start less 0.3 ps. The round at 120 ps then went back
+       whole: a path of the views' scene fell 1.5 ps, again with none of
+       the round's cells on or beside it. Its cells' other inputs were
+       driven by swapped cells, and the timer gives an output the worst
+       slew over all its inputs. The undo now also takes the drivers of the
+       path cells' other inputs.
 pw4    61,372 cells swapped, no round put back whole, 343.3 uW at SS. Whole
        sign-off with ``--record``: SIGNOFF PASS with 30 checks. The views'
        least ``clk`` period is 980.9 ps at SS, as release 1.2's.
