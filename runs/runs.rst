@@ -55,6 +55,7 @@ pa2   d56a113  power report   --        --   --         --        --   50,874  1
 pw3   -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
 pw4   8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
 pa3   8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
+rel5  fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -151,3 +152,15 @@ sign-off's frozen, electrical, slack and clocks checks only; pw2 and pw4
 the whole sign-off of ``signoff/hif_power.toml`` with ``--record``
 (runs/pw2_signoff_report.txt, runs/pw4_signoff_report.txt). Cells are
 those of release 1.2's synthesis.
+
+[19] ``make signoff`` on a clean clone of commit fbdb7ab, the release 1.3
+commit, in 107 minutes: the four levels of run rel4, then release 1.2's
+sign-off parasitics into the threshold recovery, release 1.3's views, its
+whole sign-off and the project's checks on its layout. Each of the five
+levels gives SIGNOFF PASS (30, 31, 30, 31 and 31 checks) with its record
+check at 26 of 26 figures and, where views are committed, 9 of 9 rebuilt
+views equal. Each level's final DEF equals that of runs r5, e6, sp2, al3
+and pw4 byte for byte. The project's checks pass on every level, with the
+three equivalence proofs, both power breakdowns and the leakage target
+(runs/rel5_make_signoff.txt). Slack and cells are release 1.3's.
+

@@ -11,16 +11,18 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.3 of the block: release 1.2 with its cells' thresholds
-raised where timing allows, which cuts cell leakage at SS by 69% (see
-Release 1.3 below). Its layout is that of run pw4 (scripts of commit
-8563aa5) on release 1.2's routed database, and its whole sign-off gives
-SIGNOFF PASS with 30 checks. Release 1.2 stands at commit 992d439, release
-1.1 at commit 5115bbf and release 1.0 at commit 96ee13d, and `make signoff`
-still rebuilds all three and the spare-cell level before it goes on. A
-clean `make signoff` of release 1.2's commit (run rel4, 86 minutes)
-rebuilt releases 1.0 to 1.2 and the spare-cell level byte for byte and
-signed off all four with SIGNOFF PASS. Release 1.0's figures come from run
+This is release 1.3 of the block, at commit fbdb7ab: release 1.2 with its
+cells' thresholds raised where timing allows, which cuts cell leakage at SS
+by 69% (see Release 1.3 below). A clean `make signoff` of that commit (run
+rel5, 107 minutes) rebuilt releases 1.0 to 1.3 and the spare-cell level
+byte for byte and signed off all five with SIGNOFF PASS, and every project
+check passed on each. Its layout is that of run pw4 (scripts of commit
+8563aa5) on release 1.2's routed database. Release 1.2 stands at commit
+992d439, release 1.1 at commit 5115bbf and release 1.0 at commit 96ee13d,
+and `make signoff` still rebuilds all three and the spare-cell level
+before it goes on. A clean `make signoff` of release 1.2's commit (run
+rel4, 86 minutes) rebuilt releases 1.0 to 1.2 and the spare-cell level
+byte for byte and signed off all four with SIGNOFF PASS. Release 1.0's figures come from run
 r5, the layout of commit 9854470, whose whole sign-off in both modes at SS,
 TT and FF gives SIGNOFF PASS, and whose release run of the sign-off command
 (run r6) passes with nothing open. All are recorded in
@@ -351,8 +353,8 @@ database, writes release 1.3's views to `build/power/handoff/`, runs its
 sign-off (`signoff/hif_power.toml`), the same project checks with the SLVT
 share held to release 1.2's, the equivalence proof against release 1.2's
 RTL and the power breakdowns of releases 1.2 and 1.3, which fail above
-660 uW of cell leakage at SS. The first four levels took 86 minutes (run
-rel4). Other targets: `make synth`, `make place`,
+660 uW of cell leakage at SS. All five levels take about 110 minutes (run
+rel5). Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
