@@ -4,9 +4,9 @@ Mirfak-HIF power
 Release 1.2 (level ``hif_alarm_enable``, the layout of run al3) draws
 163.9 mW under the sign-off workload at TT. The 21 SRAMs and the sensor
 take 125.7 mW of it, and the 72,267 standard cells 38.2 mW. Run pa1, the
-power analysis of run al3's layout, splits that figure by group and by unit, estimates the block's idle power, and
-gives the cells' leakage by corner, flavour and class with the setup slack
-that each cell has at SS. Release 1.3 swaps thresholds on the same layout
+power analysis of run al3's layout, splits that figure by group and by
+unit, estimates the block's idle power, and gives the cells' leakage by
+corner, flavour and class with the setup slack that each cell has at SS. Release 1.3 swaps thresholds on the same layout
 and is measured by the same command. Every figure that contains the SRAMs
 or the sensor rests on their abstract models and is an estimate.
 
