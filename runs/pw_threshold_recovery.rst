@@ -149,6 +149,10 @@ mostly on the north band above the control cluster and the east lane
 groups, where the sideband registers and the arbiter's paths have the least
 slack, and SLVT on a few cones beside the sensor and near the south edge.
 
+The release run of the sign-off command (``--release``, run pw5) on pw4's
+layout gives SIGNOFF PASS with 31 checks and nothing open
+(``pw5_release_report.txt``).
+
 Not checked: the flat timing of a chip top with the new models (the test
 top covers each port group alone), and hold at TT by the recovery's own
 timer, which loads SS and FF only (sign-off timed it: +15.4 ps).

@@ -55,6 +55,7 @@ pa2   d56a113  power report   --        --   --         --        --   50,874  1
 pw3   -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
 pw4   8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
 pa3   8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
+pw5   b277656  release run    +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
 rel5  fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
@@ -150,8 +151,9 @@ breakdowns of release 1.2 (run al3's layout) and of runs pw2 and pw4, and
 pw1 to pw4 the threshold recovery on run al3's database. pw1 ran
 sign-off's frozen, electrical, slack and clocks checks only; pw2 and pw4
 the whole sign-off of ``signoff/hif_power.toml`` with ``--record``
-(runs/pw2_signoff_report.txt, runs/pw4_signoff_report.txt). Cells are
-those of release 1.2's synthesis.
+(runs/pw2_signoff_report.txt, runs/pw4_signoff_report.txt), and pw5 the
+release run of the sign-off command on pw4's layout, with nothing open
+(runs/pw5_release_report.txt). Cells are those of release 1.2's synthesis.
 
 [19] ``make signoff`` on a clean clone of commit fbdb7ab, the release 1.3
 commit, in 107 minutes: the four levels of run rel4, then release 1.2's

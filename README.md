@@ -97,7 +97,7 @@ cells, places and wires are release 1.2's.
 
 | figure | release 1.2 (al3, pa1) | release 1.3 (pw4, pa3) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, also with `--release` (run pw5) |
 | cell leakage at SS, default activity | 1,103 uW | 343 uW (target at most 660) |
 | cell leakage at SS, TT, FF, workload states | 1,160, 133, 76 uW | 362, 38, 23 uW |
 | workload power at TT (estimate) | 163.9 mW | 162.3 mW |
