@@ -21,6 +21,20 @@ EQCHECK_DIR ?= build/eqcheck
 equivalence: $(SYNTH_NETLIST)
 	python3 tools/eqcheck/run.py --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) --threads $(THREADS)
 
+# $(call patched-synth,FOLDER,SOURCES,SDC,ENVIRONMENT): synthesis of a patched copy of the RTL,
+# redone only when the script, the constraints, the sensor's view, the sources or the settings
+# in ENVIRONMENT change in content
+define patched-synth
+mkdir -p $(1)
+stamp=$$( (cat tools/synth.tcl $(3) views/hif_sensor.lib $$(ls $(2)/*.sv | sort); echo "$(4)") | md5sum | cut -c1-32); \
+if [ -f $(1)/hif_synth.v ] && [ "$$(cat $(1)/inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
+	echo "$(1)/hif_synth.v is current"; exit 0; fi; \
+rm -f $(1)/inputs.md5; \
+env HIF_SYNTH_SDC=$(3) $(4) gatesyn tools/synth.tcl $(1) $(THREADS) $$(ls $(2)/*.sv | sort) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }; \
+echo $$stamp > $(1)/inputs.md5
+endef
+
 # FUNCTION-MASK ECO: synthesis of the patched RTL, for the ECO's equivalence checks
 ECO_SYNTH_DIR ?= build/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/hif_synth.v
@@ -28,14 +42,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/hif_synth.v
 .PHONY: eco-synth eco-equivalence
 
 eco-synth: eco-sources
-	mkdir -p $(ECO_SYNTH_DIR)
-	stamp=$$(cat tools/synth.tcl constraints/hif.sdc views/hif_sensor.lib $$(ls build/eco/src/rtl/*.sv | sort) | md5sum | cut -c1-32); \
-	if [ -f $(ECO_SYNTH_NETLIST) ] && [ "$$(cat $(ECO_SYNTH_DIR)/inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
-		echo "$(ECO_SYNTH_NETLIST) is current"; exit 0; fi; \
-	rm -f $(ECO_SYNTH_DIR)/inputs.md5; \
-	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(THREADS) $$(ls build/eco/src/rtl/*.sv | sort) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
-	echo $$stamp > $(ECO_SYNTH_DIR)/inputs.md5
+	$(call patched-synth,$(ECO_SYNTH_DIR),build/eco/src/rtl,constraints/hif.sdc,)
 
 ECO_NETLIST ?= build/flow/eco/results/asap7/hif/base/6_final.v
 ECO_EQCHECK_DIR ?= build/eco/eqcheck
@@ -53,14 +60,7 @@ ALARM_EQCHECK_DIR ?= build/alarm/eqcheck
 .PHONY: alarm-synth alarm-equivalence
 
 alarm-synth: alarm-sources
-	mkdir -p $(ALARM_SYNTH_DIR)
-	stamp=$$(cat tools/synth.tcl constraints/hif.sdc views/hif_sensor.lib $$(ls build/alarm/src/rtl/*.sv | sort) | md5sum | cut -c1-32); \
-	if [ -f $(ALARM_SYNTH_NETLIST) ] && [ "$$(cat $(ALARM_SYNTH_DIR)/inputs.md5 2>/dev/null)" = "$$stamp" ]; then \
-		echo "$(ALARM_SYNTH_NETLIST) is current"; exit 0; fi; \
-	rm -f $(ALARM_SYNTH_DIR)/inputs.md5; \
-	gatesyn tools/synth.tcl $(ALARM_SYNTH_DIR) $(THREADS) $$(ls build/alarm/src/rtl/*.sv | sort) > $(ALARM_SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(ALARM_SYNTH_DIR)/synth.log; exit 1; }; \
-	echo $$stamp > $(ALARM_SYNTH_DIR)/inputs.md5
+	$(call patched-synth,$(ALARM_SYNTH_DIR),build/alarm/src/rtl,constraints/hif.sdc,)
 
 # The layout's report names the spare flop that holds each new register
 ALARM_ECO_REPORT ?= build/flow/alarm/reports/asap7/hif/base/eco_alarm_enable.rpt
@@ -79,3 +79,14 @@ POWER_FINAL_NETLIST ?= build/flow/power/results/asap7/hif/base/6_final.v
 
 power-equivalence:
 	$(MAKE) alarm-equivalence ALARM_FINAL_NETLIST=$(POWER_FINAL_NETLIST) ALARM_EQCHECK_DIR=build/power/eqcheck
+
+# RELEASE 2.0: synthesis of the grade's RTL at 833 ps, with SLVT priced for the grade's
+# specification share (25%) rather than for the 1.0 GHz releases' few percent
+FAST_SYNTH_DIR ?= build/fast/synth
+FAST_SYNTH_NETLIST := $(FAST_SYNTH_DIR)/hif_synth.v
+FAST_SYNTH_ENV ?= HIF_SYNTH_LEAK_PRICE=0.5
+
+.PHONY: fast-synth
+
+fast-synth: fast-sources
+	$(call patched-synth,$(FAST_SYNTH_DIR),build/fast/src/rtl,constraints/hif_fast.sdc,$(FAST_SYNTH_ENV))

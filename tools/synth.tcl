@@ -1,4 +1,5 @@
 # ARGUMENTS: output folder, threads, sources (rtl/*.sv if none)
+# ENVIRONMENT: HIF_SYNTH_SDC, HIF_SYNTH_LEAK_PRICE (see below)
 set out_dir [lindex $argv 0]
 set threads [expr {[llength $argv] > 1 ? [lindex $argv 1] : 8}]
 set sources [lrange $argv 2 end]
@@ -37,7 +38,9 @@ unset_dont_use {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L}
 # SLVT counts as four times the area of its LVT twin, so it only goes where a path needs it.
 # Port budgets count from the mean clock arrival at the registers, so no tree depth is added at
 # the ports (latency 0). Paths between registers get 5% more derate than layout, as margin.
-set_layout_estimate -figures {leak_price 3.0 latency 0 derate 0.05}
+# A grade that needs more SLVT sets a lower price in HIF_SYNTH_LEAK_PRICE.
+set leak_price [expr {[info exists ::env(HIF_SYNTH_LEAK_PRICE)] ? $::env(HIF_SYNTH_LEAK_PRICE) : 3.0}]
+set_layout_estimate -figures [list leak_price $leak_price latency 0 derate 0.05]
 
 # DESIGN
 read_rtl -top hif {*}$sources
@@ -50,7 +53,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_sdc -read_dir /opt/signoff constraints/hif.sdc
+# HIF_SYNTH_SDC names a grade's own constraints
+set sdc [expr {[info exists ::env(HIF_SYNTH_SDC)] ? $::env(HIF_SYNTH_SDC) : "constraints/hif.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # The instantiated clock gates stay, including any that constants hold open
 set gates [get_cells -hierarchical *u_icg]
