@@ -13,6 +13,7 @@ include tools/*.mk
 include eco/eco.mk
 include eco/alarm.mk
 include eco/power.mk
+include eco/fast.mk
 
 # SIGN-OFF CHECKS
 bench:
@@ -187,3 +188,17 @@ signoff-power:
 
 update-power-handoff:
 	$(MAKE) update-handoff $(POWER_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.3
+
+# RELEASE 2.0 (hif_fast): the 1.2 GHz grade
+# A new base layout of release 1.2's function at 833 ps on release 1.0's outline and pins.
+FAST_RUN_VARS = RUN=fast NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v SDC=$(CURDIR)/constraints/hif_fast.sdc \
+	HANDOFF=$(CURDIR)/build/fast/handoff SIGNOFF_LAYOUT=$(CURDIR)/build/fast/final
+FAST_FINAL    = build/flow/fast/results/asap7/hif/base/6_final
+
+.PHONY: fast fast-place
+
+fast-place: fast-synth
+	$(MAKE) place place-def $(FAST_RUN_VARS)
+
+fast: fast-synth
+	$(MAKE) final $(FAST_RUN_VARS)

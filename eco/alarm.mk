@@ -12,13 +12,7 @@ alarm-sources:
 	rm -rf $(ALARM_BUILD)/src.new
 	mkdir -p $(ALARM_BUILD)/src.new
 	cp -r rtl tb model $(ALARM_BUILD)/src.new/
-	for p in $(ALARM_PATCHES); do \
-		echo "applying $$p"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ALARM_BUILD)/src.new < $$p \
-			|| { echo "$$p does not apply"; exit 1; }; \
-	done
-	if find $(ALARM_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep -q .; then \
-		echo "a patch left rejects"; exit 1; fi
+	$(call apply-patches,$(ALARM_BUILD)/src.new,$(ALARM_PATCHES))
 	mkdir -p $(ALARM_SRC)
 	rsync -rc --delete $(ALARM_BUILD)/src.new/ $(ALARM_SRC)/
 	rm -rf $(ALARM_BUILD)/src.new

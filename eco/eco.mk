@@ -7,19 +7,24 @@ ECO_BUILD   ?= $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/function_mask_rtl.patch eco/function_mask_model.patch eco/function_mask_tb.patch
 
+# $(call apply-patches,FOLDER,PATCHES): each patch in turn with no fuzz, and no rejects left
+define apply-patches
+for p in $(2); do \
+	echo "applying $$p"; \
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $$p \
+		|| { echo "$$p does not apply"; exit 1; }; \
+done
+if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	echo "a patch left rejects"; exit 1; fi
+endef
+
 .PHONY: eco-sources
 
 eco-sources:
 	rm -rf $(ECO_BUILD)/src.new
 	mkdir -p $(ECO_BUILD)/src.new
 	cp -r rtl tb model $(ECO_BUILD)/src.new/
-	for p in $(ECO_PATCHES); do \
-		echo "applying $$p"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/src.new < $$p \
-			|| { echo "$$p does not apply to the release sources"; exit 1; }; \
-	done
-	if find $(ECO_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep -q .; then \
-		echo "a patch left rejects"; exit 1; fi
+	$(call apply-patches,$(ECO_BUILD)/src.new,$(ECO_PATCHES))
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO_BUILD)/src.new

@@ -1,0 +1,21 @@
+# RELEASE 2.0 (hif_fast): THE 1.2 GHZ GRADE
+# A new base layout of release 1.2's function at 833 ps. Its sources are release 1.2's (release
+# 1.1's and 1.2's patches on rtl/, tb/ and model/) with the grade's own patches applied after
+# them, so that rtl/ and every earlier release stay as released. fast-sources brings build/fast/src
+# up to that copy by content. The locked testbench is release 1.2's, and the grade's design file
+# runs it at 833 ps.
+FAST_BUILD   ?= $(BUILD)/fast
+FAST_SRC     := $(FAST_BUILD)/src
+FAST_RTL_PATCHES :=
+FAST_PATCHES := $(ALARM_PATCHES) $(FAST_RTL_PATCHES)
+
+.PHONY: fast-sources
+
+fast-sources:
+	rm -rf $(FAST_BUILD)/src.new
+	mkdir -p $(FAST_BUILD)/src.new
+	cp -r rtl tb model $(FAST_BUILD)/src.new/
+	$(call apply-patches,$(FAST_BUILD)/src.new,$(FAST_PATCHES))
+	mkdir -p $(FAST_SRC)
+	rsync -rc --delete $(FAST_BUILD)/src.new/ $(FAST_SRC)/
+	rm -rf $(FAST_BUILD)/src.new
