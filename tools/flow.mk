@@ -11,6 +11,8 @@ NETLIST     ?= $(ROOT)/build/synth/hif_synth.v
 SDC         ?= $(ROOT)/constraints/hif.sdc
 VIEWS       ?= $(ROOT)/views
 OUTLINE_MK  ?= $(ROOT)/flow/outline.mk
+# A grade's settings include the base ones (flow/fast_config.mk)
+FLOW_CONFIG ?= $(ROOT)/flow/config.mk
 
 # The layout that sign-off reads: the router's DEF and the merged GDS, copied from the run
 SIGNOFF_LAYOUT ?= $(ROOT)/build/flow/final
@@ -24,7 +26,7 @@ PLATFORM    := $(FLOW_HOME)/platforms/asap7
 # that they are current, so the synthesis stage is never run.
 # FLOW_VT widens the flavours that the run loads, for a layout that holds RVT cells too.
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -263,7 +265,7 @@ ECO_INPUTS  = $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc $(ROOT)/flow/eco_fun
 	$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef \
 	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(ECO_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -309,7 +311,7 @@ SPARES_INPUTS  = $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ROOT)/f
 	$(SPARES_SPEF_DIR)/SS.spef $(SPARES_SPEF_DIR)/FF.spef \
 	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 SPARES_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(SPARES_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -356,7 +358,7 @@ ALARM_INPUTS  = $(SPARES_RESULTS)/6_final.def $(SPARES_RESULTS)/6_final.sdc $(RO
 	$(ROOT)/flow/eco_held_route.tcl $(ROOT)/flow/eco_read_def.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/scripts/splice_routes.py \
 	$(ROOT)/flow/grt_layers.tcl $(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 ALARM_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(ALARM_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -392,26 +394,32 @@ alarm-layout:
 # its own, timed with release 1.2's sign-off parasitics and with the flow's own extraction that the
 # hand-off views are written from, and the flow's final report and GDS merge finish it. The run loads RVT as well, so that the merge takes the RVT layouts. It is made again
 # when the start layout, the script, the constraints or a setting that it reads changes in content.
-POWER_WORK    = $(ROOT)/build/flow/power
+# The release 2.0 grade runs the same stage on its own routed database, with the variables below
+# set from its make target.
+POWER_WORK    ?= $(ROOT)/build/flow/power
 POWER_RESULTS = $(POWER_WORK)/results/asap7/hif/base
 POWER_REPORTS = $(POWER_WORK)/reports/asap7/hif/base
 POWER_LOGS    = $(POWER_WORK)/logs/asap7/hif/base
 POWER_LAYOUT ?= $(ROOT)/build/power/final
+POWER_LAYOUT_NAME ?= hif_power_final
+POWER_START_RESULTS ?= $(ALARM_RESULTS)
+POWER_NETLIST ?= $(ALARM_NETLIST)
+POWER_ROUTE_SDC ?= $(RESULTS)/5_route.sdc
 POWER_VT      = LVT SLVT RVT
 POWER_SPEF_DIR ?= $(ROOT)/build/signoff/hif_alarm_enable/parasitics
 POWER_SETUP_FLOOR ?= 22
 POWER_HOLD_FLOOR  ?= 6.9
 POWER_THRESHOLDS  ?= 400 200 120 80 60 45 35 28 24
-POWER_INPUTS  = $(ALARM_RESULTS)/6_final.def $(ALARM_RESULTS)/6_final.sdc $(ALARM_RESULTS)/6_final.spef \
+POWER_INPUTS  = $(POWER_START_RESULTS)/6_final.def $(POWER_START_RESULTS)/6_final.sdc $(POWER_START_RESULTS)/6_final.spef \
 	$(ROOT)/flow/eco_power.tcl $(SDC) \
 	$(POWER_SPEF_DIR)/SS.spef $(POWER_SPEF_DIR)/FF.spef \
 	$(ROOT)/flow/final_rc.tcl $(ROOT)/flow/config.mk
 POWER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(POWER_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
-	HIF_NETLIST=$(ALARM_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
+	HIF_NETLIST=$(POWER_NETLIST) HIF_SDC=$(SDC) HIF_VIEWS=$(VIEWS) HIF_OUTLINE=$(OUTLINE_MK) \
 	ASAP7_USE_VT='$(POWER_VT)' \
 	-o $(POWER_RESULTS)/1_2_yosys.v -o $(POWER_RESULTS)/1_2_yosys.sdc
 
@@ -424,12 +432,12 @@ power-layout:
 		echo "the threshold recovery layout is current"; \
 	else \
 		rm -f $(POWER_RESULTS)/* $(POWER_REPORTS)/*; \
-		cp $(ALARM_NETLIST) $(POWER_RESULTS)/1_2_yosys.v; \
+		cp $(POWER_NETLIST) $(POWER_RESULTS)/1_2_yosys.v; \
 		cp $(SDC) $(POWER_RESULTS)/1_2_yosys.sdc; \
-		cp $(RESULTS)/5_route.sdc $(POWER_RESULTS)/5_route.sdc; \
+		cp $(POWER_ROUTE_SDC) $(POWER_RESULTS)/5_route.sdc; \
 		$(POWER_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			HIF_ECO_START=$(ALARM_RESULTS)/6_final.odb HIF_ECO_SDC=$(ALARM_RESULTS)/6_final.sdc \
-			HIF_ECO_SPEF_DIR=$(POWER_SPEF_DIR) HIF_ECO_VIEWS_SPEF=$(ALARM_RESULTS)/6_final.spef \
+			HIF_ECO_START=$(POWER_START_RESULTS)/6_final.odb HIF_ECO_SDC=$(POWER_START_RESULTS)/6_final.sdc \
+			HIF_ECO_SPEF_DIR=$(POWER_SPEF_DIR) HIF_ECO_VIEWS_SPEF=$(POWER_START_RESULTS)/6_final.spef \
 			HIF_ECO_REPORT=$(POWER_REPORTS)/eco_power.rpt \
 			HIF_POWER_SETUP_FLOOR='$(POWER_SETUP_FLOOR)' HIF_POWER_HOLD_FLOOR='$(POWER_HOLD_FLOOR)' \
 			HIF_POWER_THRESHOLDS='$(POWER_THRESHOLDS)' > /dev/null \
@@ -438,8 +446,8 @@ power-layout:
 			|| { tail -30 $(POWER_LOGS)/6_eco_finish.log; exit 1; }; \
 		echo $$stamp > $(POWER_RESULTS)/eco_inputs.md5; \
 	fi
-	cp $(POWER_RESULTS)/6_final.def $(POWER_LAYOUT)/hif_power_final.def
-	cp $(POWER_RESULTS)/6_final.gds $(POWER_LAYOUT)/hif_power_final.gds
+	cp $(POWER_RESULTS)/6_final.def $(POWER_LAYOUT)/$(POWER_LAYOUT_NAME).def
+	cp $(POWER_RESULTS)/6_final.gds $(POWER_LAYOUT)/$(POWER_LAYOUT_NAME).gds
 	grep -v '^swapped ' $(POWER_REPORTS)/eco_power.rpt
 
 # LEAKAGE
@@ -458,7 +466,7 @@ HELD_RESULTS = $(HELD_WORK)/results/asap7/hif/base
 HELD_REPORTS = $(HELD_WORK)/reports/asap7/hif/base
 HELD_LOGS    = $(HELD_WORK)/logs/asap7/hif/base
 HELD_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(HELD_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -481,3 +489,20 @@ held-route:
 		|| { tail -30 $(HELD_LOGS)/5_8_read_def.log; exit 1; }
 	$(HELD_ORFS) do-6_final.sdc do-6_report do-gds > $(HELD_LOGS)/6_eco_finish.log 2>&1 \
 		|| { tail -30 $(HELD_LOGS)/6_eco_finish.log; exit 1; }
+
+# HOLD CELLS ON THE FINAL LAYOUT
+# What the cells of hold repair serve and why, by class of pin, with a sample timed in each
+# sign-off mode and corner. The last session writes the report.
+HOLD_MODES   ?= func shift
+HOLD_CORNERS ?= slow fast
+
+.PHONY: hold-report
+
+hold-report: $(SYNTH_RESULTS)
+	rm -f $(REPORTS)/hold_buffers*
+	for mode in $(HOLD_MODES); do for corner in $(HOLD_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_$${mode}_$${corner} \
+			CORNERS=$$corner HIF_HOLD_MODE=$$mode HIF_HOLD_MODES='$(HOLD_MODES)' HIF_HOLD_CORNERS='$(HOLD_CORNERS)' > /dev/null \
+			|| { tail -20 $(LOGS)/6_hold_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	sed -n '/^SUMMARY/,$$p' $(REPORTS)/hold_buffers.rpt
