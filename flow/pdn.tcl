@@ -57,7 +57,8 @@ utl::info FLW 931 "VDD_SNS bumps at [join $::hif_sensor_bumps {, }] um."
 # way to the VDD_SNS bars, from which the VSS straps keep their distance.
 set strap 1.6
 set ::hif_m9_width $strap
-set m8_width 1.6
+# A grade with more current may widen the M8 straps (HIF_M8_WIDTH), which carry no signals.
+set m8_width [expr {[info exists ::env(HIF_M8_WIDTH)] ? $::env(HIF_M8_WIDTH) : 1.6}]
 set m8_pitch 10.8
 set m8_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER

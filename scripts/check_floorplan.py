@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 FLOP = re.compile(r"^(DFF|SDF)")
 ROUTING_LAYERS = [f"M{level}" for level in range(1, 8)]
