@@ -90,3 +90,13 @@ FAST_SYNTH_ENV ?= HIF_SYNTH_LEAK_PRICE=0.5
 
 fast-synth: fast-sources
 	$(call patched-synth,$(FAST_SYNTH_DIR),build/fast/src/rtl,constraints/hif_fast.sdc,$(FAST_SYNTH_ENV))
+
+# The grade's final netlist against the grade's RTL, with its own synthesis hints
+FAST_FINAL_NETLIST ?= build/flow/fast_power/results/asap7/hif/base/6_final.v
+FAST_EQCHECK_DIR ?= build/fast/eqcheck
+
+.PHONY: fast-equivalence
+
+fast-equivalence:
+	python3 tools/eqcheck/run.py --netlist $(FAST_FINAL_NETLIST) --stages $(FAST_SYNTH_DIR)/stages --work $(FAST_EQCHECK_DIR) \
+		--threads $(THREADS) --sources $$(ls build/fast/src/rtl/*.sv | sort)
