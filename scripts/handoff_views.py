@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -103,7 +104,8 @@ def sdc(arguments):
                 return number
         return None
 
-    output = [f"# Written by {WRITER.format('flow/handoff_sdc.tcl')} from constraints/hif.sdc, {arguments.mode} mode."]
+    constraints = "constraints/" + os.path.basename(arguments.source)
+    output = [f"# Written by {WRITER.format('flow/handoff_sdc.tcl')} from {constraints}, {arguments.mode} mode."]
     lines = written.split("\n")
     last_exception = None
     last_reason = None
@@ -130,7 +132,12 @@ def sdc(arguments):
         end = start + 1
         while lines[end - 1].endswith("\\"):
             end += 1
-        output.extend(lines[start:end])
+        if command == "set_driving_cell":
+            # Written with several corners loaded, the driver names the slow corner's library,
+            # which a session at another corner does not have. The cell's name alone is unique.
+            output.extend(re.sub(r" -library \S+", "", line) for line in lines[start:end])
+        else:
+            output.extend(lines[start:end])
         position = end
     output.extend(line for line in lines[position:] if not line.startswith("# generated-by"))
     if arguments.mode == "func" and last_exception is None:
