@@ -57,15 +57,17 @@ utl::info FLW 931 "VDD_SNS bumps at [join $::hif_sensor_bumps {, }] um."
 # way to the VDD_SNS bars, from which the VSS straps keep their distance.
 set strap 1.6
 set ::hif_m9_width $strap
-# A grade with more current may widen the M8 straps (HIF_M8_WIDTH), which carry no signals.
+# A grade with more current may give M8, which carries no signals, wider and denser straps
+# (HIF_M8_WIDTH, HIF_M8_PITCH, HIF_M8_SPACING between the straps of one pitch, HIF_M8_OFFSET).
 set m8_width [expr {[info exists ::env(HIF_M8_WIDTH)] ? $::env(HIF_M8_WIDTH) : 1.6}]
-set m8_pitch 10.8
-set m8_offset 2.7
+set m8_pitch [expr {[info exists ::env(HIF_M8_PITCH)] ? $::env(HIF_M8_PITCH) : 10.8}]
+set m8_spacing [expr {[info exists ::env(HIF_M8_SPACING)] ? $::env(HIF_M8_SPACING) : $m8_pitch / 4.0 - $m8_width}]
+set m8_offset [expr {[info exists ::env(HIF_M8_OFFSET)] ? $::env(HIF_M8_OFFSET) : 2.7}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 4.0 - $m8_width}] -pitch $m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -nets {VDD VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$pitch - $strap}] -pitch [expr {2 * $pitch}] \
   -offset [expr {$pitch / 2.0 - $core_left}] -nets {VDD VSS}

@@ -97,12 +97,12 @@ proc clear_point {x y margin} {
   return 1
 }
 
-# The nearest point within 12 um each way that lies 2 um clear of every keep-out, or none
+# The nearest point within 20 um each way that lies 2 um clear of every keep-out, or none
 proc free_centre {x y} {
   set step [um 0.5]
   set candidates {}
-  for {set i -24} {$i <= 24} {incr i} {
-    for {set j -24} {$j <= 24} {incr j} {
+  for {set i -40} {$i <= 40} {incr i} {
+    for {set j -40} {$j <= 40} {incr j} {
       lappend candidates [list [expr {abs($i) + abs($j)}] [expr {$x + $i * $step}] [expr {$y + $j * $step}]]
     }
   }
@@ -117,7 +117,9 @@ proc free_centre {x y} {
 
 # CLUSTER CENTRES
 # Grid points that fall into a keep-out are left out, as in release 1.2. A control cluster moves
-# instead to the nearest clear point within 12 um, the reach that release 1.2's spares had.
+# instead to the nearest clear point within 20 um. The middle of a unit's registers can fall on
+# its SRAMs and their halos, which a 12 um reach, that of release 1.2's spares, did not always
+# clear.
 set core [$block getCoreArea]
 set centres {}
 set column_pitch [um 40]
@@ -150,7 +152,7 @@ foreach {unit count} {u_regs 3 u_arbiter 2 u_completion 2 u_window 1} {
     set y [lindex $ys $middle]
     set free [free_centre $x $y]
     if {![llength $free]} {
-      utl::error FLW 1053 [format "Spare cluster %s at %.1f %.1f has no clear point within 12 um." $cluster \
+      utl::error FLW 1053 [format "Spare cluster %s at %.1f %.1f has no clear point within 20 um." $cluster \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     lappend centres [list $cluster {*}$free]
