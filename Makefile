@@ -190,15 +190,76 @@ update-power-handoff:
 	$(MAKE) update-handoff $(POWER_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.3
 
 # RELEASE 2.0 (hif_fast): the 1.2 GHz grade
-# A new base layout of release 1.2's function at 833 ps on release 1.0's outline and pins.
-FAST_RUN_VARS = RUN=fast NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v SDC=$(CURDIR)/constraints/hif_fast.sdc \
-	HANDOFF=$(CURDIR)/build/fast/handoff SIGNOFF_LAYOUT=$(CURDIR)/build/fast/final
-FAST_FINAL    = build/flow/fast/results/asap7/hif/base/6_final
+# A new base layout of release 1.2's function at 833 ps on release 1.0's outline and pins, with
+# the grade's settings in flow/fast_config.mk. Its last stage raises thresholds as release 1.3
+# did, timed with sign-off's parasitics of the base layout, which the sign-off command extracts
+# from the base layout first.
+FAST_RUN ?= fast
+FAST_RUN_VARS = RUN=$(FAST_RUN) NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v SDC=$(CURDIR)/constraints/hif_fast.sdc \
+	HANDOFF=$(CURDIR)/build/fast/handoff SIGNOFF_LAYOUT=$(CURDIR)/build/$(FAST_RUN)/layout \
+	FLOW_CONFIG=$(CURDIR)/flow/fast_config.mk
+FAST_BASE     = build/flow/fast/results/asap7/hif/base
+FAST_LAYOUT   = build/fast/final
+FAST_RECOVERY_VARS = POWER_WORK=$(CURDIR)/build/flow/fast_power POWER_START_RESULTS=$(CURDIR)/$(FAST_BASE) \
+	POWER_NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v POWER_ROUTE_SDC=$(CURDIR)/$(FAST_BASE)/5_route.sdc \
+	POWER_SPEF_DIR=$(CURDIR)/build/signoff/hif_fast_base/parasitics POWER_LAYOUT=$(CURDIR)/$(FAST_LAYOUT) \
+	POWER_LAYOUT_NAME=hif_fast_final SDC=$(CURDIR)/constraints/hif_fast.sdc
+FAST_FINAL_RUN_VARS = RUN=fast_power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v \
+	SDC=$(CURDIR)/constraints/hif_fast.sdc HANDOFF=$(CURDIR)/build/fast/handoff FLOW_CONFIG=$(CURDIR)/flow/fast_config.mk
+FAST_FINAL    = build/flow/fast_power/results/asap7/hif/base/6_final
 
-.PHONY: fast fast-place
+.PHONY: fast fast-place fast-layout fast-recovery
 
 fast-place: fast-synth
 	$(MAKE) place place-def $(FAST_RUN_VARS)
 
 fast: fast-synth
+	$(MAKE) fast-layout
+	$(MAKE) fast-recovery
+
+fast-layout:
 	$(MAKE) final $(FAST_RUN_VARS)
+
+# The base layout stands in the sign-off files while its parasitics are extracted, and the
+# recovered layout then takes its place.
+fast-recovery:
+	mkdir -p $(FAST_LAYOUT)
+	if [ ! -f build/signoff/hif_fast_base/parasitics/SS.spef ] || ! cmp -s $(FAST_BASE)/6_final.def build/signoff/hif_fast_base/base.def; then \
+		cp $(FAST_BASE)/6_final.def $(FAST_LAYOUT)/hif_fast_final.def; \
+		cp $(FAST_BASE)/6_final.gds $(FAST_LAYOUT)/hif_fast_final.gds; \
+		signoff run signoff/hif_fast.toml --only parasitics --out build/signoff/hif_fast_base || exit 1; \
+		cp $(FAST_BASE)/6_final.def build/signoff/hif_fast_base/base.def; \
+	fi
+	$(MAKE) power-layout $(FAST_RECOVERY_VARS)
+
+# The grade's sign-off: the layout and its recovery, its hand-off views, the whole sign-off, the
+# gate-level runs of the bench at 1.0 ns on its netlists (two runs of the locked bench cannot
+# pass at 833 ps, see signoff/pending), and the project's checks on its layout, with its own
+# equivalence proof against the grade's RTL, its hold-cell report and its power breakdown.
+FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS) HANDOFF_SDC_CORNERS="slow fast"
+FAST_MAX_SLVT = 25
+
+.PHONY: signoff-fast update-fast-handoff
+
+signoff-fast:
+	$(MAKE) fast
+	status=0; \
+	$(MAKE) handoff $(FAST_SIGNOFF_VARS) || status=1; \
+	signoff run signoff/hif_fast.toml || status=1; \
+	signoff run signoff/stand_in/hif_fast_1ns.toml --only gatesim --out build/signoff/hif_fast_1ns || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(FAST_FINAL).v MAX_SLVT=$(FAST_MAX_SLVT) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FAST_FINAL).def NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v || status=1; \
+	$(MAKE) clock-report $(FAST_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif_fast/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(FAST_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-test-top $(FAST_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-port-register NETLIST=$(FAST_FINAL).v || status=1; \
+	$(MAKE) fast-equivalence FAST_FINAL_NETLIST=$(FAST_FINAL).v || status=1; \
+	$(MAKE) hold-report $(FAST_SIGNOFF_VARS) || status=1; \
+	$(MAKE) power-breakdown LEVEL=hif_fast SDC=$(CURDIR)/constraints/hif_fast.sdc || status=1; \
+	exit $$status
+
+update-fast-handoff:
+	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.0

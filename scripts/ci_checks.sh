@@ -62,6 +62,13 @@ step signoff-early-alarm signoff run signoff/hif_alarm_enable.toml --early build
 # the constraints on release 1.2's synthesis
 step signoff-lock-power signoff run signoff/hif_power.toml --only lock --out build/signoff/hif_power_lock
 step signoff-early-power signoff run signoff/hif_power.toml --early build/alarm/synth/hif_synth.v
+# RELEASE 2.0: the 1.2 GHz grade's sources are release 1.2's with no patch of its own, its
+# constraints hold on its synthesis at 833 ps, and its level is held to its lock
+step fast-sources make fast-sources
+step fast-rtl-is-release-1.2 diff -r build/alarm/src/rtl build/fast/src/rtl
+step synthesis-fast make fast-synth THREADS="${THREADS}"
+step signoff-lock-fast signoff run signoff/hif_fast.toml --only lock --out build/signoff/hif_fast_lock
+step signoff-early-fast signoff run signoff/hif_fast.toml --early build/fast/synth/hif_synth.v
 step floorplan-targets make check-floorplan
 step vt-mix make check-vt NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step scan-shift make scan-shift

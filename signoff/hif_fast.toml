@@ -6,8 +6,8 @@ design = "eco/fast_design.json"
 
 [files]
 synth = "build/fast/synth/hif_synth.v"
-def = "build/fast/final/hif_final.def"
-gds = "build/fast/final/hif_final.gds"
+def = "build/fast/final/hif_fast_final.def"
+gds = "build/fast/final/hif_fast_final.gds"
 
 [[mode]]
 name = "func"
