@@ -176,8 +176,6 @@ HANDOFF_MODES   ?= func shift
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_DRIVER  ?= 0
 HANDOFF_SOURCE  ?= 6_final
-# The corners loaded while the constraints are written: the slow one, or the slow and fast ones
-HANDOFF_SDC_CORNERS ?= slow
 HANDOFF_RUN      = $(ORFS) run HIF_HANDOFF_DIR=$(HANDOFF) HIF_HANDOFF_WORK=$(HANDOFF_WORK) \
 	HIF_HANDOFF_DRIVER=$(HANDOFF_DRIVER) HIF_HANDOFF_SOURCE=$(HANDOFF_SOURCE)
 COMMITTED_VIEWS ?= $(ROOT)/handoff
@@ -187,7 +185,7 @@ handoff: $(SYNTH_RESULTS)
 	mkdir -p $(HANDOFF_WORK)
 	for mode in $(HANDOFF_MODES); do \
 		$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_$$mode HIF_HANDOFF_MODE=$$mode \
-			CORNERS='$(HANDOFF_SDC_CORNERS)' > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
+			CORNERS=slow > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
 		$(PYTHON) $(ROOT)/scripts/handoff_views.py sdc --raw $(HANDOFF_WORK)/hif_$$mode.sdc --source $(SDC) \
 			--mode $$mode --out $(HANDOFF)/hif_$$mode.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
