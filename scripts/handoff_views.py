@@ -132,12 +132,7 @@ def sdc(arguments):
         end = start + 1
         while lines[end - 1].endswith("\\"):
             end += 1
-        if command == "set_driving_cell":
-            # Written with several corners loaded, the driver names the slow corner's library,
-            # which a session at another corner does not have. The cell's name alone is unique.
-            output.extend(re.sub(r" -library \S+", "", line) for line in lines[start:end])
-        else:
-            output.extend(lines[start:end])
+        output.extend(lines[start:end])
         position = end
     output.extend(line for line in lines[position:] if not line.startswith("# generated-by"))
     if arguments.mode == "func" and last_exception is None:
