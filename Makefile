@@ -58,6 +58,7 @@ signoff:
 	$(MAKE) signoff-spares || status=1; \
 	$(MAKE) signoff-alarm || status=1; \
 	$(MAKE) signoff-power || status=1; \
+	$(MAKE) signoff-fast || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -236,7 +237,7 @@ fast-recovery:
 # gate-level runs of the bench at 1.0 ns on its netlists (two runs of the locked bench cannot
 # pass at 833 ps, see signoff/pending), and the project's checks on its layout, with its own
 # equivalence proof against the grade's RTL, its hold-cell report and its power breakdown.
-FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS) HANDOFF_SDC_CORNERS="slow fast"
+FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS)
 FAST_MAX_SLVT = 25
 
 .PHONY: signoff-fast update-fast-handoff

@@ -47,6 +47,30 @@ hif_alarm_enable,setup_slack_ns,0.027517
 hif_alarm_enable,synth_cells,50874
 hif_alarm_enable,timed_endpoints,74256
 hif_alarm_enable,wire_length_um,976318
+hif_fast,bench_cycles,10614
+hif_fast,bench_held_class_input_beats_per_cycle,1
+hif_fast,bench_held_class_offered_beats_per_cycle,0.6249
+hif_fast,bench_held_class_one_beat_input_beats_per_cycle,0.8585
+hif_fast,bench_held_class_one_beat_offered_beats_per_cycle,0.6667
+hif_fast,bench_held_class_one_beat_output_beats_per_cycle,0.5669
+hif_fast,bench_held_class_output_beats_per_cycle,0.6144
+hif_fast,bench_release_latency_cycles,8
+hif_fast,bench_sustained_beats_per_cycle,1
+hif_fast,bench_workload_window_end_ns,8818
+hif_fast,bench_workload_window_start_ns,2146
+hif_fast,cell_area_um2,11446.3
+hif_fast,core_area_um2,67037.7
+hif_fast,die_area_um2,68439.6
+hif_fast,excepted_endpoints,256
+hif_fast,exceptions,8
+hif_fast,hold_slack_ns,0.009352
+hif_fast,max_delays_ns,0.833
+hif_fast,period_ns,0.833
+hif_fast,power_mw,192.573
+hif_fast,setup_slack_ns,0.019716
+hif_fast,synth_cells,50873
+hif_fast,timed_endpoints,74256
+hif_fast,wire_length_um,978925
 hif_fmask,bench_cycles,10559
 hif_fmask,bench_held_class_input_beats_per_cycle,1
 hif_fmask,bench_held_class_offered_beats_per_cycle,0.6249

@@ -9,6 +9,17 @@ synth = "build/fast/synth/hif_synth.v"
 def = "build/fast/final/hif_fast_final.def"
 gds = "build/fast/final/hif_fast_final.gds"
 
+# TARGETS OF RELEASE 2.0
+# Hold at FF keeps the 6 ps that a flat top takes, and the port registers stay within 5% of the
+# period (41.7 ps) of the mean arrival.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0417
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hif_fast.sdc"]
@@ -99,6 +110,21 @@ sources.VDD_SNS = [
     ["M9", 260.0, 54.0], ["M9", 260.0, 57.0], ["M9", 260.0, 60.0], ["M9", 260.0, 63.0], ["M9", 260.0, 66.0],
     ["M9", 260.0, 94.0], ["M9", 260.0, 97.0], ["M9", 260.0, 100.0], ["M9", 260.0, 103.0], ["M9", 260.0, 106.0],
 ]
+
+# HAND-OFF VIEWS
+# make handoff with the grade's variables writes them into build/fast/handoff, and make
+# update-fast-handoff copies them here
+[[rebuilt]]
+committed = "handoff/release_2.0/hif.lef"
+built = "build/fast/handoff/hif.lef"
+
+[[rebuilt]]
+committed = "handoff/release_2.0/hif_*_*.lib"
+built = "build/fast/handoff/hif_*_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release_2.0/hif_*.sdc"
+built = "build/fast/handoff/hif_*.sdc"
 
 # STRUCTURE
 [[allow]]
