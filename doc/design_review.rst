@@ -510,3 +510,96 @@ edges, and *A* is the access edge of a register write.
      - The scan shift simulation through every chain of the ECO netlist,
        and ``apb`` and ``reset`` (SENSOR_CTRL 3 and the port after
        ``presetn``)
+
+The plan of the 1.2 GHz grade (Mirfak-HIF 1.2 GHz grade) had a review of its
+own before the grade's layout was settled. The reviewer had the
+specification, the interface and the plan, and recomputed the budgets at
+833 ps. Its findings are rows V1 to V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The plan put the ``table_sweep`` failure at 833 ps on the sweep's
+       range, but its own figures put the third word's landing inside the
+       sweep. With the clock ratio moving from 10 to 12, a crossing fault
+       that depends on the ratio would show in exactly this run.
+     - serious, a design fault could be parked
+     - Traced cycle by cycle. The locked bench has two limits at this
+       period: its MSI-X sweep (offsets -10 to 190) ends before the last
+       word, and, with the sweep widened in a scratch copy, its FMASK
+       sweep fails on a check whose polarity is inverted (it demands a
+       release from the queue where the interface requires the pending
+       bit). At 1.0 ns that check never ran. The design sent the interrupt
+       from its pending bit, as required. No design change; both stay in
+       the pending list with the evidence.
+     - Scratch copies of the locked bench at 0.833 to 1.0 ns: with the
+       sweep to 260 every MSI-X case passes, and with the check's polarity
+       corrected the whole run passes at every period
+   * - V2
+     - Listing the two runs also parks coverage, mutants and the gate-level
+       runs of both tests, so the grade's new netlists would be handed off
+       without a gate-level reset run.
+     - serious, a test gap
+     - The grade's RTL is release 1.2's by construction (no patch of its
+       own, checked in CI), whose bench, coverage and mutants pass at
+       1.0 ns. The sign-off command's gate-level check runs the whole bench
+       at 1.0 ns on the grade's synthesized and final netlists
+       (``signoff/stand_in/hif_fast_1ns.toml``).
+     - CI step ``fast-rtl-is-release-1.2``; the stand-in gate-level run in
+       ``make signoff`` (24 of 24 items on run fr1's netlists)
+   * - V3
+     - The plan scaled only the core drop. The sensor-pin sum (``VDD_SNS``
+       drop plus VSS rise) scales to 14.7 mV against 14 mV.
+     - serious, the sensor supply target fails
+     - The grid's M8 straps are widened for both nets, and the pitch and
+       offset keep three ``VDD_SNS`` bars and three VSS straps across the
+       sensor. Run fa1 on the old grid read 14.34 mV, which confirmed the
+       finding.
+     - ``make check-sensor-supply`` on run fr1's IR run: 11.37 mV
+       (2.27 mV drop, 9.11 mV rise), VDD drop 2.53 %
+   * - V4
+     - Ordering the leaves four at a time leaves a hop between groups that
+       can run early to late by more than the 12 ps it removes inside a
+       group.
+     - minor
+     - The saving is counted on the hold report, not assumed, and the
+       repair on global routes takes the remaining hops.
+     - ``make hold-report`` on run fr1: 2,717 cells on scan hops against
+       release 1.2's 3,562, 8,427 in all against 11,093
+   * - V5
+     - The freeze rested on run fa1, which had neither the grade's hold
+       repair, its spares nor its grid, and whose +14.7 ps is below the
+       releases' 20 ps margin.
+     - minor
+     - The RTL stays frozen only if the run with every change of the grade
+       meets 833 ps. The loops' slacks are read again from its sign-off.
+     - Run fr1's sign-off at SS in function mode: the loops' groups at
+       +23.5 to +35.3 ps, the worst path (``tx_ready``) at +19.7 ps
+   * - V6
+     - Each ``clk`` synchronizer loses 167 ps of settling time, which
+       lowers its MTBF by a factor of e\ :sup:`167/τ`.
+     - minor
+     - The kit's Liberty gives no resolution time constant, so the MTBF is
+       not computed. The synchronizer stages keep LVT (the threshold
+       recovery leaves them alone) and stay next to each other.
+     - Open, listed in the README
+   * - V7
+     - The hold table's classes did not add up to the 11,093 cells.
+     - minor
+     - The table now comes from the report, which counts a cell in every
+       class it serves (678 serve more than one).
+     - ``make hold-report`` on release 1.2
+   * - V8
+     - The plan gave the synthesized area with the macros (30,140 um²),
+       which read as a 78 % start utilization.
+     - minor
+     - The plan gives the standard-cell area (8,498 um²) and the start
+       utilization of 46 %.
+     - ``make check-floorplan`` on run fr1 (46.2 % at the start, 0 misses)

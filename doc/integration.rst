@@ -454,3 +454,92 @@ the same warnings as the project's and the same slack at SS. At FF the
 output setup slack reads 11.4 ps lower under the hand-off file, which keeps
 the reference register that SS picks (run pw4, whose record gives the
 cause).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block (level ``hif_fast``, the
+Mirfak-HIF 1.2 GHz grade page): release 1.3's function laid out anew with
+``clk`` at 833 ps at SS. Its views are in ``handoff/release_2.0/`` and are
+written from run fr1's layout. A chip top takes either grade with no change
+to its floorplan:
+
+- The abstract equals release 1.3's byte for byte: the same outline, bump
+  pads, pins, pin layers and positions. No pin moved.
+- The GDS, netlist and SPEF are new, and so are the six timing models and
+  the two constraint files. The constraints give ``clk`` 833 ps in function
+  mode and the bounds that count in core periods at that period (the reset
+  assertion and crossing bounds, 833 ps). The port budgets, the
+  uncertainty and the shift mode are unchanged.
+- The scan chains keep their ports and their count (20 chains of 832 to
+  833 flops), but not their order: a pattern set must be generated again
+  from the new netlist.
+- The spares are release 1.2's 585 cells in the same clusters and with the
+  same names, at new places.
+- The software interface and the cycle behaviour at the ports are release
+  1.2's: release latency 8 cycles and one beat per cycle in the locked
+  testbench at 833 ps.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+The port registers' clock latency, which a top balances its own registers
+to, is longer than release 1.3's, since the grade's tree has more levels to
+reach 16,489 registers with 59.7 ps of spread at SS:
+
+==========  ==================  ==================
+clock       release 1.3, SS/FF  release 2.0, SS/FF
+==========  ==================  ==================
+``clk``     289.4 / 174.9 ps    301.3 / 182.9 ps
+``pclk``    285.4 / 165.3 ps    294.0 / 167.4 ps
+==========  ==================  ==================
+
+The models' least period of ``clk`` at SS is 811.2 ps, against 980.9 ps in
+release 1.3. Clock to output at the south port is about 80 ps shorter at SS
+(``tx_data[142]`` from 572 to 493 ps in the first entry of its table), and
+the ``pkt_`` inputs' setup arcs move by -130 to +98 ps, since synthesis for
+833 ps made most paths behind the ports faster
+(``scripts/compare_views.py --groups``). The models
+agree with the netlist at the test top within 3 ps at every port group.
+The constraints read back with the same warnings and slack as the
+project's at SS and within 2.4 ps in setup at FF.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Figures of run fp1 at TT with sign-off's workload activity at 833 ps. The
+SRAMs' rows hold the limits' flat power scaled with the clock (4.8 mW per
+256x128 SRAM, 2.4 mW per other SRAM) and the sensor's 0.5 mW, on top of
+what their views give. They rest on the SRAMs' abstract views and are
+estimates.
+
+=============================  ===========  ===========
+group, TT, mW                  release 1.3  release 2.0
+=============================  ===========  ===========
+clock network with its gates   8.99         10.96
+registers                      11.83        14.71
+combinational logic            13.16        16.00
+hold buffers                   2.62         1.01
+spares                         0.06         0.07
+SRAM 256x128 (11)              76.50        91.34
+SRAM 256x32 (8)                38.55        46.07
+SRAM 64x256 (2)                9.64         11.52
+sensor                         1.00         1.00
+total                          162.34       192.67
+=============================  ===========  ===========
+
+Idle power is 159.0 mW (estimate). Cell leakage with the timer's default
+activity is 493.5 uW at SS (release 1.3: 343.3 uW), and in the workload's
+states 517.2, 62.8 and 38.4 uW at SS, TT and FF, with 74.6% of the cells
+RVT, 21.8% LVT and 3.6% SLVT. The grid's M8 straps are wider and denser
+than release 1.3's, so the static drop, fed only at the bumps, stays under
+the specification's limits at the grade's power:
+
+=========  =======  =========================  ============================
+net        limit    release 1.3 (163.9 mW)     release 2.0 (192.6 mW)
+=========  =======  =========================  ============================
+VDD        3 %      2.48 %                     2.53 % (17.7 mV)
+sensor     14 mV    12.60 mV                   11.37 mV (2.27 drop, 9.11 rise)
+=========  =======  =========================  ============================
+
+A chip top that takes the grade must supply 30 mW more from the same bumps.

@@ -57,6 +57,20 @@ pw4   8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  1
 pa3   8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
 pw5   b277656  release run    +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
 rel5  fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
+fs0   ca85f15  synthesis      0 [2]     0    --         --        --   50,873  8,498     grade: synthesis at 833 ps [20]
+fa1   ca85f15  GDS, sign-off  +14.7     0    +9.0       0 [3]     0    50,873  --        grade: 833 ps met; IR 3.016% [20]
+fa2   -- [21]  global route   --        --   --         11%       --   50,873  --        whole-run leaf order overflows [20]
+fa3   -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        leaf windows: 12,904 hold cells [20]
+fa4   -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        hold on routes: 13,937 [20]
+fa5   -- [21]  GDS, slack     +17.7     0    -0.8       0 [3]     90   50,873  --        wide M8 on old pitch [20]
+fa6   -- [21]  GDS, slack     +20.3     0    +8.2       0 [3]     90   50,873  --        delay cells: 7,946 hold [20]
+fa7   -- [21]  GDS            --        --   --         0 [3]     90   50,873  --        spares by the flow [20]
+fa8   -- [21]  GDS report     --        --   --         --        --   50,873  --        9 um pitch cuts sensor VSS [20]
+fa9   -- [21]  IR, slack      +18.0     0    -10.3      0 [3]     0    50,873  --        IR 2.48%; removal, sensor [20]
+fa10  -- [21]  GDS, slack     +20.0     0    +7.5       0 [3]     0    50,873  --        reset synchronizer delay [20]
+fa11  5fcbc97  GDS            --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
+fr1   5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
+fp1   5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -165,4 +179,17 @@ views equal. Each level's final DEF equals that of runs r5, e6, sp2, al3
 and pw4 byte for byte. The project's checks pass on every level, with the
 three equivalence proofs, both power breakdowns and the leakage target
 (runs/rel5_make_signoff.txt). Slack and cells are release 1.3's.
+
+[20] Record fa_fast_grade.rst. The 1.2 GHz grade (level ``hif_fast``):
+synthesis of release 1.2's RTL at 833 ps (run fs0, slack by synthesis's
+own layout estimate), trial layouts fa1 to fa11, and the threshold recovery
+on fa11's database, whose whole sign-off (run fr1, with ``--record``)
+passes every check but the bench, coverage, mutants and gate-level runs
+that two runs of the locked testbench hold open at 833 ps
+(runs/fr1_signoff_report.txt). Slack and hold of the trial runs come from
+sign-off's slack check alone, and fa9's hold figure is its removal check in
+shift. DRC counts the router's markers (90 are M8 spacing at 0.7 um).
+
+[21] Settings of ``flow/fast_config.mk`` and ``flow/pdn.tcl`` that changed
+between these runs before they were committed; the record gives each.
 

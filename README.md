@@ -11,26 +11,28 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 1.3 of the block, at commit fbdb7ab: release 1.2 with its
-cells' thresholds raised where timing allows, which cuts cell leakage at SS
-by 69% (see Release 1.3 below). A clean `make signoff` of that commit (run
-rel5, 107 minutes) rebuilt releases 1.0 to 1.3 and the spare-cell level
-byte for byte and signed off all five with SIGNOFF PASS, and every project
-check passed on each. Its layout is that of run pw4 (scripts of commit
-8563aa5) on release 1.2's routed database. Release 1.2 stands at commit
-992d439, release 1.1 at commit 5115bbf and release 1.0 at commit 96ee13d,
-and `make signoff` still rebuilds all three and the spare-cell level
-before it goes on. A clean `make signoff` of release 1.2's commit (run
-rel4, 86 minutes) rebuilt releases 1.0 to 1.2 and the spare-cell level
-byte for byte and signed off all four with SIGNOFF PASS. Release 1.0's figures come from run
-r5, the layout of commit 9854470, whose whole sign-off in both modes at SS,
-TT and FF gives SIGNOFF PASS, and whose release run of the sign-off command
-(run r6) passes with nothing open. All are recorded in
+This is release 2.0 of the block: the 1.2 GHz grade
+of release 1.3's function, laid out anew on the same outline and pins with
+`clk` at 833 ps (see Release 2.0 below). Its sign-off passes every check but
+those that two runs of the locked testbench hold open at 833 ps, which stay
+listed.
+Release 1.3 (the 1.0 GHz grade with raised thresholds) stands at commit
+fbdb7ab, where a clean `make signoff` (run rel5, 107 minutes) rebuilt
+releases 1.0 to 1.3 and the spare-cell level byte for byte and signed off
+all five with SIGNOFF PASS. Its layout is that of run pw4 on release 1.2's
+routed database. Release 1.2 stands at commit 992d439, release 1.1 at
+commit 5115bbf and release 1.0 at commit 96ee13d. Release 1.0's figures
+come from run r5, the layout of commit 9854470, whose whole sign-off in
+both modes at SS, TT and FF gives SIGNOFF PASS, and whose release run of the
+sign-off command (run r6) passes with nothing open. All are recorded in
 [runs/runs.rst](runs/runs.rst). The RTL was frozen at commit 36179d8, and
 one change followed with its reason (commit 32e172c, the class bank
 balance, see below). The outline has not grown since the freeze.
 
 ## Targets and results
+
+The table gives the 1.0 GHz grade (releases 1.0 to 1.3); the 1.2 GHz grade's
+figures are in Release 2.0 below.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -68,6 +70,81 @@ and the held-class runs are in [runs/h1_held_class.rst](runs/h1_held_class.rst).
 The routed layout and the congestion map of run r5 are
 [runs/r5_final.png](runs/r5_final.png) and
 [runs/r5_congestion.png](runs/r5_congestion.png).
+
+## Release 2.0
+
+Release 2.0 is the 1.2 GHz grade of release 1.3's function (which is
+release 1.2's, with the MSI-X function mask and the sensor alarm enable) on
+the same outline and pins: `clk` at 833 ps at SS, every other target of the
+specification unchanged (level `hif_fast`). It is a new base layout, not an
+ECO. The plan, the paths that had to get faster and the grid derivation are
+in [doc/fast_grade.rst](doc/fast_grade.rst), and its review in
+[doc/design_review.rst](doc/design_review.rst) (rows V1 to V8).
+
+- Synthesis at 833 ps closed the grade without an RTL change: release
+  1.2's worst loops were 27 to 50 ps inside 1.0 ns only because synthesis
+  had stopped there. The grade's RTL is release 1.2's, made by
+  `make fast-sources` with no patch of its own; earlier releases rebuild
+  as before.
+- `flow/fast_config.mk` takes release 1.0's settings with a denser M8
+  grid (2.0 um straps on a 10.2 um pitch, clear of the sensor's bars),
+  hold repair on global routes only with the kit's delay cells allowed,
+  scan chains whose clock leaves go latest first four at a time, release
+  1.2's spare clusters placed with the logic, and a delay cell before each
+  reset synchronizer for its removal check in shift.
+- The last stage raises thresholds as release 1.3 did, timed with
+  sign-off's parasitics of the base layout.
+
+| figure | release 1.3 (pw4, pa3) | release 2.0 (fr1, fp1) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 30 checks | 25 checks pass; bench, coverage, mutants and gatesim open on two locked bench runs (below) |
+| `clk` at SS | 1,000 ps, setup +22.1 ps | 833 ps, setup +19.7 ps (shift +4,722 ps) |
+| hold at FF | +8.98 ps | +9.35 ps |
+| throughput, release latency (locked bench) | 1.000 beat per cycle, 8 cycles | 1.000 beat per cycle, 8 cycles, at 833 ps |
+| outline, pins | 519.426 x 131.760 um | the same; the abstract equals release 1.3's byte for byte |
+| cells, of them hold cells | 72,267, 11,093 | 71,031, 8,427 |
+| cells LVT, RVT, SLVT | 10,582, 60,730, 955 (1.3%) | 15,471, 53,011, 2,549 (3.6%) |
+| cell leakage at SS, default activity | 343 uW | 494 uW |
+| workload power at TT (estimate) | 162.3 mW | 192.7 mW |
+| IR drop VDD, sensor supply (estimate) | 2.48%, 12.60 mV | 2.53%, 11.37 mV |
+| clock slew at TT, port register skew | 30.5, 21.3 ps | 31.9, 25.8 ps |
+| spares | 585 cells, added by ECO | 585 cells, placed by the flow |
+| hand-off views | `handoff/release_1.3/` | `handoff/release_2.0/` |
+
+The runs are recorded in [runs/fa_fast_grade.rst](runs/fa_fast_grade.rst),
+with the layout picture [runs/fa11_final.png](runs/fa11_final.png) and the
+congestion map [runs/fa11_congestion.png](runs/fa11_congestion.png). What a
+chip top changes to take the grade is in the integration notes, section
+Release 2.0.
+
+Closed in release 2.0:
+
+- `clk` at 1.2 GHz at SS in both modes at every corner, with hold at FF
+  above the 6 ps that a flat top takes, on the same outline and pins.
+- The hold cells: release 1.2's 11,093 classed by what they serve (`make
+  hold-report`), and 8,427 in the grade (2,717 of them on scan hops,
+  against 3,562).
+- The grid at the grade's power: VDD drop 3.016% and 14.34 mV at the
+  sensor on release 1.0's grid (run fa1), 2.53% and 11.37 mV on the
+  grade's.
+- The hand-off constraints read back within 2.4 ps in setup at FF with the
+  bound at 10 ps.
+
+Open in release 2.0, besides the earlier lists below:
+
+- Two runs of the locked testbench fail at 833 ps on release 1.2's
+  unchanged RTL, and stay in `signoff/pending` with the checks that need
+  every run to pass. `table_sweep` sweeps offsets counted in core cycles
+  that no longer cover three APB writes, and, widened in a scratch copy,
+  stops on a check whose polarity is inverted and which 1.0 ns never
+  reached. `reset` loses its queued write when a clock edge falls in the
+  0.3 ns before power-up. The whole bench passes at the gate level at
+  1.0 ns on the grade's netlists (stand-in). The release run of the sign-off
+  command was not run, since its bars allow nothing open.
+- The synchronizers' MTBF at 833 ps is not computed: the kit gives no
+  resolution time constant (review row V6).
+- Cell leakage at SS is 494 uW, above release 1.3's 343 uW: the grade's
+  paths need more LVT and SLVT.
 
 ## Release 1.3
 
@@ -326,10 +403,13 @@ runs the patched reference model's tests and the sign-off command's
 function checks on the patched RTL and testbench, and the same for release
 1.2's patches. It also runs the sign-off command's early run on the
 synthesized netlists of the four ECO levels, and the lock check of release
-1.3's level. `.ci/run` installs what it needs and calls it.
+1.3's level. For release 2.0 it makes the grade's sources, checks that their
+RTL is release 1.2's, synthesizes them at 833 ps, and runs the grade's lock
+check and its early run on that netlist. `.ci/run` installs what it needs
+and calls it.
 
-`make signoff` rebuilds releases 1.0 to 1.3 and the spare-cell level from
-a clean checkout, in that order, and signs off each. For release 1.0 it rebuilds the block to GDS, writes the
+`make signoff` rebuilds releases 1.0 to 1.3, the spare-cell level and
+release 2.0 from a clean checkout, in that order, and signs off each. For release 1.0 it rebuilds the block to GDS, writes the
 hand-off views to `build/handoff/`, runs the whole sign-off (which also
 compares the views committed in `handoff/` with the rebuilt ones) and the
 project's own checks on the final layout: scan shift, four-state reset
@@ -353,8 +433,15 @@ database, writes release 1.3's views to `build/power/handoff/`, runs its
 sign-off (`signoff/hif_power.toml`), the same project checks with the SLVT
 share held to release 1.2's, the equivalence proof against release 1.2's
 RTL and the power breakdowns of releases 1.2 and 1.3, which fail above
-660 uW of cell leakage at SS. All five levels take about 110 minutes (run
-rel5). Other targets: `make synth`, `make place`,
+660 uW of cell leakage at SS. Last, `make signoff-fast` synthesizes the
+grade's RTL at 833 ps, lays it out with `flow/fast_config.mk`, extracts
+sign-off's parasitics of that layout, raises thresholds on it, writes
+release 2.0's views to `build/fast/handoff/`, runs its sign-off
+(`signoff/hif_fast.toml`), the gate-level bench at 1.0 ns on its netlists
+(`signoff/stand_in/hif_fast_1ns.toml`, for the two bench runs that stay
+open at 833 ps), the same project checks with SLVT held to 25%, its
+equivalence proof against the grade's RTL, the hold-cell report and its
+power breakdown. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
@@ -368,8 +455,10 @@ rel5). Other targets: `make synth`, `make place`,
 `make leakage-report`, `make spares-picture`, `make alarm-picture`,
 `make update-alarm-handoff`, `make power-layout`, `make power-breakdown`
 (`LEVEL=hif_alarm_enable` or `hif_power`), `make power-equivalence`,
-`make power-picture` and `make update-power-handoff`. The build folder is
-`build/`.
+`make power-picture`, `make update-power-handoff`, `make fast-sources`,
+`make fast-synth`, `make fast-layout` (`FAST_RUN=NAME` for a trial run),
+`make fast-recovery`, `make fast-equivalence`, `make hold-report` and
+`make update-fast-handoff`. The build folder is `build/`.
 
 ## Tools
 
@@ -385,14 +474,19 @@ rel5). Other targets: `make synth`, `make place`,
   models of the SRAMs and the sensor.
 - `tb/`: the self-checking testbench; `model/`: the Python reference model
   and the Murphi models; `tests/cases/`: directed cases written by the model.
-- `constraints/`: constraints for function and shift; `views/`: the sensor's
-  abstract and timing view; `handoff/`: the block's abstract, timing models
-  and stand-alone constraints, generated by `make handoff`.
-- `flow/`: floorplan, pins, power grid, scan and flow settings;
-  `scripts/`: the project's own checks.
+- `constraints/`: constraints for function and shift (`hif_fast.sdc` for
+  the 1.2 GHz grade); `views/`: the sensor's abstract and timing view;
+  `handoff/`: the block's abstract, timing models and stand-alone
+  constraints of each release, generated by `make handoff`.
+- `flow/`: floorplan, pins, power grid, scan and flow settings
+  (`fast_config.mk` for the 1.2 GHz grade); `scripts/`: the project's own
+  checks.
 - `doc/`: the specification, the interface, the function-mask design, the
-  spare cells, the power page, the design review and the integration
-  notes; `runs/`: run records.
+  spare cells, the power page, the 1.2 GHz grade's plan, the design review
+  and the integration notes; `runs/`: run records.
 - `eco/`: the patches of releases 1.1 and 1.2, their design descriptions
-  for the sign-off command and the make includes that apply them and draw
-  the ECO pictures.
+  for the sign-off command (and the 1.2 GHz grade's), and the make includes
+  that apply them and draw the ECO pictures.
+- `signoff/`: the sign-off command's configuration of each level, the open
+  items in `signoff/pending`, and `signoff/stand_in/`, the gate-level runs
+  of the grade at 1.0 ns.
