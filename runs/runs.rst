@@ -71,6 +71,7 @@ fa10  -- [21]  GDS, slack     +20.0     0    +7.5       0 [3]     0    50,873  -
 fa11  5fcbc97  GDS            --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
 fr1   5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
 fp1   5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
+rel6  b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -192,4 +193,19 @@ shift. DRC counts the router's markers (90 are M8 spacing at 0.7 um).
 
 [21] Settings of ``flow/fast_config.mk`` and ``flow/pdn.tcl`` that changed
 between these runs before they were committed; the record gives each.
+
+[22] ``make signoff`` on a clean clone of commit b14ef2d, the release 2.0
+commit, in 159 minutes: the five levels of run rel5, then the grade's
+synthesis at 833 ps, its layout, sign-off's parasitics of the base layout,
+the threshold recovery, release 2.0's views, its whole sign-off, the
+gate-level bench at 1.0 ns on its netlists and the project's checks. The
+five 1.0 GHz levels give SIGNOFF PASS (30, 31, 30, 31 and 31 checks), and
+the grade SIGNOFF OPEN with 26 checks passing, its record at 26 of 26
+figures and 9 of 9 rebuilt views equal, and bench, coverage, mutants and
+gatesim open on the two locked bench runs of ``signoff/pending``. Each
+level's final DEF equals that of runs r5, e6, sp2, al3, pw4 and fr1 byte
+for byte, and the project's checks pass on every level
+(runs/rel6_make_signoff.txt). Slack and cells are release 2.0's. CI on a
+clean clone of the same commit gave 30 passed, 0 failed in 22 minutes,
+while run rel6 ran beside it.
 

@@ -11,11 +11,16 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 2.0 of the block: the 1.2 GHz grade
-of release 1.3's function, laid out anew on the same outline and pins with
+This is release 2.0 of the block, at commit b14ef2d: the 1.2 GHz grade of
+release 1.3's function, laid out anew on the same outline and pins with
 `clk` at 833 ps (see Release 2.0 below). Its sign-off passes every check but
 those that two runs of the locked testbench hold open at 833 ps, which stay
-listed.
+listed (SIGNOFF OPEN). A clean `make signoff` of that commit (run rel6, 159
+minutes) rebuilt releases 1.0 to 1.3, the spare-cell level and the grade,
+with every final DEF equal byte for byte to that of its recorded run. The
+five 1.0 GHz levels gave SIGNOFF PASS, the grade SIGNOFF OPEN with 26 checks
+passing and its record at 26 of 26 figures, and every project check passed
+on each level.
 Release 1.3 (the 1.0 GHz grade with raised thresholds) stands at commit
 fbdb7ab, where a clean `make signoff` (run rel5, 107 minutes) rebuilt
 releases 1.0 to 1.3 and the spare-cell level byte for byte and signed off
@@ -97,7 +102,7 @@ in [doc/fast_grade.rst](doc/fast_grade.rst), and its review in
 
 | figure | release 1.3 (pw4, pa3) | release 2.0 (fr1, fp1) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 30 checks | 25 checks pass; bench, coverage, mutants and gatesim open on two locked bench runs (below) |
+| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 checks pass (run rel6); bench, coverage, mutants and gatesim open on two locked bench runs (below) |
 | `clk` at SS | 1,000 ps, setup +22.1 ps | 833 ps, setup +19.7 ps (shift +4,722 ps) |
 | hold at FF | +8.98 ps | +9.35 ps |
 | throughput, release latency (locked bench) | 1.000 beat per cycle, 8 cycles | 1.000 beat per cycle, 8 cycles, at 833 ps |
