@@ -86,9 +86,10 @@ ECO. The plan, the paths that had to get faster and the grid derivation are
 in [doc/fast_grade.rst](doc/fast_grade.rst), and its review in
 [doc/design_review.rst](doc/design_review.rst) (rows V1 to V8).
 
-- Synthesis at 833 ps closed the grade without an RTL change: release
-  1.2's worst loops were 27 to 50 ps inside 1.0 ns only because synthesis
-  had stopped there. The grade's RTL is release 1.2's, made by
+- Synthesis at 833 ps closed the grade without an RTL change. Release
+  1.2's netlist, built for 1.0 GHz, left its worst loops 27 to 50 ps inside
+  the period, and the same RTL built for 833 ps meets it. The grade's RTL
+  is release 1.2's, made by
   `make fast-sources` with no patch of its own; earlier releases rebuild
   as before.
 - `flow/fast_config.mk` takes release 1.0's settings with a denser M8
