@@ -506,3 +506,18 @@ hold-report: $(SYNTH_RESULTS)
 			|| { tail -20 $(LOGS)/6_hold_$${mode}_$${corner}.log; exit 1; }; \
 	done; done
 	sed -n '/^SUMMARY/,$$p' $(REPORTS)/hold_buffers.rpt
+
+# SYNCHRONIZER RESOLUTION TIME
+# Setup slack from each synchronizer's first stage at every corner, for the MTBF estimate.
+SYNC_CORNERS ?= slow typical fast
+
+.PHONY: synchronizer-slack
+
+synchronizer-slack: $(SYNTH_RESULTS)
+	echo "synchronizer,first_cell,clock,corner,period_ps,slack_ps" > $(REPORTS)/synchronizer_slack.csv
+	for corner in $(SYNC_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/synchronizer_slack.tcl RUN_LOG_NAME_STEM=6_sync_slack_$$corner \
+			CORNERS=$$corner HIF_SYNC_SLACK=$(REPORTS)/synchronizer_slack.csv > /dev/null \
+			|| { tail -20 $(LOGS)/6_sync_slack_$$corner.log; exit 1; }; \
+	done
+	cat $(REPORTS)/synchronizer_slack.csv
