@@ -208,6 +208,7 @@ FAST_RECOVERY_VARS = POWER_WORK=$(CURDIR)/build/flow/fast_power POWER_START_RESU
 FAST_FINAL_RUN_VARS = RUN=fast_power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/fast/synth/hif_synth.v \
 	SDC=$(CURDIR)/constraints/hif_fast.sdc HANDOFF=$(CURDIR)/build/fast/handoff FLOW_CONFIG=$(CURDIR)/flow/fast_config.mk
 FAST_FINAL    = build/flow/fast_power/results/asap7/hif/base/6_final
+FAST_REPORTS  = build/flow/fast_power/reports/asap7/hif/base
 
 .PHONY: fast fast-place fast-layout fast-recovery
 
@@ -240,7 +241,7 @@ fast-recovery:
 FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS)
 FAST_MAX_SLVT = 25
 
-.PHONY: signoff-fast update-fast-handoff
+.PHONY: signoff-fast update-fast-handoff synchronizer-mtbf
 
 signoff-fast:
 	$(MAKE) fast
@@ -259,8 +260,16 @@ signoff-fast:
 	$(MAKE) check-port-register NETLIST=$(FAST_FINAL).v || status=1; \
 	$(MAKE) fast-equivalence FAST_FINAL_NETLIST=$(FAST_FINAL).v || status=1; \
 	$(MAKE) hold-report $(FAST_SIGNOFF_VARS) || status=1; \
+	$(MAKE) synchronizer-mtbf || status=1; \
 	$(MAKE) power-breakdown LEVEL=hif_fast SDC=$(CURDIR)/constraints/hif_fast.sdc || status=1; \
 	exit $$status
+
+# Resolution time from the layout's slack, and the flops' time constant from the kit's
+# transistor models at each corner
+synchronizer-mtbf:
+	$(MAKE) synchronizer-slack $(FAST_SIGNOFF_VARS)
+	$(PYTHON) scripts/synchronizer_mtbf.py build/fast/mtbf --slack $(FAST_REPORTS)/synchronizer_slack.csv \
+		--clock-period clk=833 --clock-period pclk=10000
 
 update-fast-handoff:
 	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.0
