@@ -586,10 +586,14 @@ specification, the interface and the plan, and recomputed the budgets at
      - Each ``clk`` synchronizer loses 167 ps of settling time, which
        lowers its MTBF by a factor of e\ :sup:`167/τ`.
      - minor
-     - The kit's Liberty gives no resolution time constant, so the MTBF is
-       not computed. The synchronizer stages keep LVT (the threshold
-       recovery leaves them alone) and stay next to each other.
-     - Open, listed in the README
+     - The kit's Liberty gives no resolution time constant, so it is
+       measured on the first-stage cells with the kit's transistor models
+       (plan, section Synchronizers). The threshold recovery leaves the
+       synchronizer stages at the flavour that the layout gave them, and
+       they stay next to each other.
+     - ``make synchronizer-mtbf`` on run fr1 (run mt1): at SS the core
+       reset synchronizer reaches 1.7e6 years at one release every 80 ns,
+       the handshakes at least 7.3e9 years
    * - V7
      - The hold table's classes did not add up to the 11,093 cells.
      - minor

@@ -235,6 +235,71 @@ hold 6.9 ps at FF) and the same kept cells (clock tree, synchronizers,
 spares, tie cells). The recovery is timed with sign-off's parasitics of the
 base layout, which the sign-off command extracts before the stage runs.
 
+Synchronizers
+-------------
+
+The block has eleven synchronizers. Four capture on ``clk``: the core reset
+synchronizer and the request synchronizers of the clear, table and weight
+handshakes. Seven capture on ``pclk``: the APB reset synchronizer, the three
+acknowledge synchronizers, the core-reset flag and the two error flags. At
+833 ps each ``clk`` synchronizer loses 167 ps of resolution time, and its
+MTBF falls by e\ :sup:`167/τ`.
+
+The kit's Liberty has no resolution time constant, so ``make
+synchronizer-mtbf`` measures it on the first-stage cells with the kit's
+extracted cell netlists and transistor models in ngspice, at SS
+(0.63 V, 100 C), TT and FF. The data edge is moved towards the capture
+boundary down to 10\ :sup:`-20` s, with 20 ps slews and 1 fF on the output,
+and τ is fitted to the clock-to-output over 10\ :sup:`-16` to
+10\ :sup:`-19` s. We use MTBF = e\ :sup:`t/τ` / (T\ :sub:`0` f\ :sub:`clk`
+f\ :sub:`data`), where t is the setup slack from the first stage to the
+second on the final layout at the same corner (the full resolution time
+beyond the nominal clock-to-output, less uncertainty and setup). The data
+rate is taken as half the source clock for the handshakes and flags, and
+12.5 MHz for the reset synchronizers, which is one release every 80 ns
+(the 40 ns minimum reset, repeated).
+
+=======================  =====  =====  ========  ============  =========
+first stage              τ SS   τ TT   τ FF      T\ :sub:`0`   SPICE and
+                         (ps)   (ps)   (ps)      SS (ps)       Liberty
+                                                               t\ :sub:`cq`
+                                                               SS (ps)
+=======================  =====  =====  ========  ============  =========
+SDFHx1, LVT              12.64  7.50   5.22      2.36          62.3, 58.6
+SDFHx1, SLVT             10.57  6.80   5.13      1.66          48.4, 45.8
+DFFASRHQNx1, LVT         15.83  9.86   6.85      5.30          68.4, 64.0
+=======================  =====  =====  ========  ============  =========
+
+At SS the ``clk`` synchronizers have 655 to 685 ps of resolution time in
+release 2.0 (run mt1, on run fr1's layout), against 756 to 862 ps in
+release 1.3 (run mt2, on run pw4's layout):
+
+==============================  ===============  ===============
+synchronizer (``clk``)          MTBF at SS,      MTBF at SS,
+                                release 2.0      release 1.3
+                                (years)          (years)
+==============================  ===============  ===============
+``u_core_reset``                1.7e6            2.2e11
+``u_regs.u_clear_req_sync``     7.5e10           2.6e13
+``u_regs.u_table_req_sync``     5.1e10           3.4e16
+``u_regs.u_weight_req_sync``    7.3e9            2.4e16
+==============================  ===============  ===============
+
+The ``pclk`` synchronizers have about 9.8 ns and stay above
+1e250 years. At TT and FF every figure is higher. The lowest is
+the core reset synchronizer, whose flop resolves most slowly, and at a
+real reset rate (far below 12.5 MHz) its MTBF scales up in proportion.
+
+Limits of the estimate:
+
+- the reset synchronizers are characterized through D, whereas in the
+  design D is tied high and RESETN's release meets the clock; the same
+  master latch resolves both, so τ should agree, but T\ :sub:`0` may not;
+- the cell netlists carry the kit's extracted parasitics, but the output
+  load is 1 fF rather than the wire and second stage, and there is no
+  local variation or ageing;
+- only a rising data edge is swept.
+
 Testbench at 833 ps
 -------------------
 

@@ -118,6 +118,35 @@ not see. With the reference that SS picks, as in release 1.3, fr1 reads
 back exactly at SS and within 2.4 ps in setup (3.1 ps in hold) at FF, under
 the bounds of 10 and 4 ps, which stay as they were.
 
-Not run: the release run of the sign-off command, whose bars allow nothing
-open, so the two bench runs fail it. The MTBF of the synchronizers at 833 ps
-is not computed (review row V6).
+Run frel is the release run of the sign-off command on fr1's layout. Its
+bars allow nothing open, so it gives SIGNOFF FAIL, with bench, coverage,
+mutants and gatesim failing on the same two runs of the locked testbench
+and the other 26 checks passing, rebuilt views and the record included
+(runs/frel_release_report.txt).
+
+Runs mt1 and mt2 estimate the synchronizers' MTBF (review row V6). The
+kit's Liberty gives no resolution time constant, so ``make
+synchronizer-mtbf`` fits it on the first-stage cells in ngspice with the
+kit's extracted cell netlists and transistor models, and takes the
+resolution time from the setup slack from each first stage to its second
+stage on the final layout. Run mt1 is the grade on fr1's layout. Run mt2
+ran the same two steps on release 1.3's layout (pw4) with ``clk`` at
+1,000 ps, leaving out the one ``pclk`` synchronizer whose first stage there
+is SDFHx4 SLVT, whose Liberty tables start above the deck's 1 fF load.
+
+=======================  ====  ============  ============  ==============
+synchronizer at SS       cell  t (ps),       t (ps),       MTBF (years),
+                               mt2           mt1           mt2 to mt1
+=======================  ====  ============  ============  ==============
+core reset               ASR   862           679           2.2e11, 1.7e6
+clear request            SDFH  756           685           2.6e13, 7.5e10
+table request            SDFH  847           680           3.4e16, 5.1e10
+weight request           SDFH  843           655           2.4e16, 7.3e9
+=======================  ====  ============  ============  ==============
+
+ASR is DFFASRHQNx1 LVT (τ 15.83 ps at SS) and SDFH is SDFHx1 LVT
+(τ 12.64 ps). Both runs gave the same τ for the same cell, to the last
+digit. The ``pclk`` synchronizers stay above 1e250 years. The reset
+synchronizers were swept through their data input, not the release of
+their reset, and no local variation was run. Run mt1's tables are in
+runs/mt1_synchronizer_mtbf.txt.

@@ -72,6 +72,9 @@ fa11  5fcbc97  GDS            --        --   --         0 [3]     0    50,873  -
 fr1   5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
 fp1   5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
 rel6  b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
+frel  574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
+mt1   236e4ff  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 1.7e6 years at SS [23]
+mt2   236e4ff  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 2.2e11 years [23]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -208,4 +211,12 @@ for byte, and the project's checks pass on every level
 (runs/rel6_make_signoff.txt). Slack and cells are release 2.0's. CI on a
 clean clone of the same commit gave 30 passed, 0 failed in 22 minutes,
 while run rel6 ran beside it.
+
+[23] Record fa_fast_grade.rst. Run frel is the release run of the sign-off
+command on run fr1's layout: bench, coverage, mutants and gatesim fail on
+the two locked bench runs, and the other 26 checks pass
+(runs/frel_release_report.txt). Run mt1 is ``make synchronizer-mtbf`` on
+run fr1's layout, and run mt2 the same two steps on run pw4's (release
+1.3's) with ``clk`` at 1,000 ps. The figure is the lowest MTBF of a
+synchronizer at SS.
 

@@ -135,6 +135,12 @@ Closed in release 2.0:
   grade's.
 - The hand-off constraints read back within 2.4 ps in setup at FF with the
   bound at 10 ps.
+- The synchronizers' MTBF, from their flops' resolution time constant
+  measured with the kit's transistor models (`make synchronizer-mtbf`, run
+  mt1): at SS at least 1.7e6 years for the core reset synchronizer at one
+  release every 80 ns, and 7.3e9 years for the handshakes (release 1.3:
+  2.2e11 and 2.6e13). The reset synchronizers were characterized through
+  their data input, not the release of their reset.
 
 Open in release 2.0, besides the earlier lists below:
 
@@ -146,9 +152,8 @@ Open in release 2.0, besides the earlier lists below:
   reached. `reset` loses its queued write when a clock edge falls in the
   0.3 ns before power-up. The whole bench passes at the gate level at
   1.0 ns on the grade's netlists (stand-in). The release run of the sign-off
-  command was not run, since its bars allow nothing open.
-- The synchronizers' MTBF at 833 ps is not computed: the kit gives no
-  resolution time constant (review row V6).
+  command (run frel) fails on those four checks alone, and its other 26
+  pass.
 - Cell leakage at SS is 494 uW, above release 1.3's 343 uW: the grade's
   paths need more LVT and SLVT.
 
@@ -446,8 +451,9 @@ release 2.0's views to `build/fast/handoff/`, runs its sign-off
 (`signoff/hif_fast.toml`), the gate-level bench at 1.0 ns on its netlists
 (`signoff/stand_in/hif_fast_1ns.toml`, for the two bench runs that stay
 open at 833 ps), the same project checks with SLVT held to 25%, its
-equivalence proof against the grade's RTL, the hold-cell report and its
-power breakdown. Other targets: `make synth`, `make place`,
+equivalence proof against the grade's RTL, the hold-cell report, the
+synchronizers' MTBF estimate (`make synchronizer-mtbf`, which needs ngspice
+and takes about 5 minutes) and its power breakdown. Other targets: `make synth`, `make place`,
 `make final`, `make early`, `make equivalence`, `make check-floorplan`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
@@ -463,8 +469,8 @@ power breakdown. Other targets: `make synth`, `make place`,
 (`LEVEL=hif_alarm_enable` or `hif_power`), `make power-equivalence`,
 `make power-picture`, `make update-power-handoff`, `make fast-sources`,
 `make fast-synth`, `make fast-layout` (`FAST_RUN=NAME` for a trial run),
-`make fast-recovery`, `make fast-equivalence`, `make hold-report` and
-`make update-fast-handoff`. The build folder is `build/`.
+`make fast-recovery`, `make fast-equivalence`, `make hold-report`,
+`make synchronizer-slack` and `make update-fast-handoff`. The build folder is `build/`.
 
 ## Tools
 
@@ -472,7 +478,8 @@ power breakdown. Other targets: `make synth`, `make place`,
 - Synthesis, the router, the simulator and the equivalence checker, with
   their versions and the steps each runs, in [tools/README.rst](tools/README.rst).
 - OpenROAD and OpenROAD-flow-scripts (ASAP7 platform), Verilator, KLayout,
-  Python 3 with pytest, and rumur for the protocol models.
+  Python 3 with pytest and NumPy, rumur for the protocol models, and
+  ngspice with the kit's BSIM-CMG model for the synchronizer MTBF.
 
 ## Contents
 
