@@ -11,7 +11,7 @@ import subprocess
 import sys
 import threading
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 import numpy
@@ -33,12 +33,20 @@ SHORT_BELOW_OHM = 1.0
 FIRST_EDGE = 100e-12
 FALLING_EDGE = 500e-12
 TEST_EDGE = 1000e-12
-NOMINAL_SETUP = 300e-12
-EARLIEST_SETUP = 300e-12
-LATEST_SETUP = -100e-12
+NOMINAL_LEAD = 300e-12
 
-PORT_NODES = {"vss": "0", "vdd": "vdd", "clk": "clk", "d": "d", "qn": "qn",
+# Test events
+# Each event drives one input edge against the clock's test edge. A reset synchronizer
+# holds D high and meets the clock with the release of RESETN, so its MTBF uses that event.
+DATA_NODES = {"vss": "0", "vdd": "vdd", "clk": "clk", "d": "d", "qn": "qn",
               "se": "0", "si": "0", "resetn": "vdd", "setn": "vdd"}
+EVENTS = {
+    "data": {"input": "d", "label": "data", "folder": "data", "nodes": DATA_NODES,
+             "liberty": ("D", "setup_rising", "hold_rising")},
+    "reset release": {"input": "resetn", "label": "RESETN release", "folder": "reset_release",
+                      "nodes": dict(DATA_NODES, d="vdd", resetn="resetn"),
+                      "liberty": ("RESETN", "recovery_rising", "removal_rising")},
+}
 
 
 class CheckError(Exception):
@@ -184,7 +192,7 @@ def numbers(text):
     return [float(value) for value in re.findall(r"[-+0-9.eE]+", text)]
 
 
-def liberty_clock_to_output(directory, cell, corner, slew_ps, load_ff):
+def liberty_cell(directory, cell, corner):
     pattern = os.path.join(directory, f"asap7sc7p5t_SEQ_{FLAVOURS[cell_flavour(cell)]}_{corner}_nldm_*.lib*")
     files = sorted(glob.glob(pattern))
     if not files:
@@ -206,13 +214,36 @@ def liberty_clock_to_output(directory, cell, corner, slew_ps, load_ff):
     cell_start = re.search(rf"\bcell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)", text)
     if not cell_start:
         raise CheckError(f"{path}: no cell {cell}")
-    cell_text = braced_block(text, cell_start.end())
-    pin_start = re.search(r"\bpin\s*\(\s*\"?QN\"?\s*\)", cell_text)
+    return os.path.basename(path), braced_block(text, cell_start.end())
+
+
+def timing_groups(name, cell, cell_text, pin):
+    pin_start = re.search(rf"\bpin\s*\(\s*\"?{pin}\"?\s*\)", cell_text)
     if not pin_start:
-        raise CheckError(f"{path}: {cell} has no pin QN")
+        raise CheckError(f"{name}: {cell} has no pin {pin}")
     pin_text = braced_block(cell_text, pin_start.end())
     for timing_start in re.finditer(r"\btiming\s*\(\s*\)", pin_text):
-        timing_text = braced_block(pin_text, timing_start.end())
+        yield braced_block(pin_text, timing_start.end())
+
+
+def table_value(name, cell, kind, table, first, second):
+    axes = [re.search(rf"{index}\s*\((.*?)\)", table, re.S) for index in ("index_1", "index_2")]
+    values = re.search(r"values\s*\((.*?)\)\s*;", table, re.S)
+    if not all(axes) or not values:
+        raise CheckError(f"{name}: {cell} {kind} table has no index or values")
+    rows, columns = (numpy.array(numbers(axis.group(1))) for axis in axes)
+    values = numpy.array(numbers(values.group(1)))
+    if values.size != rows.size * columns.size:
+        raise CheckError(f"{name}: {cell} {kind} table has {values.size} values")
+    if not (rows[0] <= first <= rows[-1] and columns[0] <= second <= columns[-1]):
+        raise CheckError(f"{name}: {first:g} and {second:g} lie outside the {cell} {kind} table")
+    values = values.reshape(rows.size, columns.size)
+    by_row = numpy.array([numpy.interp(second, columns, row) for row in values])
+    return float(numpy.interp(first, rows, by_row))
+
+
+def liberty_clock_to_output(name, cell, cell_text, slew_ps, load_ff):
+    for timing_text in timing_groups(name, cell, cell_text, "QN"):
         if not re.search(r'related_pin\s*:\s*"?CLK"?\s*;', timing_text):
             continue
         if not re.search(r"timing_type\s*:\s*rising_edge", timing_text):
@@ -220,18 +251,25 @@ def liberty_clock_to_output(directory, cell, corner, slew_ps, load_ff):
         table_start = re.search(r"\bcell_fall\s*\(", timing_text)
         if not table_start:
             break
-        table = braced_block(timing_text, table_start.end())
-        slews = numpy.array(numbers(re.search(r"index_1\s*\((.*?)\)", table, re.S).group(1)))
-        loads = numpy.array(numbers(re.search(r"index_2\s*\((.*?)\)", table, re.S).group(1)))
-        values = numpy.array(numbers(re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1)))
-        if values.size != slews.size * loads.size:
-            raise CheckError(f"{path}: {cell} cell_fall table has {values.size} values")
-        if not (slews[0] <= slew_ps <= slews[-1] and loads[0] <= load_ff <= loads[-1]):
-            raise CheckError(f"{path}: {slew_ps} ps and {load_ff} fF lie outside the {cell} table")
-        values = values.reshape(slews.size, loads.size)
-        by_slew = numpy.array([numpy.interp(load_ff, loads, row) for row in values])
-        return float(numpy.interp(slew_ps, slews, by_slew)), os.path.basename(path)
-    raise CheckError(f"{path}: {cell} has no CLK to QN cell_fall table")
+        return table_value(name, cell, "CLK to QN cell_fall", braced_block(timing_text, table_start.end()), slew_ps, load_ff)
+    raise CheckError(f"{name}: {cell} has no CLK to QN cell_fall table")
+
+
+def liberty_constraint(name, cell, cell_text, pin, timing_type, slew_ps):
+    # Take the group without a when condition, which is the arc a timer checks by default.
+    # Clock and input share one slew, so the order of the template's axes does not matter.
+    for timing_text in timing_groups(name, cell, cell_text, pin):
+        if re.search(r"\bwhen\s*:", timing_text):
+            continue
+        if not re.search(r'related_pin\s*:\s*"?CLK"?\s*;', timing_text):
+            continue
+        if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", timing_text):
+            continue
+        table_start = re.search(r"\brise_constraint\s*\(", timing_text)
+        if not table_start:
+            break
+        return table_value(name, cell, f"{pin} {timing_type}", braced_block(timing_text, table_start.end()), slew_ps, slew_ps)
+    raise CheckError(f"{name}: {cell} has no {timing_type} rise_constraint from {pin} to CLK")
 
 
 # SIMULATION
@@ -239,18 +277,26 @@ def ramp(time_center, duration, start_level, end_level):
     return [(time_center - duration / 2, start_level), (time_center + duration / 2, end_level)]
 
 
+def relative_to_clock(lead):
+    return f"{abs(lead) * 1e12:g} ps {'before' if lead >= 0 else 'after'} the clock"
+
+
 def source(points):
     return "pwl(0 " + f"{points[0][1]}" + "".join(f" {moment:.17e} {level}" for moment, level in points) + ")"
 
 
 class Characterization:
-    def __init__(self, cell, corner, settings, netlist_text, ports):
+    halted = threading.Event()
+
+    def __init__(self, cell, corner, event, settings, netlist_text, ports):
         self.cell = cell
         self.corner = corner
+        self.event = event
+        self.label = EVENTS[event]["label"]
         self.settings = settings
         self.ports = ports
         self.supply, self.temperature = CORNERS[corner]
-        self.folder = Path(settings.work) / f"{cell}_{corner}"
+        self.folder = Path(settings.work) / f"{cell}_{corner}_{EVENTS[event]['folder']}"
         self.folder.mkdir(parents=True, exist_ok=True)
         (self.folder / "cell.sp").write_text(netlist_text)
         # ngspice reads .spiceinit from its working folder, so each folder gets its own
@@ -259,14 +305,15 @@ class Characterization:
         self.runs = 0
         self.points = []
 
-    def deck(self, name, setup):
+    def deck(self, name, lead):
         full_ramp = self.settings.slew_ps * 1e-12 / 0.8  # slew counts from 10 to 90 percent, as in the Liberty tables
         clock = (ramp(FIRST_EDGE, full_ramp, 0, self.supply) + ramp(FALLING_EDGE, full_ramp, self.supply, 0)
                  + ramp(TEST_EDGE, full_ramp, 0, self.supply))
-        data = ramp(TEST_EDGE - setup, full_ramp, 0, self.supply)
+        edge = ramp(TEST_EDGE - lead, full_ramp, 0, self.supply)
+        input_node = EVENTS[self.event]["input"]
         end = TEST_EDGE + self.settings.window_ps * 1e-12
-        nodes = " ".join(PORT_NODES[port] for port in self.ports)
-        text = f"""{self.cell} {self.corner} data {setup:.17e} s before clock
+        nodes = " ".join(EVENTS[self.event]["nodes"][port] for port in self.ports)
+        text = f"""{self.cell} {self.corner} {self.label} {lead:.17e} s before clock
 .include "{self.settings.model_dir}/ngspice/7nm_{self.corner}.pm"
 .include "cell.sp"
 .temp {self.temperature}
@@ -277,7 +324,7 @@ class Characterization:
 * SUPPLY AND STIMULUS
 vsupply vdd 0 {self.supply}
 vclock clk 0 {source(clock)}
-vdata d 0 {source(data)}
+v{input_node} {input_node} 0 {source(edge)}
 
 * CELL UNDER TEST
 xcell {nodes} {self.cell}
@@ -296,8 +343,10 @@ wrdata {name}.txt v(qn)
         path.write_text(text)
         return path, end
 
-    def simulate(self, name, setup):
-        deck, end = self.deck(name, setup)
+    def simulate(self, name, lead):
+        if self.halted.is_set():
+            raise CheckError(f"{self.cell} {self.corner} {self.label}: stopped after another job failed")
+        deck, end = self.deck(name, lead)
         wave = self.folder / f"{name}.txt"
         if wave.exists():
             wave.unlink()
@@ -325,7 +374,8 @@ wrdata {name}.txt v(qn)
         return self.measure(table[:, 0], table[:, 1], wave)
 
     def measure(self, moments, output, wave):
-        # QN is high from the first edge, and falls when the rising data is captured
+        # QN is high from the first edge (data) or from the start (reset), and falls once
+        # the clock captures D high
         before = output[(moments > FALLING_EDGE) & (moments < TEST_EDGE - 0.2 * (TEST_EDGE - FALLING_EDGE))]
         if before.size == 0 or before.min() < 0.9 * self.supply:
             raise CheckError(f"{wave}: QN is not high before the test edge")
@@ -335,8 +385,9 @@ wrdata {name}.txt v(qn)
             raise CheckError(f"{wave}: QN already low at the test edge")
 
         # The last half-supply crossing marks resolution. A metastable master can hold QN
-        # on a plateau below half the supply (DFFASRHQNx1 at SS sat near 6 percent), and
-        # then only a late return to high on the uncaptured side shows the resolution time.
+        # on a plateau below half the supply (DFFASRHQNx1 at SS sat near 6 percent, after a
+        # rising D or a RESETN release alike), and then only a late return to high on the
+        # uncaptured side shows the resolution time.
         high = output >= self.supply / 2
         changes = numpy.nonzero(high[1:] != high[:-1])[0]
         crossings = []
@@ -348,15 +399,18 @@ wrdata {name}.txt v(qn)
 
     def run(self):
         started = time.time()
-        captured, first, last = self.simulate("nominal", NOMINAL_SETUP)
+        name = f"{self.cell} {self.corner} {self.label}"
+        captured, first, last = self.simulate("nominal", NOMINAL_LEAD)
         if not captured or first != last:
-            raise CheckError(f"{self.cell} {self.corner}: data {NOMINAL_SETUP * 1e12:.0f} ps ahead of the clock is not captured cleanly")
+            raise CheckError(f"{name} {relative_to_clock(NOMINAL_LEAD)} is not captured cleanly")
         self.nominal = first
 
         # BISECTION ON THE CAPTURE BOUNDARY
-        early, late = EARLIEST_SETUP, LATEST_SETUP
+        early, late = self.settings.sweep_from_ps * 1e-12, self.settings.sweep_to_ps * 1e-12
+        if not self.simulate("bisect_early", early)[0]:
+            raise CheckError(f"{name} {relative_to_clock(early)} is not captured, sweep never flips")
         if self.simulate("bisect_late", late)[0]:
-            raise CheckError(f"{self.cell} {self.corner}: data {-late * 1e12:.0f} ps after the clock is still captured, sweep never flips")
+            raise CheckError(f"{name} {relative_to_clock(late)} is still captured, sweep never flips")
         step = 0
         while early - late > self.settings.smallest_dt / 10:
             middle = 0.5 * (early + late)
@@ -417,7 +471,7 @@ wrdata {name}.txt v(qn)
         used = [(distance, delay) for distance, delay in self.resolved_points() if distance <= self.settings.fit_below * (1 + 1e-9)]
         self.fit_points = used
         if len(used) < self.settings.min_points:
-            raise CheckError(f"{self.cell} {self.corner}: {len(used)} resolved points from {self.settings.fit_below:.0e} s "
+            raise CheckError(f"{self.cell} {self.corner} {self.label}: {len(used)} resolved points from {self.settings.fit_below:.0e} s "
                              f"down to {self.settings.fit_floor:.0e} s, {self.settings.min_points} needed "
                              f"(see {self.folder / 'sweep.csv'})")
         logarithm = numpy.log([distance for distance, _ in used])
@@ -433,7 +487,7 @@ wrdata {name}.txt v(qn)
         self.tau = -slope
         self.intercept = intercept
         if self.tau <= 0 or self.r2 < self.settings.min_r2:
-            raise CheckError(f"{self.cell} {self.corner}: poor fit (tau {self.tau * 1e12:.3f} ps, R^2 {self.r2:.4f}, "
+            raise CheckError(f"{self.cell} {self.corner} {self.label}: poor fit (tau {self.tau * 1e12:.3f} ps, R^2 {self.r2:.4f}, "
                              f"see {self.folder / 'sweep.csv'})")
         # Both sides of the boundary count, because the linearized latch is symmetric in dt
         self.window = 2.0 * math.exp((intercept - self.nominal) / self.tau)
@@ -494,9 +548,10 @@ def read_slack(path, cells, corners, periods):
 def mtbf_rows(slack_rows, results, periods, settings):
     table = []
     for row in slack_rows:
-        result = results[(row["first_cell"], row["corner"])]
+        event = "reset release" if RESET_CELL.match(row["first_cell"]) else "data"
+        result = results[(row["first_cell"], row["corner"], event)]
         clock_frequency = 1e12 / row["period_ps"]
-        if RESET_CELL.match(row["first_cell"]):
+        if event == "reset release":
             data_frequency = 1.0 / (2.0 * settings.reset_length_ns * 1e-9)
             data_rule = f"reset, 1/(2 x {settings.reset_length_ns:g} ns)"
         else:
@@ -509,7 +564,7 @@ def mtbf_rows(slack_rows, results, periods, settings):
         log10_years = log10_seconds - math.log10(SECONDS_PER_YEAR)
         table.append({
             "synchronizer": row["synchronizer"], "clock": row["clock"], "corner": row["corner"],
-            "cell": row["first_cell"], "tau_ps": result.tau * 1e12, "T0_ps": result.window * 1e12,
+            "cell": row["first_cell"], "event": event, "tau_ps": result.tau * 1e12, "T0_ps": result.window * 1e12,
             "t_r_ps": row["slack_ps"], "f_clk_MHz": clock_frequency / 1e6, "f_data_MHz": data_frequency / 1e6,
             "data_rate": data_rule, "MTBF_years": power_of_ten(log10_years), "log10_MTBF_years": log10_years,
         })
@@ -562,6 +617,10 @@ def main():
     parser.add_argument("--slew-ps", type=float, default=20.0, help="clock and data slew, 10 to 90 percent")
     parser.add_argument("--load-ff", type=float, default=1.0, help="capacitance on QN")
     parser.add_argument("--window-ps", type=float, default=1000.0, help="simulated time after the test edge")
+    parser.add_argument("--sweep-from-ps", type=float, default=300.0,
+                        help="lead of the D or RESETN edge over the clock at the captured end of the bisection")
+    parser.add_argument("--sweep-to-ps", type=float, default=-100.0,
+                        help="lead at the missed end of the bisection (negative is after the clock)")
     parser.add_argument("--largest-dt", type=float, default=1e-11, help="first sweep distance from the boundary (s)")
     parser.add_argument("--smallest-dt", type=float, default=1e-20, help="last sweep distance from the boundary (s)")
     parser.add_argument("--sweep-step", type=float, default=0.5, help="sweep step in decades")
@@ -583,6 +642,8 @@ def main():
         # INPUTS
         if not 1 <= settings.jobs <= 4:
             raise CheckError("--jobs must be between 1 and 4")
+        if settings.sweep_from_ps <= settings.sweep_to_ps:
+            raise CheckError("--sweep-from-ps must be larger than --sweep-to-ps")
         if shutil.which(settings.ngspice) is None:
             raise CheckError(f"ngspice not found ({settings.ngspice})")
         for required in [f"{settings.model_dir}/osdi/bsimcmg.osdi"] + [f"{settings.model_dir}/ngspice/7nm_{corner}.pm" for corner in settings.corners]:
@@ -600,47 +661,69 @@ def main():
             if not os.path.isfile(path):
                 raise CheckError(f"missing cell netlist {path}")
             ports, text = flatten_cell(path, cell)
-            unknown = [port for port in ports if port not in PORT_NODES]
-            if unknown or "qn" not in ports or "d" not in ports or "clk" not in ports:
+            events = ["data", "reset release"] if RESET_CELL.match(cell) else ["data"]
+            needed = {"qn", "clk"} | {EVENTS[event]["input"] for event in events}
+            unknown = [port for port in ports if port not in DATA_NODES]
+            if unknown or not needed <= set(ports):
                 raise CheckError(f"{cell}: ports {' '.join(ports)} do not fit the testbench")
-            netlists[cell] = (ports, text)
+            netlists[cell] = (ports, text, events)
 
         liberty = {}
         for cell in settings.cells:
             for corner in settings.corners:
-                liberty[(cell, corner)] = liberty_clock_to_output(settings.liberty_dir, cell, corner,
-                                                                  settings.slew_ps, settings.load_ff)
+                name, cell_text = liberty_cell(settings.liberty_dir, cell, corner)
+                delay = liberty_clock_to_output(name, cell, cell_text, settings.slew_ps, settings.load_ff)
+                for event in netlists[cell][2]:
+                    pin, lead_check, lag_check = EVENTS[event]["liberty"]
+                    lead = liberty_constraint(name, cell, cell_text, pin, lead_check, settings.slew_ps)
+                    lag = liberty_constraint(name, cell, cell_text, pin, lag_check, settings.slew_ps)
+                    liberty[(cell, corner, event)] = (name, delay, lead, lag)
 
         # CHARACTERIZATION
-        jobs = [Characterization(cell, corner, settings, netlists[cell][1], netlists[cell][0])
-                for corner in settings.corners for cell in settings.cells]
+        jobs = [Characterization(cell, corner, event, settings, netlists[cell][1], netlists[cell][0])
+                for corner in settings.corners for cell in settings.cells for event in netlists[cell][2]]
         lock = threading.Lock()
 
         def characterize(job):
             job.run()
             with lock:
-                print(f"{job.cell} {job.corner}: tau {job.tau * 1e12:.3f} ps, {job.runs} runs in {job.seconds:.0f} s", flush=True)
+                print(f"{job.cell} {job.corner} {job.label}: tau {job.tau * 1e12:.3f} ps, {job.runs} runs in {job.seconds:.0f} s", flush=True)
             return job
 
+        # Stop the other jobs at their next run once one fails, so that a bad setting is
+        # reported in seconds rather than after the whole sweep.
         with ThreadPoolExecutor(max_workers=settings.jobs) as pool:
-            results = {(job.cell, job.corner): job for job in pool.map(characterize, jobs)}
+            futures = [pool.submit(characterize, job) for job in jobs]
+            try:
+                for future in as_completed(futures):
+                    future.result()
+            except BaseException:
+                Characterization.halted.set()
+                pool.shutdown(cancel_futures=True)
+                raise
+        results = {(job.cell, job.corner, job.event): job for job in jobs}
 
         # RESULTS
-        print(f"\nSettings: clock and data slew {settings.slew_ps:g} ps (10 to 90 percent), load on QN {settings.load_ff:g} fF, "
-              f"rising data with SE, SI low (SDFHx1) or SETN, RESETN high (DFFASRHQNx1), "
-              f"kit netlists with extracted parasitics, resistors under {SHORT_BELOW_OHM:g} ohm merged.")
+        print(f"\nSettings: clock and input slew {settings.slew_ps:g} ps (10 to 90 percent), load on QN {settings.load_ff:g} fF, "
+              f"kit netlists with extracted parasitics, resistors under {SHORT_BELOW_OHM:g} ohm merged. "
+              "Data event: D rises with SE, SI low (SDFHx1) or SETN, RESETN high (DFFASRHQNx1). "
+              "Reset release event (DFFASRHQNx1): D and SETN high, RESETN low from the start and rising. "
+              "boundary_ps is the lead of that edge over the clock where capture flips, "
+              "to be compared with the Liberty setup and hold or recovery and removal.")
         print(f"Fit: t_cq = t_0 - tau ln(dt), Theil-Sen, on resolved points with {settings.fit_floor:.0e} s <= dt <= {settings.fit_below:.0e} s, "
               "t_cq being the last half-supply crossing of QN on either side of the boundary. "
               "T_0 = 2 exp((t_0 - t_cq,nom)/tau), so that MTBF = exp(t_r/tau) / (T_0 f_clk f_data) "
               "with t_r counted beyond the nominal clock-to-output.")
-        header = ["cell", "corner", "vdd_V", "temp_C", "t_cq_spice_ps", "t_cq_liberty_ps", "liberty",
-                  "setup_boundary_ps", "bracket_s", "tau_ps", "T0_ps", "r2", "fit_points", "skipped", "dt_fit_s", "runs", "seconds"]
+        header = ["cell", "corner", "event", "vdd_V", "temp_C", "t_cq_spice_ps", "t_cq_liberty_ps", "liberty",
+                  "boundary_ps", "liberty_check", "liberty_lead_ps", "liberty_lag_ps", "bracket_s", "tau_ps", "T0_ps",
+                  "r2", "fit_points", "skipped", "dt_fit_s", "runs", "seconds"]
         rows = []
         for job in jobs:
-            spice_delay = job.nominal * 1e12
-            liberty_delay, liberty_file = liberty[(job.cell, job.corner)]
-            rows.append([job.cell, job.corner, f"{job.supply:.2f}", f"{job.temperature:g}", f"{spice_delay:.2f}",
-                         f"{liberty_delay:.2f}", liberty_file, f"{job.boundary * 1e12:.3f}", f"{job.bracket:.1e}", f"{job.tau * 1e12:.3f}",
+            liberty_file, liberty_delay, liberty_lead, liberty_lag = liberty[(job.cell, job.corner, job.event)]
+            checks = "/".join(check.split("_")[0] for check in EVENTS[job.event]["liberty"][1:])
+            rows.append([job.cell, job.corner, job.event, f"{job.supply:.2f}", f"{job.temperature:g}", f"{job.nominal * 1e12:.2f}",
+                         f"{liberty_delay:.2f}", liberty_file, f"{job.boundary * 1e12:.3f}", checks, f"{liberty_lead:.2f}",
+                         f"{liberty_lag:.2f}", f"{job.bracket:.1e}", f"{job.tau * 1e12:.3f}",
                          f"{job.window * 1e12:.4g}", f"{job.r2:.5f}", len(job.fit_points), job.skipped,
                          f"{job.fit_points[0][0]:.0e}..{job.fit_points[-1][0]:.0e}", job.runs, f"{job.seconds:.0f}"])
         print_table("Characterization", header, rows)
@@ -648,11 +731,12 @@ def main():
 
         print(f"\nData rates: {settings.data_factor:g} x the other clock for data synchronizers "
               f"({', '.join(f'{name} {period:g} ps' for name, period in periods.items())}), "
-              f"1/(2 x {settings.reset_length_ns:g} ns) for reset synchronizers. t_r is the sign-off slack.")
+              f"1/(2 x {settings.reset_length_ns:g} ns) for reset synchronizers, which take tau and T_0 "
+              "from the reset release event. t_r is the sign-off slack.")
         table = mtbf_rows(slack_rows, results, periods, settings)
-        header = ["synchronizer", "clock", "corner", "cell", "tau_ps", "T0_ps", "t_r_ps", "f_clk_MHz",
+        header = ["synchronizer", "clock", "corner", "cell", "event", "tau_ps", "T0_ps", "t_r_ps", "f_clk_MHz",
                   "f_data_MHz", "data_rate", "MTBF_years", "log10_MTBF_years"]
-        rows = [[entry["synchronizer"], entry["clock"], entry["corner"], entry["cell"], f"{entry['tau_ps']:.3f}",
+        rows = [[entry["synchronizer"], entry["clock"], entry["corner"], entry["cell"], entry["event"], f"{entry['tau_ps']:.3f}",
                  f"{entry['T0_ps']:.4g}", f"{entry['t_r_ps']:g}", f"{entry['f_clk_MHz']:.1f}",
                  f"{entry['f_data_MHz']:.1f}", entry["data_rate"], entry["MTBF_years"],
                  f"{entry['log10_MTBF_years']:.1f}"] for entry in table]
