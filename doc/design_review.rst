@@ -592,7 +592,7 @@ specification, the interface and the plan, and recomputed the budgets at
        synchronizer stages at the flavour that the layout gave them, and
        they stay next to each other.
      - ``make synchronizer-mtbf`` on run fr1 (run mt1): at SS the core
-       reset synchronizer reaches 1.7e6 years at one release every 80 ns,
+       reset synchronizer reaches 8.3e5 years at one release every 80 ns,
        the handshakes at least 7.3e9 years
    * - V7
      - The hold table's classes did not add up to the 11,093 cells.

@@ -251,8 +251,10 @@ extracted cell netlists and transistor models in ngspice, at SS
 (0.63 V, 100 C), TT and FF. The data edge is moved towards the capture
 boundary down to 10\ :sup:`-20` s, with 20 ps slews and 1 fF on the output,
 and τ is fitted to the clock-to-output over 10\ :sup:`-16` to
-10\ :sup:`-19` s. We use MTBF = e\ :sup:`t/τ` / (T\ :sub:`0` f\ :sub:`clk`
-f\ :sub:`data`), where t is the setup slack from the first stage to the
+10\ :sup:`-19` s. The reset synchronizers' flop is swept the way it meets
+the clock in the design, with D high and RESETN released near the edge.
+The handshakes' flops are swept on D. We use
+MTBF = e\ :sup:`t/τ` / (T\ :sub:`0` f\ :sub:`clk` f\ :sub:`data`), where t is the setup slack from the first stage to the
 second on the final layout at the same corner (the full resolution time
 beyond the nominal clock-to-output, less uncertainty and setup). The data
 rate is taken as half the source clock for the handshakes and flags, and
@@ -267,8 +269,16 @@ first stage              τ SS   τ TT   τ FF      T\ :sub:`0`   SPICE and
 =======================  =====  =====  ========  ============  =========
 SDFHx1, LVT              12.64  7.50   5.22      2.36          62.3, 58.6
 SDFHx1, SLVT             10.57  6.80   5.13      1.66          48.4, 45.8
-DFFASRHQNx1, LVT         15.83  9.86   6.85      5.30          68.4, 64.0
+DFFASRHQNx1, LVT,        16.01  9.84   6.85      6.60          68.4, 64.0
+RESETN release
+DFFASRHQNx1, LVT, D      15.83  9.86   6.85      5.30          68.4, 64.0
 =======================  =====  =====  ========  ============  =========
+
+The RESETN release boundary lies 24.8 ps after the clock edge at SS, inside
+the Liberty's recovery and removal window (-21.7 to +30.6 ps). Its τ
+agrees with the D sweep within 1.2 %, but its T\ :sub:`0` is 1.25 times
+larger at SS and up to 2.6 times at FF, so a D sweep would overstate the
+reset synchronizers' MTBF.
 
 At SS the ``clk`` synchronizers have 655 to 685 ps of resolution time in
 release 2.0 (run mt1, on run fr1's layout), against 756 to 862 ps in
@@ -279,7 +289,7 @@ synchronizer (``clk``)          MTBF at SS,      MTBF at SS,
                                 release 2.0      release 1.3
                                 (years)          (years)
 ==============================  ===============  ===============
-``u_core_reset``                1.7e6            2.2e11
+``u_core_reset``                8.3e5            9.3e10
 ``u_regs.u_clear_req_sync``     7.5e10           2.6e13
 ``u_regs.u_table_req_sync``     5.1e10           3.4e16
 ``u_regs.u_weight_req_sync``    7.3e9            2.4e16
@@ -292,13 +302,10 @@ real reset rate (far below 12.5 MHz) its MTBF scales up in proportion.
 
 Limits of the estimate:
 
-- the reset synchronizers are characterized through D, whereas in the
-  design D is tied high and RESETN's release meets the clock; the same
-  master latch resolves both, so τ should agree, but T\ :sub:`0` may not;
 - the cell netlists carry the kit's extracted parasitics, but the output
   load is 1 fF rather than the wire and second stage, and there is no
   local variation or ageing;
-- only a rising data edge is swept.
+- only a rising data edge and a rising RESETN are swept.
 
 Testbench at 833 ps
 -------------------

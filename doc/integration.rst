@@ -506,7 +506,7 @@ project's at SS and within 2.4 ps in setup at FF.
 
 The two clocks stay asynchronous. The grade's ``clk`` synchronizers keep
 655 to 685 ps of resolution time at SS, and their MTBF estimate at SS is
-at least 1.7e6 years for the core reset synchronizer with a reset every
+at least 8.3e5 years for the core reset synchronizer with a reset every
 80 ns, and 7.3e9 years for the APB handshakes (Mirfak-HIF 1.2 GHz grade,
 section Synchronizers).
 

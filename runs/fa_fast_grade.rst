@@ -138,15 +138,18 @@ is SDFHx4 SLVT, whose Liberty tables start above the deck's 1 fF load.
 synchronizer at SS       cell  t (ps),       t (ps),       MTBF (years),
                                mt2           mt1           mt2 to mt1
 =======================  ====  ============  ============  ==============
-core reset               ASR   862           679           2.2e11, 1.7e6
+core reset               ASR   862           679           9.3e10, 8.3e5
 clear request            SDFH  756           685           2.6e13, 7.5e10
 table request            SDFH  847           680           3.4e16, 5.1e10
 weight request           SDFH  843           655           2.4e16, 7.3e9
 =======================  ====  ============  ============  ==============
 
-ASR is DFFASRHQNx1 LVT (τ 15.83 ps at SS) and SDFH is SDFHx1 LVT
-(τ 12.64 ps). Both runs gave the same τ for the same cell, to the last
-digit. The ``pclk`` synchronizers stay above 1e250 years. The reset
-synchronizers were swept through their data input, not the release of
-their reset, and no local variation was run. Run mt1's tables are in
+ASR is DFFASRHQNx1 LVT, swept by releasing RESETN with D high (τ 16.01 ps
+at SS, T\ :sub:`0` 6.60 ps), and SDFH is SDFHx1 LVT swept on D (τ
+12.64 ps, T\ :sub:`0` 2.36 ps). Both runs gave the same τ for the same
+cell, to the last digit. The first version of the script (commit 236e4ff)
+swept the reset synchronizers' flop on D as well, which gave τ 15.83 ps
+and T\ :sub:`0` 5.30 ps and 1.7e6 years for the core reset synchronizer.
+The ``pclk`` synchronizers stay above 1e250 years. No local variation was
+run. Run mt1's tables are in
 runs/mt1_synchronizer_mtbf.txt.

@@ -73,8 +73,8 @@ fr1   5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  1
 fp1   5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
 rel6  b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
 frel  574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
-mt1   236e4ff  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 1.7e6 years at SS [23]
-mt2   236e4ff  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 2.2e11 years [23]
+mt1   6329456  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
+mt2   6329456  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the

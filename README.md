@@ -137,10 +137,10 @@ Closed in release 2.0:
   bound at 10 ps.
 - The synchronizers' MTBF, from their flops' resolution time constant
   measured with the kit's transistor models (`make synchronizer-mtbf`, run
-  mt1): at SS at least 1.7e6 years for the core reset synchronizer at one
+  mt1): at SS at least 8.3e5 years for the core reset synchronizer at one
   release every 80 ns, and 7.3e9 years for the handshakes (release 1.3:
-  2.2e11 and 2.6e13). The reset synchronizers were characterized through
-  their data input, not the release of their reset.
+  9.3e10 and 2.6e13). These rest on the kit's cell netlists without local
+  variation.
 
 Open in release 2.0, besides the earlier lists below:
 
