@@ -152,8 +152,9 @@ Open in release 2.0, besides the earlier lists below:
   reached. `reset` loses its queued write when a clock edge falls in the
   0.3 ns before power-up. The whole bench passes at the gate level at
   1.0 ns on the grade's netlists (stand-in). The release run of the sign-off
-  command (run frel) fails on those four checks alone, and its other 26
-  pass.
+  command (run frel) fails on bench, coverage, mutants and gatesim alone,
+  and its other 26 checks pass. The command's mutants and coverage are
+  therefore not measured on the grade at 833 ps.
 - Cell leakage at SS is 494 uW, above release 1.3's 343 uW: the grade's
   paths need more LVT and SLVT.
 
