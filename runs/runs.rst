@@ -75,6 +75,7 @@ rel6  b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  1
 frel  574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
 mt1   6329456  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
 mt2   6329456  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
+rel7  de5a202  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    rebuild with the MTBF step [24]
 ====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -219,4 +220,12 @@ the two locked bench runs, and the other 26 checks pass
 run fr1's layout, and run mt2 the same two steps on run pw4's (release
 1.3's) with ``clk`` at 1,000 ps. The figure is the lowest MTBF of a
 synchronizer at SS.
+
+[24] ``make signoff`` on a clean clone of commit de5a202, in 167 minutes:
+run rel6's steps, with the grade's synchronizer MTBF estimate added. The
+five 1.0 GHz levels give SIGNOFF PASS (30, 31, 30, 31 and 31 checks), and
+the grade SIGNOFF OPEN with 26 checks passing and bench, coverage, mutants
+and gatesim open as in run rel6. Every level's final DEF equals that of
+runs r5, e6, sp2, al3, pw4 and fr1 byte for byte, the MTBF table equals
+run mt1's, and every project check passes (runs/rel7_make_signoff.txt).
 

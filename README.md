@@ -21,6 +21,9 @@ with every final DEF equal byte for byte to that of its recorded run. The
 five 1.0 GHz levels gave SIGNOFF PASS, the grade SIGNOFF OPEN with 26 checks
 passing and its record at 26 of 26 figures, and every project check passed
 on each level.
+A later clean `make signoff` of commit de5a202 (run rel7, 167 minutes),
+which adds the synchronizer MTBF estimate, gave the same verdicts and the
+same final DEFs.
 Release 1.3 (the 1.0 GHz grade with raised thresholds) stands at commit
 fbdb7ab, where a clean `make signoff` (run rel5, 107 minutes) rebuilt
 releases 1.0 to 1.3 and the spare-cell level byte for byte and signed off
