@@ -810,7 +810,9 @@ module hif_tb;
   endfunction
 
   // CORE RESET
-  always @(negedge rst_n) begin
+  event core_reset_event;
+
+  always @(negedge rst_n or core_reset_event) begin
     if (checks_on) begin
       in_write = null;
       in_open = 1'b0;
@@ -1491,12 +1493,13 @@ module hif_tb;
     if (count >= MIN_CLASSES && count <= MAX_CLASSES) num_classes = count;
   endtask
 
+  // Both resets are asserted with no release first. A release window, however short, can hold
+  // a clk edge at which the driver takes the queued write that the reset then drops. The core
+  // reset is still low from the class count read, so the event stands in for its falling edge.
   task automatic power_up(input real length_ns);
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    #0.3;
     checks_on = 1'b1;
-    rst_n = 1'b0;
+    if (rst_n === 1'b1) rst_n = 1'b0;
+    else -> core_reset_event;
     presetn = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
