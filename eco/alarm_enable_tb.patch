@@ -16,7 +16,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    // TLP on the transmit port can be told from the others by its address.
 --- a/tb/hif_tb.sv
 +++ b/tb/hif_tb.sv
-@@ -1126,6 +1126,146 @@
+@@ -1128,6 +1128,146 @@
      end
    end
  
@@ -163,7 +163,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    // APB MASTER
    logic [7:0] weight_shadow[MAX_CLASSES];
    logic [31:0] sensor_limit_shadow = SENSOR_LIMIT_DEFAULT;
-@@ -1299,7 +1439,7 @@
+@@ -1301,7 +1441,7 @@
      logic [12:0] word = {addr[12:2], 2'b00};
      if (word >= REG_WEIGHT && word < REG_WEIGHT + 13'(4 * num_classes)) weight_shadow[int'((word - REG_WEIGHT) >> 2)] = data[7:0];
      if (word == REG_SENSOR_LIMIT) sensor_limit_shadow = data & 32'h00FF_03FF;
@@ -172,7 +172,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      if (word == REG_STATUS) begin
        if (data[0]) model_seq_error = 1'b0;
        if (data[1]) model_kind_error = 1'b0;
-@@ -1493,6 +1633,134 @@
+@@ -1495,6 +1635,134 @@
      apb_call(APB_EXPECT, addr, expected, mask);
    endtask
  
@@ -307,7 +307,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    task automatic expect_vector(input int vector);
      for (int word = 0; word < 4; word++) apb_call(APB_EXPECT_TABLE, REG_MSIX + 13'(16 * vector + 4 * word), '0, '0);
    endtask
-@@ -3049,22 +3317,23 @@
+@@ -3083,22 +3351,23 @@
    // M11: setting and clearing FMASK with nothing pending sends nothing, and sets no pending bit
    task automatic fmask_case_m11();
      int vectors[3] = '{26, 27, 100};
@@ -338,7 +338,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      expect_pba_clear();
      send(stimulus::interrupt_write(1, vectors[0]));
      drain(1000, "M11");
-@@ -3254,37 +3523,72 @@
+@@ -3288,37 +3557,72 @@
      expect_pending(vector, 1'b0);
    endtask
  
@@ -439,7 +439,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
  
      for (int offset = 0; offset < 64; offset += 4) begin
        bit write_error;
-@@ -4269,13 +4573,27 @@
+@@ -4303,13 +4607,27 @@
      drain(1500, what);
    endtask
  
@@ -468,7 +468,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      apb_expect(REG_ALARM, 32'h0, 32'h3);
      apb_expect(REG_STATUS, status_expected(), 32'h3);
      bench::check(sensor_alarm === 1'b0, {what, ": sensor_alarm high after presetn"});
-@@ -4348,6 +4666,7 @@
+@@ -4382,6 +4700,7 @@
      bit slverr;
      int access_cycles;
      int sweep_end;
@@ -476,7 +476,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      set_pools(32, 512);
      return_delay_min = 8;
      return_delay_max = 40;
-@@ -4356,6 +4675,7 @@
+@@ -4390,6 +4709,7 @@
      wait_cycles(2);
      bench::check(first_fc_transfer, "credits not taken in the first fc_ready cycle after power-up");
      bench::check(first_ready_transfer, "write not taken in the first pkt_ready cycle after power-up");
@@ -484,7 +484,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      check_registers_default("power-up");
      small_traffic("power-up");
  
-@@ -4605,6 +4925,175 @@
+@@ -4639,6 +4959,175 @@
      small_traffic("scan-mode reset");
    endtask
  
@@ -660,7 +660,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    // APB
    task automatic expect_unmapped(input logic [12:0] addr);
      apb_write(addr, 32'hFFFF_FFFF);
-@@ -4614,7 +5103,9 @@
+@@ -4648,7 +5137,9 @@
    task automatic test_apb();
      logic [31:0] data;
      bit slverr;
@@ -670,7 +670,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      check_registers_default("reset");
      apb_expect(REG_SENSOR, 32'h0028_012C, 32'h00FF_03FF);
      apb_expect(REG_ID + 13'd3, ID_VALUE, 32'hFFFF_FFFF);
-@@ -4748,17 +5239,34 @@
+@@ -4782,17 +5273,34 @@
      repeat (4) @(posedge pclk);
      bench::check(sensor_alarm === 1'b0, "sensor_alarm high after both alarms were cleared");
      apb_write(REG_SENSOR_CTRL, 32'h0);
@@ -707,7 +707,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      set_temp(10'd300);
      set_droop(8'd40);
      apb_reset(RESET_MIN_NS);
-@@ -4767,6 +5275,156 @@
+@@ -4801,6 +5309,156 @@
      check_registers_default("presetn");
    endtask
  
@@ -864,7 +864,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    function automatic void item_with_seq(input logic [15:0] seq);
      send_item item = stimulus::aligned_write(2, 1, 1'b0);
      item.own_seq = 1'b1;
-@@ -4789,7 +5447,7 @@
+@@ -4823,7 +5481,7 @@
          3: apb_expect(REG_SENSOR_LIMIT, sensor_limit_shadow, 32'hFFFF_FFFF);
          4: apb_read(REG_STATUS, data, slverr);
          5: apb_expect(REG_WEIGHT + 13'(4 * 3), 32'(weight_shadow[3]), 32'hFF);
@@ -873,7 +873,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
        endcase
        repeat (draw::range(0, 20)) @(posedge pclk);
      end
-@@ -5022,8 +5680,14 @@
+@@ -5057,8 +5715,14 @@
        "fmask": test_fmask();
        "fmask_sweep": test_fmask_sweep();
        "full": test_full();

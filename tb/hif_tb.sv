@@ -102,9 +102,11 @@ module hif_tb;
   end
 
   // The APB clock runs 0.04% slow, so its phase drifts across the core clock.
+  localparam real PCLK_PERIOD_NS = 10.004;
+
   initial begin
     #3.7;
-    forever #5.002 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   // RUN STATE
@@ -2686,6 +2688,26 @@ module hif_tb;
     apb_expect(REG_PBA + 13'(4 * (vector / 32)), 32'h0, 32'(1 << (vector % 32)));
   endtask
 
+  // CONDITION COUNTS
+  // A check guarded by a condition tests nothing until the condition arises, so the sweeps
+  // count it for each such check and report one that never arose as not run.
+  int condition_count[string];
+
+  function automatic void count_condition(input string check_name, input bit arose);
+    if (!condition_count.exists(check_name)) condition_count[check_name] = 0;
+    if (arose) condition_count[check_name]++;
+  endfunction
+
+  function automatic void report_conditions();
+    foreach (condition_count[check_name])
+      if (condition_count[check_name] > 0)
+        $display("sweep check %s: condition arose %0d times at %0.3f ns", check_name, condition_count[check_name],
+                 period_ns);
+      else
+        $display("sweep check %s: not run at %0.3f ns, its condition never arose", check_name, period_ns);
+    condition_count.delete();
+  endfunction
+
   // TABLE SWEEP
   // The address and data words of a vector are rewritten one after another while an interrupt
   // for it is released, and the release moves one core cycle at a time from before the first
@@ -2696,7 +2718,7 @@ module hif_tb;
   localparam int SWEEP_PENDING = 1;   // sent from its pending bit once class 0 gets credits
   localparam int SWEEP_BLOCKED = 2;   // sent from its pending bit after a completion that waited
   localparam int SWEEP_FIRST = -10;
-  localparam int SWEEP_LAST = 190;
+  localparam int SWEEP_MARGIN = 10;   // core cycles past the end of the third write
 
   realtime race_start[3];
   realtime race_end[3];
@@ -2799,10 +2821,13 @@ module hif_tb;
       for (int word = 0; word < 3; word++) fresh[word] = (race_shown[word] == race_new[word]);
       bench::check(fresh == 3'b000 || fresh == 3'b001 || fresh == 3'b011 || fresh == 3'b111,
                    $sformatf("%s: new words %b are not the first writes in order", what, fresh));
-      for (int word = 0; word < 3; word++)
+      for (int word = 0; word < 3; word++) begin
+        count_condition($sformatf("table sweep, interrupt %s: word %0d new once written before the grant was due",
+                                  sweep_name(mode), word), race_end[word] < due);
         bench::check(fresh[word] || race_end[word] >= due,
                      $sformatf("%s: word %0d is old, though its write completed %0.1f ns before the interrupt was due",
                                what, word, due - race_end[word]));
+      end
     end
     race_vector = -1;
     if (mode != SWEEP_QUEUE) leave_pending(vector);
@@ -2810,6 +2835,7 @@ module hif_tb;
 
   task automatic test_table_sweep();
     int vector = 11;
+    int sweep_last = SWEEP_FIRST;
     set_pools(32, 512);
     starve_class(class_of(2));
     starve_class(0);
@@ -2820,20 +2846,28 @@ module hif_tb;
       int seen[4] = '{0, 0, 0, 0};
       logic [2:0] fresh;
       if (mode == SWEEP_PENDING) leave_pending(vector);
-      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      for (int offset = SWEEP_FIRST; offset <= sweep_last; offset++) begin
         int count;
         sweep_trial(mode, offset, vector, fresh);
+        // The writes run on pclk, so their length in core cycles follows the clock ratio. The first
+        // trial times them, and the sweep ends SWEEP_MARGIN cycles after the third one completes.
+        if (sweep_last == SWEEP_FIRST) begin
+          sweep_last = int'($ceil((race_end[2] - race_start[0]) / period_ns)) + SWEEP_MARGIN;
+          $display("table sweep: the three writes take %0.1f ns, %0d core cycles at %0.3f ns", race_end[2] - race_start[0],
+                   sweep_last - SWEEP_MARGIN, period_ns);
+        end
         count = fresh[0] + fresh[1] + fresh[2];
         seen[count]++;
         outcomes = {outcomes, $sformatf("%0d", count)};
       end
-      $display("table sweep, interrupt %s, offsets %0d to %0d, new words: %s", sweep_name(mode), SWEEP_FIRST, SWEEP_LAST,
+      $display("table sweep, interrupt %s, offsets %0d to %0d, new words: %s", sweep_name(mode), SWEEP_FIRST, sweep_last,
                outcomes);
       $display("table sweep, interrupt %s: %0d offsets with the old entry, %0d and %0d with one and two new words, %0d with the new entry",
                sweep_name(mode), seen[0], seen[1], seen[2], seen[3]);
       bench::check(outcomes[0] == "0" && outcomes[outcomes.len() - 1] == "3" && seen[1] > 0 && seen[2] > 0,
                    $sformatf("table sweep, interrupt %s: the sweep did not cross every write", sweep_name(mode)));
     end
+    report_conditions();
   endtask
 
   // FULL
@@ -3661,7 +3695,8 @@ module hif_tb;
     endcase
     fork
       begin
-        #(watchdog_us * 1000.0);
+        // The sweeps take more core cycles as the core period shrinks, so the watchdog stretches
+        #(watchdog_us * 1000.0 * (period_ns < 1.0 ? 1.0 / period_ns : 1.0));
         bench::fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
         bench::finish();
       end
