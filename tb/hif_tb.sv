@@ -1282,6 +1282,9 @@ module hif_tb;
         forever begin
           @(posedge pclk);
           if (presetn !== 1'b1) begin
+            // presetn can fall on this very edge, and the abort then runs ahead of its handler, which
+            // would find the master idle. The cut write is marked here as well.
+            if (checks_on) mark_cut_write();
             apb_aborted = 1'b1;
             break;
           end
