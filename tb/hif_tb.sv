@@ -1374,6 +1374,11 @@ module hif_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Core cycles that span a number of pclk cycles, for waits on the APB side
+  function automatic int pclk_span(input real pclk_cycles);
+    return int'(pclk_cycles * PCLK_PERIOD_NS / period_ns);
+  endfunction
+
   function automatic bit scoreboard_empty();
     if (in_open || out_open || out_skip) return 1'b0;
     for (int c = 0; c < num_classes; c++) if (data_queue[c].size() != 0) return 1'b0;
@@ -3189,7 +3194,7 @@ module hif_tb;
     // each reset in each cycle of a table access
     apb_read(REG_MSIX + 13'd16 * 7 + 13'd8, data, slverr);
     access_cycles = apb_waits + 2;
-    sweep_end = (access_cycles + 3) * 10;
+    sweep_end = pclk_span(access_cycles + 3);
     $display("table access takes %0d APB cycles; sweeping resets over %0d core cycles", access_cycles, sweep_end);
     for (int offset = -60; offset <= sweep_end; offset += 3) begin
       sweep_access(1'b1, offset, 7);
@@ -3376,7 +3381,7 @@ module hif_tb;
     item_with_seq(16'd5000);
     send(stimulus::make_item(KIND_RESERVED, stimulus::region_address(REGION_DATA), 3, 3'd4, 1'b0));
     drain(1000, "status events");
-    wait_cycles(100);
+    wait_cycles(pclk_span(10));
     apb_expect(REG_STATUS, 32'h3, 32'h103);
     apb_write(REG_STATUS, 32'h1);
     apb_expect(REG_STATUS, 32'h2, 32'h103);
@@ -3384,7 +3389,7 @@ module hif_tb;
     apb_expect(REG_STATUS, 32'h0, 32'h103);
     send(stimulus::aligned_write(1, 1, 1'b0));
     drain(1000, "status quiet");
-    wait_cycles(100);
+    wait_cycles(pclk_span(10));
     apb_expect(REG_STATUS, 32'h0, 32'h103);
 
     // two clears back to back, the second while the first crosses to the core
@@ -3392,7 +3397,7 @@ module hif_tb;
       item_with_seq(16'd9000 + 16'(100 * order));
       send(stimulus::make_item(KIND_RESERVED, stimulus::region_address(REGION_DATA), 3, 3'd4, 1'b0));
       drain(1000, "status events");
-      wait_cycles(100);
+      wait_cycles(pclk_span(10));
       apb_expect(REG_STATUS, 32'h3, 32'h103);
       apb_write(REG_STATUS, (order == 0) ? 32'h1 : 32'h2);
       apb_write(REG_STATUS, (order == 0) ? 32'h2 : 32'h1);
@@ -3403,7 +3408,7 @@ module hif_tb;
     // status bits live in the core and survive an APB reset alone, from the first access after it
     item_with_seq(16'd20000);
     drain(1000, "status event before presetn");
-    wait_cycles(100);
+    wait_cycles(pclk_span(10));
     apb_expect(REG_STATUS, 32'h1, 32'h103);
     apb_reset(RESET_MIN_NS);
     apb_expect(REG_STATUS, 32'h1, 32'h103);
@@ -3556,7 +3561,7 @@ module hif_tb;
       stream_on = 1'b0;
       drain(20000, $sformatf("random phase %0d", phase));
     end
-    wait_cycles(100);
+    wait_cycles(pclk_span(10));
     apb_expect(REG_STATUS, status_expected(), 32'h3);
     for (int k = 0; k < 8; k++) begin
       logic [31:0] expected = '0;
@@ -3653,7 +3658,7 @@ module hif_tb;
       if (op == OP_IDLE) wait_cycles(int'(word[620:613]));
       if (op == OP_APB_WRITE) apb_write(word[524:512], word[31:0]);
       if (op == OP_APB_READ) begin
-        wait_cycles(100);
+        wait_cycles(pclk_span(10));
         apb_expect(word[524:512], word[31:0], word[63:32]);
       end
     end
