@@ -307,7 +307,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    task automatic expect_vector(input int vector);
      for (int word = 0; word < 4; word++) apb_call(APB_EXPECT_TABLE, REG_MSIX + 13'(16 * vector + 4 * word), '0, '0);
    endtask
-@@ -3091,22 +3359,23 @@
+@@ -3093,22 +3361,23 @@
    // M11: setting and clearing FMASK with nothing pending sends nothing, and sets no pending bit
    task automatic fmask_case_m11();
      int vectors[3] = '{26, 27, 100};
@@ -338,7 +338,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      expect_pba_clear();
      send(stimulus::interrupt_write(1, vectors[0]));
      drain(1000, "M11");
-@@ -3296,37 +3565,72 @@
+@@ -3298,37 +3567,72 @@
      expect_pending(vector, 1'b0);
    endtask
  
@@ -439,7 +439,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
  
      for (int offset = 0; offset < int'(64.0 / period_ns); offset += 4) begin
        bit write_error;
-@@ -4332,13 +4636,27 @@
+@@ -4334,13 +4638,27 @@
      drain(1500, what);
    endtask
  
@@ -468,7 +468,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      apb_expect(REG_ALARM, 32'h0, 32'h3);
      apb_expect(REG_STATUS, status_expected(), 32'h3);
      bench::check(sensor_alarm === 1'b0, {what, ": sensor_alarm high after presetn"});
-@@ -4411,6 +4729,7 @@
+@@ -4416,6 +4734,7 @@
      bit slverr;
      int access_cycles;
      int sweep_end;
@@ -476,7 +476,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      set_pools(32, 512);
      return_delay_min = 8;
      return_delay_max = 40;
-@@ -4419,6 +4738,7 @@
+@@ -4424,6 +4743,7 @@
      wait_cycles(2);
      bench::check(first_fc_transfer, "credits not taken in the first fc_ready cycle after power-up");
      bench::check(first_ready_transfer, "write not taken in the first pkt_ready cycle after power-up");
@@ -484,7 +484,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      check_registers_default("power-up");
      small_traffic("power-up");
  
-@@ -4668,6 +4988,175 @@
+@@ -4673,6 +4993,175 @@
      small_traffic("scan-mode reset");
    endtask
  
@@ -660,7 +660,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    // APB
    task automatic expect_unmapped(input logic [12:0] addr);
      apb_write(addr, 32'hFFFF_FFFF);
-@@ -4677,7 +5166,9 @@
+@@ -4682,7 +5171,9 @@
    task automatic test_apb();
      logic [31:0] data;
      bit slverr;
@@ -670,7 +670,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      check_registers_default("reset");
      apb_expect(REG_SENSOR, 32'h0028_012C, 32'h00FF_03FF);
      apb_expect(REG_ID + 13'd3, ID_VALUE, 32'hFFFF_FFFF);
-@@ -4811,17 +5302,34 @@
+@@ -4816,17 +5307,34 @@
      repeat (4) @(posedge pclk);
      bench::check(sensor_alarm === 1'b0, "sensor_alarm high after both alarms were cleared");
      apb_write(REG_SENSOR_CTRL, 32'h0);
@@ -707,7 +707,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
      set_temp(10'd300);
      set_droop(8'd40);
      apb_reset(RESET_MIN_NS);
-@@ -4830,6 +5338,156 @@
+@@ -4835,6 +5343,156 @@
      check_registers_default("presetn");
    endtask
  
@@ -864,7 +864,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
    function automatic void item_with_seq(input logic [15:0] seq);
      send_item item = stimulus::aligned_write(2, 1, 1'b0);
      item.own_seq = 1'b1;
-@@ -4852,7 +5510,7 @@
+@@ -4857,7 +5515,7 @@
          3: apb_expect(REG_SENSOR_LIMIT, sensor_limit_shadow, 32'hFFFF_FFFF);
          4: apb_read(REG_STATUS, data, slverr);
          5: apb_expect(REG_WEIGHT + 13'(4 * 3), 32'(weight_shadow[3]), 32'hFF);
@@ -873,7 +873,7 @@ the sources under build/alarm/src; tb/ itself stays as released in 1.0.
        endcase
        repeat (draw::range(0, 20)) @(posedge pclk);
      end
-@@ -5086,8 +5744,14 @@
+@@ -5091,8 +5749,14 @@
        "fmask": test_fmask();
        "fmask_sweep": test_fmask_sweep();
        "full": test_full();

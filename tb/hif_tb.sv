@@ -1506,10 +1506,12 @@ module hif_tb;
   // Both resets are asserted with no release first. A release window, however short, can hold
   // a clk edge at which the driver takes the queued write that the reset then drops. The core
   // reset is still low from the class count read, so the event stands in for its falling edge.
+  // presetn falls 0.3 ns later, clear of the pclk edge at which that read ended.
   task automatic power_up(input real length_ns);
     checks_on = 1'b1;
     if (rst_n === 1'b1) rst_n = 1'b0;
     else -> core_reset_event;
+    #0.3;
     presetn = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
@@ -3056,14 +3058,17 @@ module hif_tb;
     logic [12:0] addr = REG_MSIX + 13'(16 * vector + 8);
     fork
       begin
-        if (offset < 0) repeat (-offset) @(posedge clk);
+        if (offset < 0) repeat (1 - offset) @(posedge clk);
         if (write) apb_write(addr, draw::word());
         else apb_read(addr, data, slverr);
       end
       begin
+        // The reset falls 0.3 core periods after a clk edge, never on one, also when it leads the access
         if (offset >= 0) begin
           while (!apb_busy) @(posedge clk);
           repeat (offset) @(posedge clk);
+        end else begin
+          @(posedge clk);
         end
         #(0.3 * period_ns);
         if (core) rst_n = 1'b0;
