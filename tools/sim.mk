@@ -6,7 +6,7 @@ SCAN_CHAINS ?= 20
 # scan-shift takes the placed netlist of RUN unless NETLIST is given
 SCAN_NETLIST = $(if $(filter command% environment%,$(origin NETLIST)),$(NETLIST),$(RESULTS)/3_place.v)
 
-.PHONY: scan-shift reset-xcheck bench-sim
+.PHONY: scan-shift reset-xcheck bench-sim bench-periods bench-faults
 
 # SCAN SHIFT
 # CUT_CHAIN=N runs on a copy with chain N cut in its middle, which must fail.
@@ -27,3 +27,25 @@ reset-xcheck:
 # The same twelve runs as sign-off's Verilator build, in the four-state simulator.
 bench-sim:
 	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --work $(SIM_DIR)/bench --timeout $(SIM_TIMEOUT)
+
+# TESTBENCH AT SEVERAL CLOCK PERIODS
+# One build of BENCH_DESIGN's bench in the simulator's Verilator mode, then every run at each
+# period. The reset run takes each of BENCH_SEEDS as its bench seed and its random start state.
+BENCH_DESIGN  ?= design.json
+BENCH_PERIODS ?= 0.80 0.82 0.833 0.85 0.90 0.95 1.0
+BENCH_SEEDS   ?= 7 8 9
+
+bench-periods:
+	$(PYTHON) $(ROOT)/tools/bench_periods/run.py --design $(abspath $(BENCH_DESIGN)) \
+		--periods $(BENCH_PERIODS) --reset-seeds $(BENCH_SEEDS) --jobs $(THREADS) --timeout $(SIM_TIMEOUT) \
+		--work $(SIM_DIR)/bench_periods/$(subst /,_,$(basename $(BENCH_DESIGN)))
+
+# DESIGN FAULTS THE TESTBENCH MUST CATCH
+# Each patch in BENCH_FAULTS goes onto its own copy of release 1.2's sources, and its runs must fail
+# with the listed message while the same runs on an unpatched copy pass.
+BENCH_FAULTS ?= tests/faults/faults.json
+
+bench-faults: alarm-sources
+	$(PYTHON) $(ROOT)/tools/bench_faults/run.py --faults $(abspath $(BENCH_FAULTS)) \
+		--design $(ROOT)/eco/alarm_design.json --sources $(abspath $(ALARM_SRC)) \
+		--jobs $(THREADS) --timeout $(SIM_TIMEOUT) --work $(SIM_DIR)/bench_faults
