@@ -54,11 +54,25 @@ signoff:
 	$(MAKE) check-sensor-supply || status=1; \
 	$(MAKE) check-handoff-sdc || status=1; \
 	$(MAKE) check-test-top || status=1; \
+	$(MAKE) bench-all-periods || status=1; \
 	$(MAKE) signoff-fmask || status=1; \
 	$(MAKE) signoff-spares || status=1; \
 	$(MAKE) signoff-alarm || status=1; \
 	$(MAKE) signoff-power || status=1; \
 	$(MAKE) signoff-fast || status=1; \
+	exit $$status
+
+# TESTBENCH AT EVERY GRADE'S PERIOD
+# Releases 1.0, 1.1 and 1.2's benches at core periods from 0.80 to 1.0 ns, and the planted faults
+# that the bench must catch.
+.PHONY: bench-all-periods
+
+bench-all-periods: eco-sources alarm-sources
+	status=0; \
+	for design in design.json eco/design.json eco/alarm_design.json; do \
+		$(MAKE) bench-periods BENCH_DESIGN=$$design || status=1; \
+	done; \
+	$(MAKE) bench-faults || status=1; \
 	exit $$status
 
 # RELEASE 1.1
@@ -234,10 +248,9 @@ fast-recovery:
 	fi
 	$(MAKE) power-layout $(FAST_RECOVERY_VARS)
 
-# The grade's sign-off: the layout and its recovery, its hand-off views, the whole sign-off, the
-# gate-level runs of the bench at 1.0 ns on its netlists (two runs of the locked bench cannot
-# pass at 833 ps, see signoff/pending), and the project's checks on its layout, with its own
-# equivalence proof against the grade's RTL, its hold-cell report and its power breakdown.
+# The grade's sign-off: the layout and its recovery, its hand-off views, the whole sign-off, and
+# the project's checks on its layout, with its own equivalence proof against the grade's RTL, its
+# hold-cell report and its power breakdown.
 FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS)
 FAST_MAX_SLVT = 25
 
@@ -248,7 +261,6 @@ signoff-fast:
 	status=0; \
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS) || status=1; \
 	signoff run signoff/hif_fast.toml || status=1; \
-	signoff run signoff/stand_in/hif_fast_1ns.toml --only gatesim --out build/signoff/hif_fast_1ns || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(FAST_FINAL).v MAX_SLVT=$(FAST_MAX_SLVT) || status=1; \

@@ -43,6 +43,7 @@ step signoff-function-alarm signoff run signoff/hif_alarm_enable.toml --only loc
     --out build/signoff/hif_alarm_function
 
 step bench-simulator make bench-sim
+step bench-periods make bench-all-periods THREADS="${THREADS}"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"
