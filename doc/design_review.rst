@@ -531,29 +531,31 @@ specification, the interface and the plan, and recomputed the budgets at
        sweep. With the clock ratio moving from 10 to 12, a crossing fault
        that depends on the ratio would show in exactly this run.
      - serious, a design fault could be parked
-     - Traced cycle by cycle. The locked bench has two limits at this
-       period: its MSI-X sweep (offsets -10 to 190) ends before the last
-       word, and, with the sweep widened in a scratch copy, its FMASK
-       sweep fails on a check whose polarity is inverted (it demands a
-       release from the queue where the interface requires the pending
-       bit). At 1.0 ns that check never ran. The design sent the interrupt
-       from its pending bit, as required. No design change; both stay in
-       the pending list with the evidence.
-     - Scratch copies of the locked bench at 0.833 to 1.0 ns: with the
-       sweep to 260 every MSI-X case passes, and with the check's polarity
-       corrected the whole run passes at every period
+     - Traced cycle by cycle. The bench, as locked for release 1.3, had
+       two limits at this period: its MSI-X sweep (offsets -10 to 190)
+       ended before the last word, and its FMASK sweep checked a release
+       with the polarity inverted (it demanded a release from the queue
+       where the interface requires the pending bit), a case that never
+       arose at 1.0 ns. The design sent the interrupt from its pending bit,
+       as required. No design change. The bench was fixed at both causes
+       and at the power-up window of the reset run, and the benches of
+       releases 1.0 to 1.2 were run at 0.80 to 1.0 ns, which found two
+       more bench faults where a reset edge meets a clock edge.
+     - Run bp1 (``make bench-all-periods``): every run of releases 1.0,
+       1.1 and 1.2 passes at seven periods from 0.80 to 1.0 ns, and run bw1
+       at 0.01 ns steps with five reset seeds. Planted faults (run bf1)
+       fail the changed checks at 0.833 and 1.0 ns.
    * - V2
      - Listing the two runs also parks coverage, mutants and the gate-level
        runs of both tests, so the grade's new netlists would be handed off
        without a gate-level reset run.
      - serious, a test gap
-     - The grade's RTL is release 1.2's by construction (no patch of its
-       own, checked in CI), whose bench, coverage and mutants pass at
-       1.0 ns. The sign-off command's gate-level check runs the whole bench
-       at 1.0 ns on the grade's synthesized and final netlists
-       (``signoff/stand_in/hif_fast_1ns.toml``).
-     - CI step ``fast-rtl-is-release-1.2``; the stand-in gate-level run in
-       ``make signoff`` (24 of 24 items on run fr1's netlists)
+     - The two runs now pass at 833 ps, so nothing is parked. The sign-off
+       command's bench, coverage, mutants and gate-level check run on the
+       grade at its own period, and the gate-level stand-in at 1.0 ns is
+       retired.
+     - Run fr2, the grade's whole sign-off: bench, coverage, mutants and
+       gatesim (24 of 24 items) at 833 ps, and its release run frel2
    * - V3
      - The plan scaled only the core drop. The sensor-pin sum (``VDD_SNS``
        drop plus VSS rise) scales to 14.7 mV against 14 mV.

@@ -109,7 +109,7 @@ So the grade's RTL is release 1.2's, unchanged, and frozen from the start:
 placed timing at SS is within 5 % of 833 ps (it meets it), with scan flops,
 clock gates, derates and uncertainty in. No loop, pipeline or Murphi model
 changes, and release latency and throughput stay the same in cycles. The
-locked testbench measures them at 833 ps.
+testbench measures them at 833 ps.
 
 Constraints
 -----------
@@ -310,30 +310,30 @@ Limits of the estimate:
 Testbench at 833 ps
 -------------------
 
-The locked testbench runs at the grade's clock through the grade's design
-file. Two of its runs depend on the 1.0 ns period and fail at 833 ps on
-release 1.2's unchanged RTL:
+The testbench runs at the grade's clock through the grade's design file.
+As locked for release 1.3, two of its runs depended on the 1.0 ns period
+and failed at 833 ps on release 1.2's unchanged RTL. Both faults were in
+the bench, and were fixed at their cause:
 
-- ``table_sweep`` moves the unmask across a three-word MSI-X rewrite over
-  offsets of -10 to 190 core cycles. Each APB word takes 7 ``pclk`` cycles,
-  84 core cycles at 833 ps against 70 at 1.0 ns, so the last word lies beyond
-  the sweep. In a scratch copy with the sweep widened to 260 that part
-  passes in all three of its modes. The run then stops in its FMASK sweep,
-  at offset -15, on a check whose polarity is inverted: it asks for a
-  release from the queue where the interface requires the pending bit. At
-  1.0 ns the interrupt never fell due more than 12 cycles before the FMASK
-  write, so the check never ran. With its polarity corrected the scratch
-  copy passes at every period from 0.833 to 1.0 ns.
-- ``reset`` raises both resets for 0.3 ns before it asserts them at power-up.
-  At 833 ps a clock edge falls in that window, the bench's driver takes the
-  queued write, and the bench's own reset handler then drops it, so no write
-  waits at the first ``pkt_ready``. The run fails at 0.800, 0.833 and
-  0.900 ns and passes at 0.820, 0.850, 0.870, 0.950 and 1.0 ns on the same
-  RTL.
+- ``table_sweep`` moved the release across a three-word MSI-X rewrite over
+  offsets of -10 to 190 core cycles. The three writes take 200.1 ns on
+  ``pclk``, so at 833 ps the last word lay beyond the sweep. The sweep now
+  times the writes in its first trial and ends 10 cycles after the third
+  completes. Its FMASK sweep then stopped on a check whose polarity was
+  inverted: it asked for a release from the queue where the interface
+  requires the pending bit, and at 1.0 ns its case never arose. The check
+  now asks for the pending bit, and the sweep starts early enough (27
+  cycles before the write) for the case to arise at every period.
+- ``reset`` raised both resets for 0.3 ns before it asserted them at
+  power-up. A clock edge in that window let the bench's driver take the
+  queued write, which the bench's own reset handler then dropped. The
+  resets now fall at once.
 
-Both stay listed in ``signoff/pending`` with the checks that need every run
-to pass (coverage, mutants and the gate-level runs of the same two tests).
-The grade's RTL is release 1.2's, whose bench, coverage and mutants pass at
-1.0 ns, and the sign-off command's gate-level check runs the whole bench at
-1.0 ns on the grade's synthesized and final netlists
-(``signoff/stand_in/hif_fast_1ns.toml``).
+We then went through the whole bench for counts of core cycles that stand
+for time on ``pclk``, ran the benches of releases 1.0, 1.1 and 1.2 at 0.80
+to 1.0 ns (``make bench-all-periods``, part of ``make signoff`` and CI),
+and planted four faults that the changed checks must catch. The sweep
+found two more faults of the bench where a reset edge meets a clock edge,
+and both were fixed. The record is runs/bp_bench_periods.rst. The grade's
+whole sign-off, with the bench, coverage, mutants and the gate-level runs
+at 833 ps, is run fr2.

@@ -477,7 +477,7 @@ to its floorplan:
 - The spares are release 1.2's 585 cells in the same clusters and with the
   same names, at new places.
 - The software interface and the cycle behaviour at the ports are release
-  1.2's: release latency 8 cycles and one beat per cycle in the locked
+  1.2's: release latency 8 cycles and one beat per cycle in the
   testbench at 833 ps.
 
 Clock and ports

@@ -11,72 +11,78 @@ sign-off command's worst over both modes, and hold is at FF. DRC counts markers 
 stock blocks do not break. Figures that involve the
 SRAMs rest on their abstract models and are estimates.
 
-====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-run   commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
-====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-s1    -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
-s2    -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
-s3    -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
-s4    -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
-p1    -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
-p2    -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
-p3    331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
-p4    ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
-r1    0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
-r8    2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
-r2    d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
-r3    459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
-rel   e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
-r4    5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
-h1    4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
-h2    32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
-r5    9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
-r6    2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
-rel1  8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
-rel2  96ee13d  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
-e1    bc53b35  ECO sign-off   --        --   --         --        --   --      --        a cell and a net shared a name [10]
-e2    -- [11]  ECO sign-off   +26.7     0    -24.4      --        --   50,982  --        no pclk flop at a chain end [10]
-e3    8ab26db  ECO sign-off   +27.5     0    +6.4       --        --   50,982  11,572    chain splice, decode hold [10]
-e4    0d8b21d  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
-e5    -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
-e6    f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
-rel3  5115bbf  GDS, sign-off  +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
-sp1   -- [15]  ECO layout     --        --   --         --        --   50,982  --        spare flops only near a leaf [14]
-sp2   9fbbff3  ECO sign-off   +27.5     0    +6.45      --        0    50,982  11,636    spare cells: SIGNOFF PASS [14]
-sp3   -- [15]  ECO layout     --        --   --         --        --   50,982  --        spares keep incremental route [14]
-al1   -- [15]  ECO layout     --        --   --         --        --   50,874  --        changed nets routed whole [16]
-al2   -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
-al3   993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
-rel4  992d439  GDS, sign-off  +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
-pa1   f87180f  power report   --        --   --         --        --   50,874  11,636    release 1.2 breakdown [18]
-pw1   -- [15]  ECO timing     +24.7     0    +9.1       --        --   50,874  11,636    timer names; rounds put back [18]
-pw2   f87180f  ECO sign-off   +22.4     0    +9.32      --        0    50,874  11,636    PASS; views' clk over 1 ns [18]
-pa2   d56a113  power report   --        --   --         --        --   50,874  11,636    pw2: 334 uW at SS [18]
-pw3   -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
-pw4   8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
-pa3   8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
-pw5   b277656  release run    +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
-rel5  fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
-fs0   ca85f15  synthesis      0 [2]     0    --         --        --   50,873  8,498     grade: synthesis at 833 ps [20]
-fa1   ca85f15  GDS, sign-off  +14.7     0    +9.0       0 [3]     0    50,873  --        grade: 833 ps met; IR 3.016% [20]
-fa2   -- [21]  global route   --        --   --         11%       --   50,873  --        whole-run leaf order overflows [20]
-fa3   -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        leaf windows: 12,904 hold cells [20]
-fa4   -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        hold on routes: 13,937 [20]
-fa5   -- [21]  GDS, slack     +17.7     0    -0.8       0 [3]     90   50,873  --        wide M8 on old pitch [20]
-fa6   -- [21]  GDS, slack     +20.3     0    +8.2       0 [3]     90   50,873  --        delay cells: 7,946 hold [20]
-fa7   -- [21]  GDS            --        --   --         0 [3]     90   50,873  --        spares by the flow [20]
-fa8   -- [21]  GDS report     --        --   --         --        --   50,873  --        9 um pitch cuts sensor VSS [20]
-fa9   -- [21]  IR, slack      +18.0     0    -10.3      0 [3]     0    50,873  --        IR 2.48%; removal, sensor [20]
-fa10  -- [21]  GDS, slack     +20.0     0    +7.5       0 [3]     0    50,873  --        reset synchronizer delay [20]
-fa11  5fcbc97  GDS            --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
-fr1   5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
-fp1   5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
-rel6  b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
-frel  574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
-mt1   6329456  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
-mt2   6329456  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
-rel7  de5a202  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    rebuild with the MTBF step [24]
-====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+run    commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
+=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+s1     -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
+s2     -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
+s3     -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
+s4     -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
+p1     -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
+p2     -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
+p3     331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
+p4     ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
+r1     0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
+r8     2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
+r2     d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
+r3     459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
+rel    e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
+r4     5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
+h1     4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
+h2     32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
+r5     9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
+r6     2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
+rel1   8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
+rel2   96ee13d  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
+e1     bc53b35  ECO sign-off   --        --   --         --        --   --      --        a cell and a net shared a name [10]
+e2     -- [11]  ECO sign-off   +26.7     0    -24.4      --        --   50,982  --        no pclk flop at a chain end [10]
+e3     8ab26db  ECO sign-off   +27.5     0    +6.4       --        --   50,982  11,572    chain splice, decode hold [10]
+e4     0d8b21d  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
+e5     -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
+e6     f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
+rel3   5115bbf  GDS, sign-off  +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
+sp1    -- [15]  ECO layout     --        --   --         --        --   50,982  --        spare flops only near a leaf [14]
+sp2    9fbbff3  ECO sign-off   +27.5     0    +6.45      --        0    50,982  11,636    spare cells: SIGNOFF PASS [14]
+sp3    -- [15]  ECO layout     --        --   --         --        --   50,982  --        spares keep incremental route [14]
+al1    -- [15]  ECO layout     --        --   --         --        --   50,874  --        changed nets routed whole [16]
+al2    -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
+al3    993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
+rel4   992d439  GDS, sign-off  +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
+pa1    f87180f  power report   --        --   --         --        --   50,874  11,636    release 1.2 breakdown [18]
+pw1    -- [15]  ECO timing     +24.7     0    +9.1       --        --   50,874  11,636    timer names; rounds put back [18]
+pw2    f87180f  ECO sign-off   +22.4     0    +9.32      --        0    50,874  11,636    PASS; views' clk over 1 ns [18]
+pa2    d56a113  power report   --        --   --         --        --   50,874  11,636    pw2: 334 uW at SS [18]
+pw3    -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
+pw4    8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
+pa3    8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
+pw5    b277656  release run    +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
+rel5   fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
+fs0    ca85f15  synthesis      0 [2]     0    --         --        --   50,873  8,498     grade: synthesis at 833 ps [20]
+fa1    ca85f15  GDS, sign-off  +14.7     0    +9.0       0 [3]     0    50,873  --        grade: 833 ps met; IR 3.016% [20]
+fa2    -- [21]  global route   --        --   --         11%       --   50,873  --        whole-run leaf order overflows [20]
+fa3    -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        leaf windows: 12,904 hold cells [20]
+fa4    -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        hold on routes: 13,937 [20]
+fa5    -- [21]  GDS, slack     +17.7     0    -0.8       0 [3]     90   50,873  --        wide M8 on old pitch [20]
+fa6    -- [21]  GDS, slack     +20.3     0    +8.2       0 [3]     90   50,873  --        delay cells: 7,946 hold [20]
+fa7    -- [21]  GDS            --        --   --         0 [3]     90   50,873  --        spares by the flow [20]
+fa8    -- [21]  GDS report     --        --   --         --        --   50,873  --        9 um pitch cuts sensor VSS [20]
+fa9    -- [21]  IR, slack      +18.0     0    -10.3      0 [3]     0    50,873  --        IR 2.48%; removal, sensor [20]
+fa10   -- [21]  GDS, slack     +20.0     0    +7.5       0 [3]     0    50,873  --        reset synchronizer delay [20]
+fa11   5fcbc97  GDS            --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
+fr1    5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
+fp1    5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
+rel6   b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
+frel   574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
+mt1    6329456  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
+mt2    6329456  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
+rel7   de5a202  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    rebuild with the MTBF step [24]
+bp0    fd5ffd9  testbench      --        --   --         --        --   --      --        old bench: 9 and 13 misses [25]
+bp1    9cbb459  testbench      --        --   --         --        --   --      --        fixed bench: 0.80-1.0 ns pass [25]
+bw1    9cbb459  testbench      --        --   --         --        --   --      --        0.01 ns steps, 5 seeds pass [25]
+bf1    c3a71f9  testbench      --        --   --         --        --   --      --        4 planted faults caught [25]
+fr2    66fceeb  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: SIGNOFF PASS [26]
+frel2  66fceeb  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: SIGNOFF PASS [26]
+=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
 committed versions differ in fixes found by the bench, not in structure.
@@ -229,3 +235,20 @@ and gatesim open as in run rel6. Every level's final DEF equals that of
 runs r5, e6, sp2, al3, pw4 and fr1 byte for byte, the MTBF table equals
 run mt1's, and every project check passes (runs/rel7_make_signoff.txt).
 
+[25] Record bp_bench_periods.rst. ``make bench-periods`` on the benches of
+releases 1.0, 1.1 and 1.2 at 0.80, 0.82, 0.833, 0.85, 0.90, 0.95 and 1.0 ns,
+the reset run at seeds 7, 8 and 9. Run bp0 is the bench before the fix (9
+of 98 runs fail on release 1.0, 13 on release 1.2), run bp1 the fixed bench
+(98 of 98 on each release), and run bw1 the fixed bench at 0.80 to 1.0 ns
+in 0.01 ns steps with five reset seeds (352 of 352 on releases 1.0 and
+1.2). Run bf1 is ``make bench-faults``: each fault of ``tests/faults`` fails
+its runs with the expected message, and the same runs pass without it.
+
+[26] Record bp_bench_periods.rst. The whole sign-off of run fr1's layout
+with the fixed bench, with ``--record``: 29 checks pass, among them the
+bench, coverage (lines 99.7 %, branches 99.1 %), mutants (29 of 30 and 19
+of 20, survivors 21 and 98 as in the earlier releases) and the gate-level
+runs (24 of 24) at 833 ps, and the recorded figures equal run fr1's
+(runs/fr2_signoff_report.txt). Run frel2 is the release run of the same
+layout: 30 checks pass with nothing open, the record at 26 of 26 figures
+(runs/frel2_release_report.txt).

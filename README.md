@@ -11,19 +11,20 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 2.0 of the block, at commit b14ef2d: the 1.2 GHz grade of
-release 1.3's function, laid out anew on the same outline and pins with
-`clk` at 833 ps (see Release 2.0 below). Its sign-off passes every check but
-those that two runs of the locked testbench hold open at 833 ps, which stay
-listed (SIGNOFF OPEN). A clean `make signoff` of that commit (run rel6, 159
-minutes) rebuilt releases 1.0 to 1.3, the spare-cell level and the grade,
-with every final DEF equal byte for byte to that of its recorded run. The
-five 1.0 GHz levels gave SIGNOFF PASS, the grade SIGNOFF OPEN with 26 checks
-passing and its record at 26 of 26 figures, and every project check passed
-on each level.
-A later clean `make signoff` of commit de5a202 (run rel7, 167 minutes),
-which adds the synchronizer MTBF estimate, gave the same verdicts and the
-same final DEFs.
+This is release 2.0 of the block: the 1.2 GHz grade of release 1.3's
+function, laid out anew on the same outline and pins with `clk` at 833 ps
+(see Release 2.0 below). Its whole sign-off gives SIGNOFF PASS with 29
+checks (run fr2, recorded with `--record`), and the release run of the
+sign-off command passes with nothing open (run frel2). The testbench was
+fixed for core clocks other than 1.0 ns, at the cause of each fault, and
+the benches of releases 1.0 to 1.2 pass at every period from 0.80 to
+1.0 ns (runs/bp_bench_periods.rst). The verdicts of the earlier releases
+below now come from that bench: their bench, coverage, mutant and
+gate-level figures are unchanged, and a clean `make signoff` rebuilds all
+six levels (run rel8, runs/runs.rst).
+Release 2.0's layout is that of run fr1 at commit 5fcbc97, unchanged since
+commit b14ef2d, where two runs of the bench as then locked held the grade
+open (SIGNOFF OPEN).
 Release 1.3 (the 1.0 GHz grade with raised thresholds) stands at commit
 fbdb7ab, where a clean `make signoff` (run rel5, 107 minutes) rebuilt
 releases 1.0 to 1.3 and the spare-cell level byte for byte and signed off
@@ -106,10 +107,11 @@ in [doc/fast_grade.rst](doc/fast_grade.rst), and its review in
 
 | figure | release 1.3 (pw4, pa3) | release 2.0 (fr1, fp1) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF OPEN: 26 checks pass (run rel6); bench, coverage, mutants and gatesim open on two locked bench runs (below) |
+| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (run fr2); release run frel2 passes with nothing open |
 | `clk` at SS | 1,000 ps, setup +22.1 ps | 833 ps, setup +19.7 ps (shift +4,722 ps) |
 | hold at FF | +8.98 ps | +9.35 ps |
-| throughput, release latency (locked bench) | 1.000 beat per cycle, 8 cycles | 1.000 beat per cycle, 8 cycles, at 833 ps |
+| throughput, release latency (testbench) | 1.000 beat per cycle, 8 cycles | 1.000 beat per cycle, 8 cycles, at 833 ps |
+| coverage, mutants caught (all, control) | lines 99.7%, branches 99.1%; 29 of 30, 19 of 20 | lines 99.7%, branches 99.1%; 29 of 30, 19 of 20, at 833 ps |
 | outline, pins | 519.426 x 131.760 um | the same; the abstract equals release 1.3's byte for byte |
 | cells, of them hold cells | 72,267, 11,093 | 71,031, 8,427 |
 | cells LVT, RVT, SLVT | 10,582, 60,730, 955 (1.3%) | 15,471, 53,011, 2,549 (3.6%) |
@@ -127,6 +129,16 @@ chip top changes to take the grade is in the integration notes, section
 Release 2.0.
 
 Closed in release 2.0:
+
+- The grade's bench, coverage, mutants and gate-level runs at 833 ps (run
+  fr2): every run passes on the RTL and on the synthesized and final
+  netlists, coverage and mutants meet the command's bars, and mutants 21
+  and 98 survive as in the earlier releases. The testbench's three
+  period faults (the MSI-X sweep's range, the FMASK clear-path check, the
+  power-up window) and two more found at other periods (a cut table write,
+  a reset edge on a clock edge) were fixed in the bench, which passes on
+  releases 1.0 to 1.2 at 0.80 to 1.0 ns (runs bp1 and bw1). Four planted
+  faults fail the changed checks (run bf1, `tests/faults/`).
 
 - `clk` at 1.2 GHz at SS in both modes at every corner, with hold at FF
   above the 6 ps that a flat top takes, on the same outline and pins.
@@ -147,17 +159,16 @@ Closed in release 2.0:
 
 Open in release 2.0, besides the earlier lists below:
 
-- Two runs of the locked testbench fail at 833 ps on release 1.2's
-  unchanged RTL, and stay in `signoff/pending` with the checks that need
-  every run to pass. `table_sweep` sweeps offsets counted in core cycles
-  that no longer cover three APB writes, and, widened in a scratch copy,
-  stops on a check whose polarity is inverted and which 1.0 ns never
-  reached. `reset` loses its queued write when a clock edge falls in the
-  0.3 ns before power-up. The whole bench passes at the gate level at
-  1.0 ns on the grade's netlists (stand-in). The release run of the sign-off
-  command (run frel) fails on bench, coverage, mutants and gatesim alone,
-  and its other 26 checks pass. The command's mutants and coverage are
-  therefore not measured on the grade at 833 ps.
+- Six conditional checks of the testbench's sweeps never run at any
+  period: the word checks of the MSI-X sweep's mode with a completion
+  ahead (its due time is taken before the writes), the FMASK set-path
+  check of an interrupt that starts after the write completes (the sweep
+  keeps `tx_ready` high), and the set-path check of an early release in
+  the pending-bit mode, which by its terms applies to the queue only. The
+  sweeps report each as not run.
+- The bench's crossing window after a core reset (60 core cycles) covers
+  2 core cycles and 4 `pclk` cycles with 6.4 ns to spare at 0.80 ns, and
+  the G3 budgets keep 21 cycles of margin there. Both are kept in cycles.
 - Cell leakage at SS is 494 uW, above release 1.3's 343 uW: the grade's
   paths need more LVT and SLVT.
 
@@ -452,9 +463,7 @@ RTL and the power breakdowns of releases 1.2 and 1.3, which fail above
 grade's RTL at 833 ps, lays it out with `flow/fast_config.mk`, extracts
 sign-off's parasitics of that layout, raises thresholds on it, writes
 release 2.0's views to `build/fast/handoff/`, runs its sign-off
-(`signoff/hif_fast.toml`), the gate-level bench at 1.0 ns on its netlists
-(`signoff/stand_in/hif_fast_1ns.toml`, for the two bench runs that stay
-open at 833 ps), the same project checks with SLVT held to 25%, its
+(`signoff/hif_fast.toml`), the same project checks with SLVT held to 25%, its
 equivalence proof against the grade's RTL, the hold-cell report, the
 synchronizers' MTBF estimate (`make synchronizer-mtbf`, which needs ngspice
 and takes about 5 minutes) and its power breakdown. Other targets: `make synth`, `make place`,
@@ -462,7 +471,8 @@ and takes about 5 minutes) and its power breakdown. Other targets: `make synth`,
 `make clock-report`, `make check-sensor-supply`, `make handoff`,
 `make check-handoff-sdc`, `make check-test-top`, `make update-handoff`
 (copies rebuilt views into `handoff/`), `make overview`, `make bench`,
-`make bench-sim`, `make scan-shift`, `make reset-xcheck` and `make model`
+`make bench-sim`, `make bench-periods` (`BENCH_DESIGN=FILE`),
+`make bench-faults`, `make bench-all-periods`, `make scan-shift`, `make reset-xcheck` and `make model`
 (the Murphi models, release 1.1's too, outside CI), `make eco-sources`,
 `make eco-synth`, `make eco-layout`, `make eco-equivalence`,
 `make eco-picture`, `make update-eco-handoff`, `make spares-layout`,
@@ -504,6 +514,6 @@ and takes about 5 minutes) and its power breakdown. Other targets: `make synth`,
 - `eco/`: the patches of releases 1.1 and 1.2, their design descriptions
   for the sign-off command (and the 1.2 GHz grade's), and the make includes
   that apply them and draw the ECO pictures.
-- `signoff/`: the sign-off command's configuration of each level, the open
-  items in `signoff/pending`, and `signoff/stand_in/`, the gate-level runs
-  of the grade at 1.0 ns.
+- `signoff/`: the sign-off command's configuration of each level.
+- `tests/faults/`: deliberate design and bench faults that the testbench
+  must catch, with the runs and messages that catch them.
