@@ -15,10 +15,11 @@ Cause
 
 - **MSI-X table sweep.** The release was swept from -10 to 190 core cycles
   around the three table writes. The writes take a fixed 200.1 ns on
-  ``pclk`` (two of 70.0 ns and one of 60.0 ns), so below 0.95 ns the sweep
-  ended before the third word landed, and at 0.833 ns no offset showed the
-  new entry. At 1.0 ns it ended before the third write completed, so the
-  per-word check never judged word 2.
+  ``pclk`` (two of 70.0 ns and one of 60.0 ns), so the offsets that showed
+  the new entry fell from 28 at 1.0 ns to 11 at 0.90 ns and none at
+  0.833 ns, where the sweep ended before the third word landed. Even at
+  1.0 ns it ended before the third write completed, so the per-word check
+  never judged word 2.
 - **FMASK clear-path check.** With FMASK being cleared and the interrupt
   released from the queue, a release that settled before the write must
   drop the interrupt to its pending bit. The check read
@@ -27,8 +28,9 @@ Cause
   exceeded the 12-cycle settle, so the check never ran. At 0.85 ns it ran
   and failed the design for doing what the interface asks.
 - **Power-up.** ``power_up`` raised both resets for 0.3 ns before asserting
-  them. A ``clk`` edge inside that window (0.800, 0.833 and 0.900 ns) let
-  the packet driver take the write queued before power-up, and the core
+  them. A ``clk`` edge inside that window (at 0.800, 0.833 and 0.900 ns on
+  release 1.2, at 0.833 and 0.95 ns on release 1.0) let the packet driver
+  take the write queued before power-up, and the core
   reset handler then dropped it, so no write waited at the first
   ``pkt_ready``. The design was not involved.
 

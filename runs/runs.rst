@@ -82,6 +82,7 @@ bw1    9cbb459  testbench      --        --   --         --        --   --      
 bf1    c3a71f9  testbench      --        --   --         --        --   --      --        4 planted faults caught [25]
 fr2    66fceeb  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: SIGNOFF PASS [26]
 frel2  66fceeb  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: SIGNOFF PASS [26]
+rel8   3d577a5  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [27]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -252,3 +253,15 @@ runs (24 of 24) at 833 ps, and the recorded figures equal run fr1's
 (runs/fr2_signoff_report.txt). Run frel2 is the release run of the same
 layout: 30 checks pass with nothing open, the record at 26 of 26 figures
 (runs/frel2_release_report.txt).
+
+[27] ``make signoff`` on a clean clone of commit 3d577a5, the release 2.0
+commit, in 173 minutes: run rel7's steps with the fixed testbench, without
+the grade's gate-level stand-in at 1.0 ns, and with ``make
+bench-all-periods`` (98 of 98 runs at seven periods on each of releases 1.0,
+1.1 and 1.2, and 7 of 7 planted-fault runs caught). All six levels give
+SIGNOFF PASS (30, 31, 30, 31, 31 and 30 checks, each record at 26 of 26
+figures). Every final DEF equals that of runs r5, e6, sp2, al3, pw4 and fr1
+byte for byte, the MTBF table equals run mt1's, and every project check
+passes (runs/rel8_make_signoff.txt). CI on a clean clone of the same commit
+in a bare environment gave 31 passed, 0 failed, in 29 minutes of steps
+while run rel8 ran beside it.

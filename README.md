@@ -11,7 +11,7 @@ between the packet core (north) and the controller (south).
 
 ![Layout overview of run r5: SRAMs by unit, the sensor with its keep-out, and the pins of each edge](runs/overview.png)
 
-This is release 2.0 of the block: the 1.2 GHz grade of release 1.3's
+This is release 2.0 of the block, at commit 3d577a5: the 1.2 GHz grade of release 1.3's
 function, laid out anew on the same outline and pins with `clk` at 833 ps
 (see Release 2.0 below). Its whole sign-off gives SIGNOFF PASS with 29
 checks (run fr2, recorded with `--record`), and the release run of the
@@ -19,9 +19,13 @@ sign-off command passes with nothing open (run frel2). The testbench was
 fixed for core clocks other than 1.0 ns, at the cause of each fault, and
 the benches of releases 1.0 to 1.2 pass at every period from 0.80 to
 1.0 ns (runs/bp_bench_periods.rst). The verdicts of the earlier releases
-below now come from that bench: their bench, coverage, mutant and
-gate-level figures are unchanged, and a clean `make signoff` rebuilds all
-six levels (run rel8, runs/runs.rst).
+below now come from that bench, and their recorded figures are
+unchanged. A clean `make signoff` of commit 3d577a5
+(run rel8, 173 minutes) rebuilt all six levels with every final DEF equal
+byte for byte to that of its recorded run. Each level gave SIGNOFF PASS
+(30, 31, 30, 31, 31 and 30 checks, each record at 26 of 26 figures), and
+every project check passed, the benches at every period and the planted
+faults among them.
 Release 2.0's layout is that of run fr1 at commit 5fcbc97, unchanged since
 commit b14ef2d, where two runs of the bench as then locked held the grade
 open (SIGNOFF OPEN).
@@ -105,7 +109,7 @@ in [doc/fast_grade.rst](doc/fast_grade.rst), and its review in
 - The last stage raises thresholds as release 1.3 did, timed with
   sign-off's parasitics of the base layout.
 
-| figure | release 1.3 (pw4, pa3) | release 2.0 (fr1, fp1) |
+| figure | release 1.3 (pw4, pa3, rel8) | release 2.0 (fr1, fp1, fr2) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (run fr2); release run frel2 passes with nothing open |
 | `clk` at SS | 1,000 ps, setup +22.1 ps | 833 ps, setup +19.7 ps (shift +4,722 ps) |
