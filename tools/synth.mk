@@ -100,3 +100,12 @@ FAST_EQCHECK_DIR ?= build/fast/eqcheck
 fast-equivalence:
 	python3 tools/eqcheck/run.py --netlist $(FAST_FINAL_NETLIST) --stages $(FAST_SYNTH_DIR)/stages --work $(FAST_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/fast/src/rtl/*.sv | sort)
+
+# RELEASE 3.0: synthesis of the eight-class derivative's RTL at 1.0 GHz, with release 1.2's settings
+HIF8_SYNTH_DIR ?= build/hif8/synth
+HIF8_SYNTH_NETLIST := $(HIF8_SYNTH_DIR)/hif_synth.v
+
+.PHONY: hif8-synth
+
+hif8-synth: hif8-sources
+	$(call patched-synth,$(HIF8_SYNTH_DIR),build/hif8/src/rtl,constraints/hif.sdc,)
