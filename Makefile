@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/alarm.mk
 include eco/power.mk
 include eco/fast.mk
+include eco/hif8.mk
 
 # SIGN-OFF CHECKS
 bench:

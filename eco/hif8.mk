@@ -1,0 +1,21 @@
+# RELEASE 3.0 (hif8): THE EIGHT-CLASS DERIVATIVE
+# Release 1.3's function (release 1.2's RTL, with the function mask and the alarm enable) at
+# NUM_CLASSES = 8, laid out anew in an outline of its own. Its sources are release 1.2's (release
+# 1.1's and 1.2's patches on rtl/, tb/ and model/) with the derivative's patches applied after
+# them, the first of which sets the class count at the top, so that rtl/ and every earlier
+# release stay as released. hif8-sources brings build/hif8/src up to that copy by content.
+HIF8_BUILD   ?= $(BUILD)/hif8
+HIF8_SRC     := $(HIF8_BUILD)/src
+HIF8_RTL_PATCHES := eco/hif8_rtl.patch
+HIF8_PATCHES := $(ALARM_PATCHES) $(HIF8_RTL_PATCHES)
+
+.PHONY: hif8-sources
+
+hif8-sources:
+	rm -rf $(HIF8_BUILD)/src.new
+	mkdir -p $(HIF8_BUILD)/src.new
+	cp -r rtl tb model $(HIF8_BUILD)/src.new/
+	$(call apply-patches,$(HIF8_BUILD)/src.new,$(HIF8_PATCHES))
+	mkdir -p $(HIF8_SRC)
+	rsync -rc --delete $(HIF8_BUILD)/src.new/ $(HIF8_SRC)/
+	rm -rf $(HIF8_BUILD)/src.new
