@@ -109,3 +109,13 @@ HIF8_SYNTH_NETLIST := $(HIF8_SYNTH_DIR)/hif_synth.v
 
 hif8-synth: hif8-sources
 	$(call patched-synth,$(HIF8_SYNTH_DIR),build/hif8/src/rtl,constraints/hif.sdc,)
+
+# The derivative's final netlist against the derivative's RTL, with its own synthesis hints
+HIF8_FINAL_NETLIST ?= build/flow/hif8_power/results/asap7/hif/base/6_final.v
+HIF8_EQCHECK_DIR ?= build/hif8/eqcheck
+
+.PHONY: hif8-equivalence
+
+hif8-equivalence:
+	python3 tools/eqcheck/run.py --netlist $(HIF8_FINAL_NETLIST) --stages $(HIF8_SYNTH_DIR)/stages --work $(HIF8_EQCHECK_DIR) \
+		--threads $(THREADS) --sources $$(ls build/hif8/src/rtl/*.sv | sort)

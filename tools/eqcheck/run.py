@@ -115,7 +115,7 @@ def main():
     start = time.monotonic()
     result = subprocess.run(["eqcheck", "--config", "hif.job"], cwd=work)
     verdict = "equivalent" if result.returncode == 0 else "not proved"
-    print(f"eqcheck exit {result.returncode} after {time.monotonic() - start:.0f} s: {verdict}")
+    print(f"equivalence: {verdict} after {time.monotonic() - start:.0f} s (checker exit {result.returncode})")
     sys.exit(0 if result.returncode == 0 else 1)
 
 
