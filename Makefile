@@ -61,6 +61,7 @@ signoff:
 	$(MAKE) signoff-alarm || status=1; \
 	$(MAKE) signoff-power || status=1; \
 	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) signoff-hif8 || status=1; \
 	exit $$status
 
 # TESTBENCH AT EVERY GRADE'S PERIOD
@@ -286,3 +287,87 @@ synchronizer-mtbf:
 
 update-fast-handoff:
 	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.0
+
+# RELEASE 3.0 (hif8): the eight-class derivative
+# A new base layout of release 1.3's function at NUM_CLASSES = 8 and 1.0 GHz, in the outline that
+# the outline script drew from its frozen netlist, with the settings of flow/hif8_config.mk. Its
+# last stage raises thresholds as release 1.3 did, timed with sign-off's parasitics of the base
+# layout, which the sign-off command extracts from the base layout first.
+HIF8_RUN ?= hif8
+HIF8_OUTLINE = $(CURDIR)/flow/hif8_outline.mk
+HIF8_RUN_VARS = RUN=$(HIF8_RUN) NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v OUTLINE_MK=$(HIF8_OUTLINE) \
+	HANDOFF=$(CURDIR)/build/hif8/handoff SIGNOFF_LAYOUT=$(CURDIR)/build/$(HIF8_RUN)/layout \
+	FLOW_CONFIG=$(CURDIR)/flow/hif8_config.mk
+HIF8_BASE     = build/flow/hif8/results/asap7/hif/base
+HIF8_LAYOUT   = build/hif8/final
+HIF8_RECOVERY_VARS = POWER_WORK=$(CURDIR)/build/flow/hif8_power POWER_START_RESULTS=$(CURDIR)/$(HIF8_BASE) \
+	POWER_NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v POWER_ROUTE_SDC=$(CURDIR)/$(HIF8_BASE)/5_route.sdc \
+	POWER_SPEF_DIR=$(CURDIR)/build/signoff/hif8_base/parasitics POWER_LAYOUT=$(CURDIR)/$(HIF8_LAYOUT) \
+	POWER_LAYOUT_NAME=hif8_final OUTLINE_MK=$(HIF8_OUTLINE)
+HIF8_FINAL_RUN_VARS = RUN=hif8_power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v \
+	OUTLINE_MK=$(HIF8_OUTLINE) HANDOFF=$(CURDIR)/build/hif8/handoff FLOW_CONFIG=$(CURDIR)/flow/hif8_config.mk
+HIF8_FINAL    = build/flow/hif8_power/results/asap7/hif/base/6_final
+HIF8_REPORTS  = build/flow/hif8_power/reports/asap7/hif/base
+
+.PHONY: hif8 hif8-place hif8-layout hif8-recovery hif8-early
+
+hif8-place: hif8-synth
+	$(MAKE) place place-def $(HIF8_RUN_VARS)
+
+hif8-early: hif8-place
+	signoff run signoff/hif8.toml --early build/flow/$(HIF8_RUN)/results/asap7/hif/base/3_place.def
+
+hif8: hif8-synth
+	$(MAKE) hif8-layout
+	$(MAKE) hif8-recovery
+
+hif8-layout:
+	$(MAKE) final $(HIF8_RUN_VARS)
+
+# The base layout stands in the sign-off files while its parasitics are extracted, and the
+# recovered layout then takes its place.
+hif8-recovery:
+	mkdir -p $(HIF8_LAYOUT)
+	if [ ! -f build/signoff/hif8_base/parasitics/SS.spef ] || ! cmp -s $(HIF8_BASE)/6_final.def build/signoff/hif8_base/base.def; then \
+		cp $(HIF8_BASE)/6_final.def $(HIF8_LAYOUT)/hif8_final.def; \
+		cp $(HIF8_BASE)/6_final.gds $(HIF8_LAYOUT)/hif8_final.gds; \
+		signoff run signoff/hif8.toml --only parasitics --out build/signoff/hif8_base || exit 1; \
+		cp $(HIF8_BASE)/6_final.def build/signoff/hif8_base/base.def; \
+	fi
+	$(MAKE) power-layout $(HIF8_RECOVERY_VARS)
+
+# The derivative's sign-off: the layout and its recovery, its hand-off views, the whole sign-off,
+# and the project's checks on its layout, with its own equivalence proof against the derivative's
+# RTL, its hold-cell report, the synchronizers' MTBF and its power breakdown.
+HIF8_SIGNOFF_VARS = $(HIF8_FINAL_RUN_VARS)
+HIF8_MAX_SLVT = 25
+
+.PHONY: signoff-hif8 update-hif8-handoff hif8-mtbf
+
+signoff-hif8:
+	$(MAKE) hif8
+	status=0; \
+	$(MAKE) handoff $(HIF8_SIGNOFF_VARS) || status=1; \
+	signoff run signoff/hif8.toml || status=1; \
+	$(MAKE) scan-shift NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(HIF8_FINAL).v MAX_SLVT=$(HIF8_MAX_SLVT) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(HIF8_FINAL).def NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v OUTLINE_MK=$(HIF8_OUTLINE) || status=1; \
+	$(MAKE) clock-report $(HIF8_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-sensor-supply IR=build/signoff/hif8/ir || status=1; \
+	$(MAKE) check-handoff-sdc $(HIF8_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-test-top $(HIF8_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-port-register NETLIST=$(HIF8_FINAL).v || status=1; \
+	$(MAKE) hif8-equivalence HIF8_FINAL_NETLIST=$(HIF8_FINAL).v || status=1; \
+	$(MAKE) hold-report $(HIF8_SIGNOFF_VARS) || status=1; \
+	$(MAKE) hif8-mtbf || status=1; \
+	$(MAKE) power-breakdown LEVEL=hif8 || status=1; \
+	exit $$status
+
+hif8-mtbf:
+	$(MAKE) synchronizer-slack $(HIF8_SIGNOFF_VARS)
+	$(PYTHON) scripts/synchronizer_mtbf.py build/hif8/mtbf --slack $(HIF8_REPORTS)/synchronizer_slack.csv \
+		--clock-period clk=1000 --clock-period pclk=10000
+
+update-hif8-handoff:
+	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.0

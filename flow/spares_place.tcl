@@ -292,7 +292,12 @@ foreach net $tie_nets {
 }
 
 # COUNT
-# Release 1.2 holds 585 spare cells: 50 flops, 476 gates and tie-high cells, 59 tie-low cells.
+# Release 1.2 holds 585 spare cells: 50 flops, 476 gates and tie-high cells, 59 tie-low cells. A
+# layout in another outline names its own counts in HIF_SPARE_COUNTS.
+set expected {50 476 59}
+if {[info exists ::env(HIF_SPARE_COUNTS)]} {
+  set expected $::env(HIF_SPARE_COUNTS)
+}
 set kinds [dict create flop 0 gate 0 tielo 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -309,8 +314,8 @@ foreach inst [$block getInsts] {
 }
 set counted "[dict get $kinds flop] flops, [dict get $kinds gate] gates and tie-high cells,\
  [dict get $kinds tielo] tie-low cells"
-if {[dict get $kinds flop] != 50 || [dict get $kinds gate] != 476 || [dict get $kinds tielo] != 59} {
-  utl::error FLW 1060 "[llength $centres] spare clusters hold $counted, not release 1.2's 50, 476 and 59."
+if {[list [dict get $kinds flop] [dict get $kinds gate] [dict get $kinds tielo]] ne $expected} {
+  utl::error FLW 1060 "[llength $centres] spare clusters hold $counted, not the planned [join $expected {, }]."
 }
 puts $report "clusters [llength $centres]"
 puts $report "spares $counted"

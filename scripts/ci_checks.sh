@@ -43,7 +43,8 @@ step signoff-function-alarm signoff run signoff/hif_alarm_enable.toml --only loc
     --out build/signoff/hif_alarm_function
 
 step bench-simulator make bench-sim
-step bench-periods make bench-all-periods THREADS="${THREADS}"
+# The released benches at the two grades' periods; make signoff runs the whole set of periods
+step bench-periods make bench-all-periods BENCH_PERIODS="0.833 1.0" THREADS="${THREADS}"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth THREADS="${THREADS}"
@@ -70,6 +71,15 @@ step fast-rtl-is-release-1.2 diff -r build/alarm/src/rtl build/fast/src/rtl
 step synthesis-fast make fast-synth THREADS="${THREADS}"
 step signoff-lock-fast signoff run signoff/hif_fast.toml --only lock --out build/signoff/hif_fast_lock
 step signoff-early-fast signoff run signoff/hif_fast.toml --early build/fast/synth/hif_synth.v
+# RELEASE 3.0: the derivative's patch applies, its constraints hold on its placed design, and that
+# design keeps the floorplan and scan targets in the derivative's own outline
+step hif8-sources make hif8-sources
+step synthesis-hif8 make hif8-synth THREADS="${THREADS}"
+step placement-hif8 make hif8-place THREADS="${THREADS}"
+step signoff-lock-hif8 signoff run signoff/hif8.toml --only lock --out build/signoff/hif8_lock
+step signoff-early-hif8 signoff run signoff/hif8.toml --early build/flow/hif8/results/asap7/hif/base/3_place.def
+step floorplan-targets-hif8 make check-floorplan RUN=hif8 NETLIST="${PWD}/build/hif8/synth/hif_synth.v" \
+    OUTLINE_MK="${PWD}/flow/hif8_outline.mk"
 step floorplan-targets make check-floorplan
 step vt-mix make check-vt NETLIST=build/flow/main/results/asap7/hif/base/3_place.v
 step scan-shift make scan-shift
