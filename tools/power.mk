@@ -14,7 +14,7 @@ BREAKDOWN_RUN_hif_power             = pa3
 BREAKDOWN_FLOW_RUN_hif_fast         = fast_power
 BREAKDOWN_RUN_hif_fast              = fp1
 BREAKDOWN_FLOW_RUN_hif8             = hif8_power
-BREAKDOWN_RUN_hif8                  = h8p1
+BREAKDOWN_RUN_hif8                  = h8pw1
 
 BREAKDOWN_RUN      ?= $(or $(BREAKDOWN_RUN_$(LEVEL)),$(LEVEL))
 BREAKDOWN_DB       ?= $(ROOT)/build/flow/$(BREAKDOWN_FLOW_RUN_$(LEVEL))/results/asap7/hif/base/6_final.odb
