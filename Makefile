@@ -42,9 +42,15 @@ ci:
 # From a clean checkout: synthesis, the flow to GDS, the hand-off views in build/handoff, the
 # whole sign-off (which compares the committed views with them), and the project's own checks on
 # the final layout and the views. Every step runs, and the target fails if any of them failed.
+# The eight-class derivative depends on no other level, so it builds beside the others, with its
+# sign-off on fewer cores to keep the two runs within memory. Its output goes to its own log.
+HIF8_BESIDE_JOBS ?= 6
+
 signoff:
-	$(MAKE) synth final
+	mkdir -p $(BUILD)
+	$(MAKE) signoff-hif8 HIF8_SIGNOFF_JOBS=$(HIF8_BESIDE_JOBS) > $(BUILD)/signoff_hif8.log 2>&1 & derivative=$$!; \
 	status=0; \
+	$(MAKE) synth final || status=1; \
 	$(MAKE) handoff || status=1; \
 	signoff run signoff/hif.toml || status=1; \
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
@@ -61,7 +67,8 @@ signoff:
 	$(MAKE) signoff-alarm || status=1; \
 	$(MAKE) signoff-power || status=1; \
 	$(MAKE) signoff-fast || status=1; \
-	$(MAKE) signoff-hif8 || status=1; \
+	wait $$derivative || status=1; \
+	cat $(BUILD)/signoff_hif8.log; \
 	exit $$status
 
 # TESTBENCH AT EVERY GRADE'S PERIOD
@@ -342,13 +349,13 @@ hif8-recovery:
 HIF8_SIGNOFF_VARS = $(HIF8_FINAL_RUN_VARS)
 HIF8_MAX_SLVT = 25
 
-.PHONY: signoff-hif8 update-hif8-handoff hif8-mtbf
+.PHONY: signoff-hif8 hif8-handoff update-hif8-handoff hif8-mtbf
 
 signoff-hif8:
 	$(MAKE) hif8
 	status=0; \
 	$(MAKE) handoff $(HIF8_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif8.toml || status=1; \
+	signoff run signoff/hif8.toml $(if $(HIF8_SIGNOFF_JOBS),-j $(HIF8_SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(HIF8_FINAL).v MAX_SLVT=$(HIF8_MAX_SLVT) || status=1; \
@@ -364,10 +371,15 @@ signoff-hif8:
 	$(MAKE) power-breakdown LEVEL=hif8 || status=1; \
 	exit $$status
 
+# The flow gave the APB side's reset synchronizer an SDFHx3, whose Liberty tables start at 1.44 fF,
+# so every first stage is characterized at that load.
 hif8-mtbf:
 	$(MAKE) synchronizer-slack $(HIF8_SIGNOFF_VARS)
 	$(PYTHON) scripts/synchronizer_mtbf.py build/hif8/mtbf --slack $(HIF8_REPORTS)/synchronizer_slack.csv \
-		--clock-period clk=1000 --clock-period pclk=10000
+		--clock-period clk=1000 --clock-period pclk=10000 --load-ff 1.44
+
+hif8-handoff:
+	$(MAKE) handoff $(HIF8_SIGNOFF_VARS)
 
 update-hif8-handoff:
 	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.0
