@@ -23,6 +23,30 @@ hif,setup_slack_ns,0.027517
 hif,synth_cells,50938
 hif,timed_endpoints,74240
 hif,wire_length_um,972344
+hif8,bench_cycles,10675
+hif8,bench_held_class_input_beats_per_cycle,1
+hif8,bench_held_class_offered_beats_per_cycle,0.6255
+hif8,bench_held_class_one_beat_input_beats_per_cycle,0.6993
+hif8,bench_held_class_one_beat_offered_beats_per_cycle,0.6671
+hif8,bench_held_class_one_beat_output_beats_per_cycle,0.4651
+hif8,bench_held_class_output_beats_per_cycle,0.6125
+hif8,bench_release_latency_cycles,8
+hif8,bench_sustained_beats_per_cycle,1
+hif8,bench_workload_window_end_ns,10638
+hif8,bench_workload_window_start_ns,2638
+hif8,cell_area_um2,14008
+hif8,core_area_um2,71499.6
+hif8,die_area_um2,72946.8
+hif8,excepted_endpoints,320
+hif8,exceptions,8
+hif8,hold_slack_ns,0.008884
+hif8,max_delays_ns,1
+hif8,period_ns,1
+hif8,power_mw,164.671
+hif8,setup_slack_ns,0.015625
+hif8,synth_cells,62727
+hif8,timed_endpoints,88088
+hif8,wire_length_um,1.13702e+06
 hif_alarm_enable,bench_cycles,10559
 hif_alarm_enable,bench_held_class_input_beats_per_cycle,1
 hif_alarm_enable,bench_held_class_offered_beats_per_cycle,0.6249
