@@ -104,9 +104,11 @@ data credit counter (+4.9 ps).
 
 Placed timing at SS must be within 5 % of the period before routing. A
 loop that misses it gets the grade's fixes in their order (Mirfak-HIF
-1.2 GHz grade, section Fixes and their cost). An RTL stage comes last, and
-in the credit loop it goes through the Murphi pipeline model first, since
-it would break the two-cycle bound.
+1.2 GHz grade, section Fixes and their cost). The credit loop takes no
+added stage at all, because a grant would then reach the debit one cycle
+late and the loop would take three cycles. A miss there is closed inside
+the two cycles (a one-hot pointer, the search beside the debit register,
+or need bits computed a cycle ahead), or stands as a missed target.
 
 The release path keeps the specification's cycles (section Window and
 release): retire event in cycle 1, oldest tag and compare in cycle 2,

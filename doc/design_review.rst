@@ -609,3 +609,36 @@ specification, the interface and the plan, and recomputed the budgets at
      - The plan gives the standard-cell area (8,498 um²) and the start
        utilization of 46 %.
      - ``make check-floorplan`` on run fr1 (46.2 % at the start, 0 misses)
+
+The plan of the eight-class derivative (Mirfak-HIF eight-class derivative)
+had a review of its own before its layout was settled. The reviewer had the
+requirements, the specification and the plan, and worked through the
+credit loop with eight classes (one class and two classes at the credit
+edge), a class window at 248 and at 252 held, eight classes streaming one-
+and two-beat writes, a held class among seven streaming ones, a release
+behind the oldest writes of eight classes, the outline's rows and pins
+against the macros, and IR drop at the derivative's estimated 171 mW. Only
+the row below failed. The other cases held with the plan's figures: the
+release takes 8 cycles, the outline recomputes to 71,497.6 um² of core, and
+the VSS rise at the east end comes to about 2.7 to 2.8 % of the 3 % limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The plan's last fix for a credit loop that misses placed timing was
+       an RTL stage. With it, a grant in cycle t reaches stage B first in
+       cycle t+2, so the check, arbitration and debit loop takes three
+       cycles against the specification's two.
+     - minor
+     - The plan takes the stage off the list for the credit loop. A miss
+       there is closed inside the two cycles or stands as a missed target.
+     - No stage was needed: the derivative's sign-off (run h8f1) meets
+       setup at SS with the RTL as frozen, and the ``credits`` run checks
+       the loop at eight classes
