@@ -549,3 +549,89 @@ sensor     14 mV    12.60 mV                   11.37 mV (2.27 drop, 9.11 rise)
 =========  =======  =========================  ============================
 
 A chip top that takes the grade must supply 30 mW more from the same bumps.
+
+Release 3.0
+-----------
+
+Release 3.0 is the eight-class derivative (level ``hif8``, the Mirfak-HIF
+eight-class derivative page): release 1.3's function at eight traffic
+classes and 1.0 GHz, in an outline of its own. Its views are in
+``handoff/release_3.0/`` and are written from run h8f1's layout. A chip top
+that needs eight classes takes it instead of release 1.3 or 2.0.
+
+What differs from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 536.058 x 136.080 um (72,946.8 um²) instead of
+  519.426 x 131.760 um. The core keeps its 1.08 um margin, and the strip
+  stays between the same neighbours.
+- The 1,477 signal pins keep their edges, layers and order. The lane pins
+  are spread over lane spans that are shares of the core width, so each
+  long-edge pin moves east by 3.2 % of its distance from the core's west
+  edge (0 to 16.6 um). The north edge rises by 4.32 um, the east edge
+  moves 16.632 um east, and pins on the short edges rise by at most
+  4.32 um. The packet core and the controller move their pins with them,
+  so that each byte lane stays aligned.
+- The bump grid is the same from the die's corner: 19 VDD, 18 VSS and the
+  two ``VDD_SNS`` sites at (260, 60) and (260, 100) um. The sensor stays at
+  (248.02, 65.00) um.
+- ``fc_tc[2]`` is read, and a credit return counts for class ``fc_tc``.
+  The controller keeps a posted pool for each of the eight TCs. CONFIG
+  reads 8, and WEIGHT[4] to WEIGHT[7] hold weights.
+- The scan chains keep their ports and count (20 chains of 999 to 1,000
+  flops). A pattern set is generated from the new netlist.
+- The spares are 600 cells in 35 clusters (release 1.2's plan with one
+  cluster more), placed by the flow.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+The tree reaches 19,791 registers, so the port registers' clock latency is
+longer than release 1.3's (mean over all registers, from the hand-off
+latency report):
+
+==========  ==================  ==================
+clock       release 1.3, SS/FF  release 3.0, SS/FF
+==========  ==================  ==================
+``clk``     289.4 / 174.9 ps    325.8 / 204.4 ps
+``pclk``    285.4 / 165.3 ps    278.6 / 162.8 ps
+==========  ==================  ==================
+
+The models agree with the netlist at the test top within 3 ps at every port
+group. The hand-off constraints read back with the same warnings as the
+project's and the same slack at SS, but at FF they keep the reference
+register of SS, whose clock arrives 10.4 ps from the mean there. A top that
+times the block with the hand-off file at FF sees 10.4 ps more setup slack
+at the inputs and 10.4 ps more hold slack at the outputs than the project's
+constraints give (run h8f1, listed in signoff/pending). The
+synchronizers' MTBF estimate at SS is at least 3.4e11 years (core reset
+synchronizer, one release every 80 ns).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Figures of run h8pw1 at TT with sign-off's workload activity. The SRAM and
+sensor rows rest on their abstract views and the limits' flat power, and
+are estimates.
+
+=============================  ===========  ===========
+unit, TT, mW                   release 1.3  release 3.0
+=============================  ===========  ===========
+staging                        64.32        63.47
+retirement window              53.87        54.85
+arbiter                        0.83         1.28
+TLP builder                    15.64        15.92
+completion                     17.56        17.50
+APB registers                  0.07         0.10
+sensor                         1.00         1.00
+clock tree                     8.99         10.49
+spares                         0.06         0.06
+total                          162.34       164.67
+=============================  ===========  ===========
+
+Idle power is 135.4 mW (estimate). Cell leakage at SS is 491.0 uW in the
+workload's states and 460.5 uW with the timer's default activity (release
+1.3: 343.3 uW). The grid is release 2.0's, and the static drop, fed only at
+the bumps, is 2.24 % on VDD and 2.44 % on VSS against 3 %, and 9.96 mV at
+the sensor's pins against 14 mV (run h8f1). A chip top supplies about
+2.3 mW more than for release 1.3 from the same bumps.

@@ -83,6 +83,15 @@ bf1    c3a71f9  testbench      --        --   --         --        --   --      
 fr2    66fceeb  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: SIGNOFF PASS [26]
 frel2  66fceeb  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: SIGNOFF PASS [26]
 rel8   3d577a5  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [27]
+h8s1   7e3ab17  synthesis      +3.9 [2]  0    --         --        --   62,727  10,411    eight classes: freeze [28]
+h8p0   7e3ab17  placement      --        --   --         --        --   62,727  --        spare count of release 1.2 [28]
+h8p1   6107db8  placement      -45.7     --   --         --        --   62,727  10,411    outline, pins, early pass [28]
+h8b1   7e3ab17  testbench      --        --   --         --        --   --      --        98 of 98 at eight classes [29]
+h8m1   7e3ab17  model          --        --   --         --        --   --      --        45 tests at eight classes [29]
+h8l1   6107db8  GDS            --        --   --         0 [3]     0    62,727  --        base layout routes clean [28]
+h8x1   6107db8  sign-off part  +15.3     0    +9.5       0 [3]     --   62,727  --        base meets 1.0 GHz [28]
+h8f1   3cbfc0b  ECO sign-off   +15.6     0    +8.88      --        0    62,727  14,008    release 3.0: SIGNOFF PASS [28]
+h8pw1  3ae2d4f  power report   --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -265,3 +274,15 @@ byte for byte, the MTBF table equals run mt1's, and every project check
 passes (runs/rel8_make_signoff.txt). CI on a clean clone of the same commit
 in a bare environment gave 31 passed, 0 failed, in 29 minutes of steps
 while run rel8 ran beside it.
+
+[28] Record h8_derivative.rst. The eight-class derivative (level
+``hif8``): synthesis of the frozen RTL, the outline drawn from it, a new
+base layout on release 2.0's settings, its threshold recovery (run h8v1)
+and its whole sign-off with ``--record`` (runs/h8f1_signoff_report.txt).
+Run h8p1's slack has ideal clocks before the tree's repair. Every project
+check passes but the hand-off read-back at FF, which stands in
+signoff/pending.
+
+[29] Record h8_eight_classes.rst. The locked testbench of release 1.2 at
+eight classes passes 98 of 98 runs at seven periods from 0.80 to 1.0 ns,
+and the reference model's tests pass with eight classes.
