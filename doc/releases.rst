@@ -20,6 +20,8 @@ release  level             release commit  sign-off runs                   clean
 2.0      hif_fast          3d577a5         fr2 and release run frel2       rel8           ``handoff/release_2.0/``
                                            (66fceeb) on fr1's layout
                                            (5fcbc97)
+3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     --             ``handoff/release_3.0/``
+                                           h8r1 (41b9189)
 =======  ================  ==============  ==============================  =============  ========================
 
 The RTL was frozen at commit 36179d8, and one change followed with its
@@ -643,3 +645,51 @@ Besides the earlier lists:
   the G3 budgets keep 21 cycles of margin there. Both are kept in cycles.
 - Cell leakage at SS is 494 uW, above release 1.3's 343 uW: the grade's
   paths need more LVT and SLVT.
+
+Release 3.0
+-----------
+
+Release 3.0 is the eight-class derivative (level ``hif8``, plan in
+Mirfak-HIF eight-class derivative): release 1.3's function at
+``NUM_CLASSES`` = 8, where every traffic class is its own class with one
+window memory of 256 entries. ``make hif8-sources`` applies release 1.2's
+patches and ``eco/hif8_rtl.patch``, which sets the class count at the top,
+to a copy of the sources, so ``rtl/`` and the earlier releases stay as
+released. The RTL was frozen at commit 7e3ab17 (62,727 cells in synthesis,
+run h8s1), and ``flow/outline.py`` drew the outline from that netlist at
+46 % and 4:1: 536.058 x 136.080 um. No RTL change followed.
+
+The layout is a new base layout on release 2.0's settings at 1.0 GHz
+(``flow/hif8_config.mk``), with the spares placed by the flow (600 cells in
+35 clusters) and release 1.3's threshold raise as its last stage (run
+h8v1). ``make signoff-hif8`` builds it, writes its views and runs the
+sign-off and the project's checks. ``make signoff`` builds it beside the
+other levels.
+
+- Run h8f1 (``--record``): SIGNOFF PASS, 29 checks. Setup +15.6 ps at SS,
+  hold +8.88 ps at FF, sustained 1.000 beat per cycle, release latency 8
+  cycles, VDD drop 2.24 %, VSS rise 2.44 %, sensor supply 9.96 mV,
+  164.7 mW at TT (estimate).
+- Run h8r1 (``--release``): SIGNOFF PASS, 30 checks, the record at 26 of
+  26 figures.
+- The testbench and the reference model at eight classes: runs h8b1 and
+  h8m1.
+- The project's checks (run h8c1) pass but the hand-off read-back at FF,
+  which stands in signoff/pending.
+
+The run record is ``runs/h8_derivative.rst``, the review of the plan rows
+W1 of the design review, and the integration notes have a section on what
+a chip top changes to take the derivative.
+
+Open:
+
+- The hand-off constraints keep the reference register of SS, which lies
+  10.4 ps from the mean arrival at FF, so the read-back misses its FF
+  bounds by 0.4 ps (setup) and 6.4 ps (hold).
+- Cell leakage at SS is 461 uW with the timer's default activity, against
+  release 1.3's 343 uW.
+- A held class with one-beat writes fills its window after about 252
+  writes, and the input then runs at 0.70 beat per cycle.
+- The bench prints no count for the deficit refill, the balance rule or
+  writes per class, and six sweep checks never run.
+

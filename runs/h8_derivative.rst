@@ -42,7 +42,7 @@ h8v1     threshold recovery   On h8l1's database with h8x1's parasitics: 72,995 
 h8f1     sign-off, --record   SIGNOFF PASS, 29 checks.
 h8c1     project checks       Every one passes but the hand-off read-back (below).
 h8pw1    power breakdown      164.671 mW at TT, equal to sign-off's.
-h8r1     sign-off, --release  See the table row in the run table.
+h8r1     sign-off, --release  SIGNOFF PASS, 30 checks, the record at 26 of 26 figures.
 =======  ===================  ============================================================
 
 Sign-off of the derivative (run h8f1)

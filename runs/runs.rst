@@ -92,6 +92,7 @@ h8l1   6107db8  GDS            --        --   --         0 [3]     0    62,727  
 h8x1   6107db8  sign-off part  +15.3     0    +9.5       0 [3]     --   62,727  --        base meets 1.0 GHz [28]
 h8f1   3cbfc0b  ECO sign-off   +15.6     0    +8.88      --        0    62,727  14,008    release 3.0: SIGNOFF PASS [28]
 h8pw1  3ae2d4f  power report   --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
+h8r1   41b9189  release run    +15.6     0    +8.88      --        0    62,727  14,008    release bars: SIGNOFF PASS [28]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -279,6 +280,8 @@ while run rel8 ran beside it.
 ``hif8``): synthesis of the frozen RTL, the outline drawn from it, a new
 base layout on release 2.0's settings, its threshold recovery (run h8v1)
 and its whole sign-off with ``--record`` (runs/h8f1_signoff_report.txt).
+Run h8r1 is the release run of the same layout: 30 checks pass, the record
+at 26 of 26 figures (runs/h8r1_release_report.txt).
 Run h8p1's slack has ideal clocks before the tree's repair. Every project
 check passes but the hand-off read-back at FF, which stands in
 signoff/pending.
