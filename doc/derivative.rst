@@ -282,3 +282,24 @@ of ``handoff/release_3.0/``, changes the following.
 - **Layout views.** The constraints are release 1.3's. The timing models,
   clock latencies, port figures and the spares (one cluster more, 600
   cells) are new and will come from the final layout.
+
+Results against the plan
+------------------------
+
+The layout was built as planned, with no RTL change after the freeze
+(Mirfak-HIF runs, records of runs h8s1 to h8r1). The estimates of the plan
+against run h8f1's sign-off:
+
+=============================  ==================  ====================
+figure                         plan (estimate)     run h8f1
+=============================  ==================  ====================
+workload power at TT           about 171 mW        164.7 mW (estimate)
+VDD drop                       about 2.2 %         2.24 %
+VSS rise                       about 2.7 %         2.44 %
+sensor pins                    about 10.4 mV       9.96 mV
+release latency                8 cycles            8 cycles
+setup at SS                    --                  +15.6 ps
+hold at FF                     at least 6 ps       +8.88 ps
+=============================  ==================  ====================
+
+The SRAM figures rest on their abstract models and are estimates.
