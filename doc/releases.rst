@@ -20,7 +20,7 @@ release  level             release commit  sign-off runs                   clean
 2.0      hif_fast          3d577a5         fr2 and release run frel2       rel8           ``handoff/release_2.0/``
                                            (66fceeb) on fr1's layout
                                            (5fcbc97)
-3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     --             ``handoff/release_3.0/``
+3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     rel9           ``handoff/release_3.0/``
                                            h8r1 (41b9189)
 =======  ================  ==============  ==============================  =============  ========================
 
@@ -676,6 +676,10 @@ other levels.
   h8m1.
 - The project's checks (run h8c1) pass but the hand-off read-back at FF,
   which stands in signoff/pending.
+- Run rel9, a clean ``make signoff`` of commit 8e33b1f with the derivative
+  beside the other levels (162 minutes), gave SIGNOFF PASS at all seven
+  levels, every final DEF equal byte for byte to its recorded run's, and
+  the same single miss of the hand-off read-back.
 
 The run record is ``runs/h8_derivative.rst``, the review of the plan rows
 W1 of the design review, and the integration notes have a section on what

@@ -135,5 +135,5 @@ Open
   timer's default activity), against release 1.3's 343.3 uW. The
   derivative has 23 % more cells and 15.6 ps of setup margin where release
   1.3 had 22 ps, so fewer cells could be raised.
-- A clean ``make signoff`` of the release commit with all seven levels was
-  not run.
+- The clean ``make signoff`` of the release commit (run rel9) passes at all
+  seven levels, and its one failing step is the hand-off read-back above.

@@ -93,6 +93,7 @@ h8x1   6107db8  sign-off part  +15.3     0    +9.5       0 [3]     --   62,727  
 h8f1   3cbfc0b  ECO sign-off   +15.6     0    +8.88      --        0    62,727  14,008    release 3.0: SIGNOFF PASS [28]
 h8pw1  3ae2d4f  power report   --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
 h8r1   41b9189  release run    +15.6     0    +8.88      --        0    62,727  14,008    release bars: SIGNOFF PASS [28]
+rel9   8e33b1f  GDS, sign-off  +15.6     0    +8.88      0 [3]     0    62,727  14,008    seven levels, clean rebuild [30]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -289,3 +290,14 @@ signoff/pending.
 [29] Record h8_eight_classes.rst. The locked testbench of release 1.2 at
 eight classes passes 98 of 98 runs at seven periods from 0.80 to 1.0 ns,
 and the reference model's tests pass with eight classes.
+
+[30] ``make signoff`` on a clean clone of commit 8e33b1f, the release 3.0
+commit, in 162 minutes, with the derivative built beside the six released
+levels. All seven levels give SIGNOFF PASS (30, 31, 30, 31, 31, 30 and 30
+checks, each record at 26 of 26 figures). Every final DEF equals that of
+runs r5, e6, sp2, al3, pw4, fr1 and h8v1 byte for byte, and release 2.0's
+MTBF table equals run mt1's. Every project check passes but the
+derivative's hand-off read-back at FF, as in run h8c1, so the target ends
+with an error (runs/rel9_make_signoff.txt). The row's figures are the
+derivative's.
+

@@ -42,7 +42,7 @@ commit 8e33b1f. The history of every release is in
 | workload power, TT | | 162.3 mW, idle 132.9 mW | 192.6 mW, idle 159.0 mW | 164.7 mW, idle 135.4 mW |
 | cell leakage at SS | 1.3: at most 660 uW | 343 uW | 494 uW | 461 uW |
 | hand-off views | GDS, netlist, SPEF, LEF, Liberty, SDC, sensor views, pin orders | `handoff/release_1.3/` | `handoff/release_2.0/` | `handoff/release_3.0/` (read-back at FF open) |
-| source | | runs pw4, pa3 (commit 8563aa5), pw5 (b277656); release commit fbdb7ab, rebuilt in rel8 | runs fr1, fp1 (5fcbc97), fr2, frel2 (66fceeb); release commit 3d577a5, rebuilt in rel8 | runs h8f1 (3cbfc0b), h8c1, h8pw1 (3ae2d4f), h8r1 (41b9189); release commit 8e33b1f |
+| source | | runs pw4, pa3 (commit 8563aa5), pw5 (b277656); release commit fbdb7ab, rebuilt in rel8 and rel9 | runs fr1, fp1 (5fcbc97), fr2, frel2 (66fceeb); release commit 3d577a5, rebuilt in rel8 and rel9 | runs h8f1 (3cbfc0b), h8c1, h8pw1 (3ae2d4f), h8r1 (41b9189); release commit 8e33b1f, rebuilt in rel9 |
 
 Power, IR and sensor figures are estimates on the SRAMs' abstract models.
 Every run is in [runs/runs.rst](runs/runs.rst).
@@ -55,7 +55,8 @@ Closed:
   SIGNOFF PASS with the bench, coverage, mutants and gate-level runs at
   eight classes, and every project check but the one below.
 - Releases 1.0, 1.1, 1.2, 1.3 and 2.0 signed off with SIGNOFF PASS, and
-  rebuilt byte for byte from a clean checkout (run rel8).
+  rebuilt byte for byte from a clean checkout with release 3.0 (run rel9,
+  162 minutes, every level SIGNOFF PASS).
 - Release 2.0: 1.2 GHz at SS in both modes on release 1.3's outline and
   pins; its bench, coverage, mutants and gate-level runs at 833 ps.
 - The testbench passes at every core period from 0.80 to 1.0 ns on
