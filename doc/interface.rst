@@ -40,7 +40,8 @@ port            dir  width  meaning
 ``tx_ready``    in   1      controller takes the beat
 ``tx_sop``      out  1      first beat of a TLP
 ``tx_eop``      out  1      last beat of a TLP
-``tx_hdr``      out  128    TLP header, valid with ``tx_sop``, zero otherwise
+``tx_hdr``      out  128    TLP header on a beat with ``tx_sop``, zero on other
+                            beats
 ``tx_data``     out  512    beat, lane *i* in bits 8 *i* + 7 to 8 *i*
 ``tx_strb``     out  64     lanes that carry payload
 ``fc_valid``    in   1      credit return offered
@@ -51,6 +52,8 @@ port            dir  width  meaning
 ``clk``         in   1      core clock, 1.0 GHz
 ``rst_n``       in   1      core reset, active low, asynchronous
 ==============  ===  =====  =====================================================
+
+``tx_hdr`` and ``tx_sop`` are free while ``tx_valid`` is low.
 
 East edge, on ``pclk``:
 
@@ -107,8 +110,8 @@ kind   write        payload
 
 Each write's ``pkt_seq`` should be the previous write's plus one, modulo
 2^16, reserved writes included. The first write after a core reset sets the
-expectation. A gap or a step back sets STATUS.seq_error, and the write is
-processed normally. Ordering never uses ``pkt_seq``.
+expectation. Any other value, a repeat included, sets STATUS.seq_error, and
+the write is processed normally. Ordering never uses ``pkt_seq``.
 
 ``pkt_ready`` is low while:
 
@@ -248,6 +251,10 @@ interrupt's grant:
   credits: the pending bit is set, no TLP is sent, and the completions and
   interrupts behind it go on
 
+The mask counts from the interrupt's release, once it is due and every entry
+and pending vector ahead of it has been granted or dropped, until its grant.
+A mask set and cleared again before that release has no effect.
+
 A vector whose pending bit is set and whose mask is clear is sent, whatever
 order the bit and the mask changed in:
 
@@ -256,10 +263,11 @@ order the bit and the mask changed in:
   was masked give this one TLP.
 - The pending bit clears at that grant. If the vector is masked again before
   the grant, no TLP is sent and the bit stays set.
-- Such vectors are sent one at a time, lowest vector number first, each
-  ahead of the next release from the queue. Each waits for the credits of
-  class 0, and completions and interrupts of other classes wait behind it
-  meanwhile.
+- Such vectors are sent one at a time, each ahead of the next release from
+  the queue. Whenever the TC 0 slot is free it takes the lowest-numbered
+  vector that is pending and unmasked, and it keeps that vector until its
+  grant or until the vector is masked. Each waits for the credits of class 0,
+  and completions and interrupts of other classes wait behind it meanwhile.
 - An APB write that clears a mask never waits for this. It completes like
   any other table access.
 
@@ -313,12 +321,13 @@ addition to its own mask bit, under every rule of the section above:
   a vector's entry, its mask included, takes effect as before while FMASK is
   set.
 - A vector is sent from its pending bit only when its own mask and FMASK are
-  both clear, by the rules above: lowest vector first, one TLP for all the
-  interrupts dropped meanwhile, TC 0, the entry's address and data at its
-  grant, each waiting for the credits of class 0. Once the write that clears
-  FMASK has taken effect in the core, each vector that is pending and whose
-  own mask is clear is sent so. A vector still masked by its own bit waits
-  for the write that clears that bit.
+  both clear, by the rules above: in the order in which the TC 0 slot takes
+  the vectors, one TLP for all the interrupts dropped meanwhile, TC 0, the
+  entry's address and data at its grant, each waiting for the credits of
+  class 0. Once the write that clears FMASK has taken effect in the core,
+  each vector that is pending and whose own mask is clear is sent so. A
+  vector still masked by its own bit waits for the write that clears that
+  bit.
 - Completions are not affected: they leave under the release rule whatever
   FMASK holds, and a pending vector held by FMASK never holds them back.
 - A core reset clears FMASK. An APB reset alone does not, because it lives
@@ -357,7 +366,9 @@ for that vector falling due in the     it is released after the write has taken 
 same core cycle                        from the pending bit with TC 0.
 Two vectors unmasked with pending      Both writes complete without waiting. Both bits stay set
 bits set, class 0 without credits      until their grants, and once class 0 has credits each
-                                       vector sends one interrupt, the lower number first.
+                                       vector sends one interrupt, in the order in which the
+                                       TC 0 slot takes them: the one unmasked first, then the
+                                       other.
 APB table or PBA access, core in       The access ends with PSLVERR. A write may or may not
 reset                                  take effect. The table is initialised again after the
                                        reset in any case.
@@ -515,12 +526,12 @@ Register accesses end with ``apb_pready`` in their first access cycle,
 except just after an APB reset (see Resets). A register write takes effect
 at the ``pclk`` edge that ends the cycle in which ``apb_pready`` is high,
 called its access edge below. A register read returns the value that the
-register holds in the cycle before that one. Table, PBA and FMASK accesses
-go through the core and take a handshake each way; an FMASK access
-completes only once it has taken effect in the core. They complete within 64
-``pclk`` cycles once the core has finished initialising, and end with
-``apb_pslverr`` if the core is in reset. An access that ends with
-``apb_pslverr`` reads 0.
+register holds in the cycle before the one in which ``apb_pready`` is high.
+Table, PBA and FMASK accesses go through the core and take a handshake each
+way; an FMASK access completes only once it has taken effect in the core.
+They complete within 64 ``pclk`` cycles once the core has finished
+initialising, and end with ``apb_pslverr`` if the core is in reset. An
+access that ends with ``apb_pslverr`` reads 0.
 
 =================  ============  ======  ==============================================
 address            name          access  fields (default)
@@ -555,14 +566,19 @@ Notes on the fields:
   kept in the core, and the clear takes effect there a few cycles later. An
   event in or after the core cycle in which the clear arrives sets its bit
   again, and it shows once the clear's acknowledge has come back to the APB
-  side. A core reset clears both bits. An APB reset alone does not, because
-  they live in the core, and the first access after the APB reset reads
-  their core value. STATUS[8] follows the core's reset within 4 ``pclk``
-  cycles of its assertion and of the synchronizer's release.
+  side. A sequence or kind error is a core event when the engine takes the
+  write's first beat from its input skid, which can be any time after the
+  beat's transfer while the input waits for room. A core reset clears both
+  bits. An APB reset alone does not, because they live in the core, and the
+  first access after the APB reset reads their core value. STATUS[8] follows
+  the core's reset within 4 ``pclk`` cycles of its assertion and of the
+  synchronizer's release.
 - At every ``pclk`` edge that finds SENSOR_CTRL.enable set, the sensor
   registers its temperature and droop codes, and SENSOR shows them. At the
   next edge ALARM[0] is set if that temperature code is at or above its
-  threshold, and ALARM[1] if that droop code is at or above its threshold.
+  threshold as it stands after the edge that registered the code (a
+  SENSOR_LIMIT write whose access edge is that edge counts), and ALARM[1] if
+  that droop code is at or above its threshold, taken the same way.
   Such a setting is called an alarm event. A write to enable at access edge
   *A* therefore changes sampling from edge *A* + 1 and events from edge
   *A* + 2. After a write of 0, SENSOR keeps the code registered at *A* and

@@ -349,8 +349,8 @@ consequences matter to software:
 - An unmask in the same cycle as the drop that sets the pending bit still
   sends one interrupt.
 - Vectors unmasked while class 0 has no credits are all sent once credits
-  return, lowest number first. The APB writes that unmask them never wait
-  for the slot.
+  return, the one unmasked first and then the rest lowest number first. The
+  APB writes that unmask them never wait for the slot.
 
 The input stalls when a class window or the completion queue is nearly full,
 and when a new tag would lie too far ahead of the oldest unretired data
