@@ -3,18 +3,18 @@
 # estimate at TT, leakage at SS, TT and FF, and each cell's worst setup slack at SS, all in function
 # mode. The tables go to build/power_analysis/LEVEL and scripts/power_breakdown.py reads them into
 # breakdown.txt there. LEVEL picks the layout's run folder and the sign-off outputs, so release
-# 1.3 is made by make power-breakdown LEVEL=hif_power BREAKDOWN_RUN=NAME. BREAKDOWN_MAX_LEAKAGE_SS
+# 1.4 is made by make power-breakdown LEVEL=hif_power BREAKDOWN_RUN=NAME. BREAKDOWN_MAX_LEAKAGE_SS
 # bounds the cell leakage at SS with the timer's default activity, in uW.
-LEVEL ?= hif_alarm_enable
+LEVEL ?= hif_power
 
 BREAKDOWN_FLOW_RUN_hif_alarm_enable = alarm
-BREAKDOWN_FLOW_RUN_hif_power        = power
 BREAKDOWN_RUN_hif_alarm_enable      = pa1
-BREAKDOWN_RUN_hif_power             = pa3
+BREAKDOWN_FLOW_RUN_hif_power        = hif4_power
+BREAKDOWN_RUN_hif_power             = m4pw1
 BREAKDOWN_FLOW_RUN_hif_fast         = fast_power
-BREAKDOWN_RUN_hif_fast              = fp1
+BREAKDOWN_RUN_hif_fast              = mfpw1
 BREAKDOWN_FLOW_RUN_hif8             = hif8_power
-BREAKDOWN_RUN_hif8                  = h8pw1
+BREAKDOWN_RUN_hif8                  = m8pw1
 
 BREAKDOWN_RUN      ?= $(or $(BREAKDOWN_RUN_$(LEVEL)),$(LEVEL))
 BREAKDOWN_DB       ?= $(ROOT)/build/flow/$(BREAKDOWN_FLOW_RUN_$(LEVEL))/results/asap7/hif/base/6_final.odb

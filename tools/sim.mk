@@ -24,9 +24,10 @@ reset-xcheck:
 		$(if $(DROP_RESET),--drop-reset $(DROP_RESET))
 
 # TESTBENCH IN THE SIMULATOR
-# The same twelve runs as sign-off's Verilator build, in the four-state simulator.
+# The same twelve runs of BENCH_DESIGN's bench as sign-off's Verilator build, in the four-state
+# simulator.
 bench-sim:
-	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --work $(SIM_DIR)/bench --timeout $(SIM_TIMEOUT)
+	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --design $(abspath $(BENCH_DESIGN)) --work $(SIM_DIR)/bench --timeout $(SIM_TIMEOUT)
 
 # TESTBENCH AT SEVERAL CLOCK PERIODS
 # One build of BENCH_DESIGN's bench in the simulator's Verilator mode, then every run at each

@@ -119,3 +119,22 @@ HIF8_EQCHECK_DIR ?= build/hif8/eqcheck
 hif8-equivalence:
 	python3 tools/eqcheck/run.py --netlist $(HIF8_FINAL_NETLIST) --stages $(HIF8_SYNTH_DIR)/stages --work $(HIF8_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/hif8/src/rtl/*.sv | sort)
+
+# RELEASE 1.4: synthesis of the mended four-class RTL at 1.0 GHz, with release 1.2's settings
+HIF4_SYNTH_DIR ?= build/hif4/synth
+HIF4_SYNTH_NETLIST := $(HIF4_SYNTH_DIR)/hif_synth.v
+
+.PHONY: hif4-synth
+
+hif4-synth: hif4-sources
+	$(call patched-synth,$(HIF4_SYNTH_DIR),build/hif4/src/rtl,constraints/hif.sdc,)
+
+# The four-class base layout's final netlist against its RTL, with its own synthesis hints
+HIF4_FINAL_NETLIST ?= build/flow/hif4_power/results/asap7/hif/base/6_final.v
+HIF4_EQCHECK_DIR ?= build/hif4/eqcheck
+
+.PHONY: hif4-equivalence
+
+hif4-equivalence:
+	python3 tools/eqcheck/run.py --netlist $(HIF4_FINAL_NETLIST) --stages $(HIF4_SYNTH_DIR)/stages --work $(HIF4_EQCHECK_DIR) \
+		--threads $(THREADS) --sources $$(ls build/hif4/src/rtl/*.sv | sort)

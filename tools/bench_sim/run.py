@@ -16,11 +16,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
     os.makedirs(work, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
 
