@@ -244,22 +244,32 @@ Stage B
   second bit.
 
 Weighted round robin keeps a deficit per class in output beats, and a grant
-subtracts its TLP's beats. When no ready class has deficit left, a new round
-starts and its first grant goes in the same cycle: every class adds its
-weight (0 acts as 1), and a class that kept deficit without being ready
-starts again from its weight. The search starts at the class granted last.
-Three rules keep the shares fair and the output busy:
+subtracts its TLP's beats. A ready class with deficit left is granted first,
+searching from the class granted last. A new round starts in any cycle in
+which no ready class has deficit left, no class with deficit left is loading
+its next write or waiting only for issue room, and some class is ready or
+loading. Every class then adds its weight (0 acts as 1), and a class that
+kept deficit without being ready starts again from its weight. Weights below
+a TLP's beats add up over several rounds, in cycles without a grant. Four
+rules keep the shares fair and the output busy:
 
+- A ready class without deficit left may be granted against its next share,
+  but only while its deficit plus its weight is above 0, so no class runs
+  more than one round ahead. This grants the first TLP of a round in the
+  cycle in which the round starts, and keeps the output busy while a class
+  with deficit left loads its next write.
+- While a class with deficit left loads its next write, or waits only for
+  issue room, the round stays open.
 - A class with no write, neither open in the arbiter nor at its window head,
   forgets its balance, and its deficit returns to 0.
 - Debt stops at 128 beats. Without the limit a class that had run alone
   built up debt and was starved once the others returned (117 to 12 beats
   for weights of 12 and 4).
-- While a class with deficit left loads its next write, or waits only for
-  issue room, the round stays open. A ready class is still granted in that
-  cycle, against its next share, so the output does not wait for the load.
-  Without this rule a run of one-beat TLPs left the output idle now and then
-  (0.9998 beats per cycle at eight classes).
+
+While every class stays backlogged, each class's output beats after *R*
+rounds lie within its weight plus one write's beats of *R* times its weight.
+The later TLPs of a write are granted without a deficit check, so a class
+of long writes builds debt that later rounds pay off.
 
 In every cycle the counters subtract the debit register and add the return
 register. Stage A subtracts the debit register as well, so every grant sees

@@ -9,13 +9,7 @@ ALARM_PATCHES := $(ECO_PATCHES) eco/alarm_enable_rtl.patch eco/alarm_enable_mode
 .PHONY: alarm-sources
 
 alarm-sources:
-	rm -rf $(ALARM_BUILD)/src.new
-	mkdir -p $(ALARM_BUILD)/src.new
-	cp -r rtl tb model $(ALARM_BUILD)/src.new/
-	$(call apply-patches,$(ALARM_BUILD)/src.new,$(ALARM_PATCHES))
-	mkdir -p $(ALARM_SRC)
-	rsync -rc --delete $(ALARM_BUILD)/src.new/ $(ALARM_SRC)/
-	rm -rf $(ALARM_BUILD)/src.new
+	$(call patched-sources,$(ALARM_BUILD),$(ALARM_PATCHES))
 
 # PICTURES
 # The spare clusters over the floorplan, and the spares that release 1.2 uses with the wires that

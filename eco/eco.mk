@@ -18,16 +18,22 @@ if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then \
 	echo "a patch left rejects"; exit 1; fi
 endef
 
+# $(call patched-sources,BUILD,PATCHES): a fresh copy of rtl/, tb/ and model/ with PATCHES applied,
+# and BUILD/src brought up to it by content
+define patched-sources
+rm -rf $(1)/src.new
+mkdir -p $(1)/src.new
+cp -r rtl tb model $(1)/src.new/
+$(call apply-patches,$(1)/src.new,$(2))
+mkdir -p $(1)/src
+rsync -rc --delete $(1)/src.new/ $(1)/src/
+rm -rf $(1)/src.new
+endef
+
 .PHONY: eco-sources
 
 eco-sources:
-	rm -rf $(ECO_BUILD)/src.new
-	mkdir -p $(ECO_BUILD)/src.new
-	cp -r rtl tb model $(ECO_BUILD)/src.new/
-	$(call apply-patches,$(ECO_BUILD)/src.new,$(ECO_PATCHES))
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
+	$(call patched-sources,$(ECO_BUILD),$(ECO_PATCHES))
 
 # RELEASE 1.1 MESSAGES MODEL
 # The patched model is built once eco-sources has brought its copy up to date.

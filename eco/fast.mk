@@ -6,16 +6,10 @@
 # runs it at 833 ps.
 FAST_BUILD   ?= $(BUILD)/fast
 FAST_SRC     := $(FAST_BUILD)/src
-FAST_RTL_PATCHES :=
+FAST_RTL_PATCHES := $(MEND_PATCHES)
 FAST_PATCHES := $(ALARM_PATCHES) $(FAST_RTL_PATCHES)
 
 .PHONY: fast-sources
 
 fast-sources:
-	rm -rf $(FAST_BUILD)/src.new
-	mkdir -p $(FAST_BUILD)/src.new
-	cp -r rtl tb model $(FAST_BUILD)/src.new/
-	$(call apply-patches,$(FAST_BUILD)/src.new,$(FAST_PATCHES))
-	mkdir -p $(FAST_SRC)
-	rsync -rc --delete $(FAST_BUILD)/src.new/ $(FAST_SRC)/
-	rm -rf $(FAST_BUILD)/src.new
+	$(call patched-sources,$(FAST_BUILD),$(FAST_PATCHES))

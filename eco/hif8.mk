@@ -7,15 +7,9 @@
 HIF8_BUILD   ?= $(BUILD)/hif8
 HIF8_SRC     := $(HIF8_BUILD)/src
 HIF8_RTL_PATCHES := eco/hif8_rtl.patch
-HIF8_PATCHES := $(ALARM_PATCHES) $(HIF8_RTL_PATCHES)
+HIF8_PATCHES := $(ALARM_PATCHES) $(HIF8_RTL_PATCHES) $(MEND_PATCHES)
 
 .PHONY: hif8-sources
 
 hif8-sources:
-	rm -rf $(HIF8_BUILD)/src.new
-	mkdir -p $(HIF8_BUILD)/src.new
-	cp -r rtl tb model $(HIF8_BUILD)/src.new/
-	$(call apply-patches,$(HIF8_BUILD)/src.new,$(HIF8_PATCHES))
-	mkdir -p $(HIF8_SRC)
-	rsync -rc --delete $(HIF8_BUILD)/src.new/ $(HIF8_SRC)/
-	rm -rf $(HIF8_BUILD)/src.new
+	$(call patched-sources,$(HIF8_BUILD),$(HIF8_PATCHES))
