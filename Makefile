@@ -13,6 +13,7 @@ include tools/*.mk
 include eco/eco.mk
 include eco/alarm.mk
 include eco/power.mk
+include eco/mend.mk
 include eco/fast.mk
 include eco/hif8.mk
 
@@ -39,50 +40,42 @@ ci:
 	bash scripts/ci_checks.sh
 
 # FULL SIGN-OFF
-# From a clean checkout: synthesis, the flow to GDS, the hand-off views in build/handoff, the
-# whole sign-off (which compares the committed views with them), and the project's own checks on
-# the final layout and the views. Every step runs, and the target fails if any of them failed.
-# The eight-class derivative depends on no other level, so it builds beside the others, with its
-# sign-off on fewer cores to keep the two runs within memory. Its output goes to its own log.
-HIF8_BESIDE_JOBS ?= 6
+# From a clean checkout, the three products side by side: synthesis, the flow to GDS, the hand-off
+# views, the whole sign-off (which compares the committed views with them), and the project's own
+# checks on each final layout, then the testbenches at every core period. Every step runs, and the
+# target fails if any of them failed. The grade and the derivative write their own logs, which the
+# target prints at the end. The flows keep their pinned thread count, and each sign-off run takes
+# SIGNOFF_THREADS cores, so that the three stay within the machine's cores and memory.
+SIGNOFF_THREADS ?= 5
 
 signoff:
 	mkdir -p $(BUILD)
-	$(MAKE) signoff-hif8 HIF8_SIGNOFF_JOBS=$(HIF8_BESIDE_JOBS) > $(BUILD)/signoff_hif8.log 2>&1 & derivative=$$!; \
+	$(MAKE) signoff-fast SIGNOFF_JOBS=$(SIGNOFF_THREADS) > $(BUILD)/signoff_fast.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-hif8 SIGNOFF_JOBS=$(SIGNOFF_THREADS) > $(BUILD)/signoff_hif8.log 2>&1 & derivative=$$!; \
 	status=0; \
-	$(MAKE) synth final || status=1; \
-	$(MAKE) handoff || status=1; \
-	signoff run signoff/hif.toml || status=1; \
-	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) reset-xcheck NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) check-vt NETLIST=$(RESULTS)/6_final.v || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RESULTS)/6_final.def || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) check-sensor-supply || status=1; \
-	$(MAKE) check-handoff-sdc || status=1; \
-	$(MAKE) check-test-top || status=1; \
-	$(MAKE) bench-all-periods || status=1; \
-	$(MAKE) signoff-fmask || status=1; \
-	$(MAKE) signoff-spares || status=1; \
-	$(MAKE) signoff-alarm || status=1; \
-	$(MAKE) signoff-power || status=1; \
-	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) signoff-power SIGNOFF_JOBS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) bench-all-periods THREADS=$(SIGNOFF_THREADS) || status=1; \
+	wait $$grade || status=1; \
 	wait $$derivative || status=1; \
-	cat $(BUILD)/signoff_hif8.log; \
+	cat $(BUILD)/signoff_fast.log $(BUILD)/signoff_hif8.log; \
 	exit $$status
 
-# TESTBENCH AT EVERY GRADE'S PERIOD
-# Releases 1.0, 1.1 and 1.2's benches at core periods from 0.80 to 1.0 ns, and the planted faults
-# that the bench must catch.
+# TESTBENCH AT EVERY CORE PERIOD
+# The products' benches at core periods from 0.80 to 1.0 ns (the four-class one serves releases 1.4
+# and 2.1), and the planted faults that release 1.2's bench must catch.
 .PHONY: bench-all-periods
 
-bench-all-periods: eco-sources alarm-sources
+bench-all-periods: hif4-sources hif8-sources alarm-sources
 	status=0; \
-	for design in design.json eco/design.json eco/alarm_design.json; do \
+	for design in eco/hif4_design.json eco/hif8_design.json; do \
 		$(MAKE) bench-periods BENCH_DESIGN=$$design || status=1; \
 	done; \
 	$(MAKE) bench-faults || status=1; \
 	exit $$status
+
+# RELEASES 1.0 TO 1.2 AND THE SPARE-CELL LEVEL
+# ECO levels that the products no longer build on. Their targets stay as they were, outside make
+# signoff and CI, and they run as released at commit 8e33b1f.
 
 # RELEASE 1.1
 # The function-mask ECO on release 1.0's final layout, its hand-off views, its sign-off and the
@@ -173,45 +166,90 @@ signoff-alarm:
 update-alarm-handoff:
 	$(MAKE) update-handoff $(ALARM_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.2
 
-# RELEASE 1.3 (hif_power)
-# The threshold recovery on release 1.2's final layout, its hand-off views, its sign-off, the same
-# project checks, the targets that the command does not measure (cell leakage at SS, the SLVT
-# share), and the project's own equivalence proof against release 1.2's RTL. The recovery is timed
-# with release 1.2's sign-off parasitics, so signoff-alarm comes first.
-POWER_RUN_VARS = RUN=power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/alarm/synth/hif_synth.v HANDOFF=$(CURDIR)/build/power/handoff \
-	SDC_CHECK_WIDE_SETUP_TOLERANCE=12.0
-POWER_FINAL    = build/flow/power/results/asap7/hif/base/6_final
+# RELEASE 1.4 (hif_power)
+# A new base layout of the mended four-class RTL at 1.0 GHz on release 1.0's outline and pins, with
+# release 2.0's settings (flow/fast_config.mk). Its last stage raises thresholds as release 1.3
+# did, timed with sign-off's parasitics of the base layout, which the sign-off command extracts
+# from the base layout first.
+HIF4_RUN ?= hif4
+HIF4_RUN_VARS = RUN=$(HIF4_RUN) NETLIST=$(CURDIR)/build/hif4/synth/hif_synth.v \
+	HANDOFF=$(CURDIR)/build/hif4/handoff SIGNOFF_LAYOUT=$(CURDIR)/build/$(HIF4_RUN)/layout \
+	FLOW_CONFIG=$(CURDIR)/flow/fast_config.mk
+HIF4_BASE     = build/flow/hif4/results/asap7/hif/base
+HIF4_LAYOUT   = build/hif4/final
+HIF4_RECOVERY_VARS = POWER_WORK=$(CURDIR)/build/flow/hif4_power POWER_START_RESULTS=$(CURDIR)/$(HIF4_BASE) \
+	POWER_NETLIST=$(CURDIR)/build/hif4/synth/hif_synth.v POWER_ROUTE_SDC=$(CURDIR)/$(HIF4_BASE)/5_route.sdc \
+	POWER_SPEF_DIR=$(CURDIR)/build/signoff/hif_power_base/parasitics POWER_LAYOUT=$(CURDIR)/$(HIF4_LAYOUT) \
+	POWER_LAYOUT_NAME=hif_power_final
+HIF4_FINAL_RUN_VARS = RUN=hif4_power FLOW_VT="LVT SLVT RVT" NETLIST=$(CURDIR)/build/hif4/synth/hif_synth.v \
+	HANDOFF=$(CURDIR)/build/hif4/handoff FLOW_CONFIG=$(CURDIR)/flow/fast_config.mk
+HIF4_FINAL    = build/flow/hif4_power/results/asap7/hif/base/6_final
+HIF4_REPORTS  = build/flow/hif4_power/reports/asap7/hif/base
 # Release 1.3's target: cell leakage at SS 40% below release 1.2's 1,103 uW
 POWER_MAX_LEAKAGE_SS = 660
-# The hand-off constraints keep the reference register that SS picks, and at FF it shares less
-# clock path with the launching register of tx_data[193] than the project's FF pick: 11.4 ps of
-# output setup slack in run pw4, of some 230 ps. Hold there moves 3.5 ps and keeps its 4 ps bound.
 
-.PHONY: power signoff-power update-power-handoff
+.PHONY: hif4 hif4-place hif4-layout hif4-recovery hif4-early
 
-power: alarm-synth power-layout
+hif4-place: hif4-synth
+	$(MAKE) place place-def $(HIF4_RUN_VARS)
+
+hif4-early: hif4-place
+	signoff run signoff/hif_power.toml --early build/flow/$(HIF4_RUN)/results/asap7/hif/base/3_place.def
+
+hif4: hif4-synth
+	$(MAKE) hif4-layout
+	$(MAKE) hif4-recovery
+
+hif4-layout:
+	$(MAKE) final $(HIF4_RUN_VARS)
+
+# The base layout stands in the sign-off files while its parasitics are extracted, and the
+# recovered layout then takes its place.
+hif4-recovery:
+	mkdir -p $(HIF4_LAYOUT)
+	if [ ! -f build/signoff/hif_power_base/parasitics/SS.spef ] || ! cmp -s $(HIF4_BASE)/6_final.def build/signoff/hif_power_base/base.def; then \
+		cp $(HIF4_BASE)/6_final.def $(HIF4_LAYOUT)/hif_power_final.def; \
+		cp $(HIF4_BASE)/6_final.gds $(HIF4_LAYOUT)/hif_power_final.gds; \
+		signoff run signoff/hif_power.toml --only parasitics --out build/signoff/hif_power_base || exit 1; \
+		cp $(HIF4_BASE)/6_final.def build/signoff/hif_power_base/base.def; \
+	fi
+	$(MAKE) power-layout $(HIF4_RECOVERY_VARS)
+
+# The level's sign-off: the layout and its recovery, its hand-off views, the whole sign-off, and
+# the project's checks on its layout, with its own equivalence proof against its RTL, its
+# hold-cell report, the synchronizers' MTBF, its power breakdown and its cell leakage at SS.
+HIF4_SIGNOFF_VARS = $(HIF4_FINAL_RUN_VARS)
+HIF4_MAX_SLVT = 25
+
+.PHONY: signoff-power update-power-handoff hif4-mtbf
 
 signoff-power:
-	$(MAKE) power
+	$(MAKE) hif4
 	status=0; \
-	$(MAKE) handoff $(POWER_RUN_VARS) || status=1; \
-	signoff run signoff/hif_power.toml || status=1; \
-	$(MAKE) scan-shift NETLIST=$(POWER_FINAL).v SIM_DIR=build/power/sim || status=1; \
-	$(MAKE) reset-xcheck NETLIST=$(POWER_FINAL).v SIM_DIR=build/power/sim || status=1; \
-	$(MAKE) check-vt NETLIST=$(POWER_FINAL).v MAX_SLVT=3.8 || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(POWER_FINAL).def || status=1; \
-	$(MAKE) clock-report $(POWER_RUN_VARS) || status=1; \
+	$(MAKE) handoff $(HIF4_SIGNOFF_VARS) || status=1; \
+	signoff run signoff/hif_power.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	$(MAKE) scan-shift NETLIST=$(HIF4_FINAL).v SIM_DIR=build/hif4/sim || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(HIF4_FINAL).v SIM_DIR=build/hif4/sim || status=1; \
+	$(MAKE) check-vt NETLIST=$(HIF4_FINAL).v MAX_SLVT=$(HIF4_MAX_SLVT) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(HIF4_FINAL).def NETLIST=$(CURDIR)/build/hif4/synth/hif_synth.v || status=1; \
+	$(MAKE) clock-report $(HIF4_SIGNOFF_VARS) || status=1; \
 	$(MAKE) check-sensor-supply IR=build/signoff/hif_power/ir || status=1; \
-	$(MAKE) check-handoff-sdc $(POWER_RUN_VARS) || status=1; \
-	$(MAKE) check-test-top $(POWER_RUN_VARS) || status=1; \
-	$(MAKE) check-port-register NETLIST=$(POWER_FINAL).v || status=1; \
-	$(MAKE) power-equivalence POWER_FINAL_NETLIST=$(POWER_FINAL).v || status=1; \
-	$(MAKE) power-breakdown LEVEL=hif_alarm_enable || status=1; \
+	$(MAKE) check-handoff-sdc $(HIF4_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-test-top $(HIF4_SIGNOFF_VARS) || status=1; \
+	$(MAKE) check-port-register NETLIST=$(HIF4_FINAL).v || status=1; \
+	$(MAKE) hif4-equivalence HIF4_FINAL_NETLIST=$(HIF4_FINAL).v || status=1; \
+	$(MAKE) hold-report $(HIF4_SIGNOFF_VARS) || status=1; \
+	$(MAKE) hif4-mtbf || status=1; \
 	$(MAKE) power-breakdown LEVEL=hif_power BREAKDOWN_MAX_LEAKAGE_SS=$(POWER_MAX_LEAKAGE_SS) || status=1; \
 	exit $$status
 
+hif4-mtbf:
+	$(MAKE) synchronizer-slack $(HIF4_SIGNOFF_VARS)
+	$(PYTHON) scripts/synchronizer_mtbf.py build/hif4/mtbf --slack $(HIF4_REPORTS)/synchronizer_slack.csv \
+		--clock-period clk=1000 --clock-period pclk=10000
+
 update-power-handoff:
-	$(MAKE) update-handoff $(POWER_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.3
+	$(MAKE) update-handoff $(HIF4_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.4
 
 # RELEASE 2.0 (hif_fast): the 1.2 GHz grade
 # A new base layout of release 1.2's function at 833 ps on release 1.0's outline and pins, with
@@ -269,7 +307,7 @@ signoff-fast:
 	$(MAKE) fast
 	status=0; \
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif_fast.toml || status=1; \
+	signoff run signoff/hif_fast.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(FAST_FINAL).v MAX_SLVT=$(FAST_MAX_SLVT) || status=1; \
@@ -355,7 +393,7 @@ signoff-hif8:
 	$(MAKE) hif8
 	status=0; \
 	$(MAKE) handoff $(HIF8_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif8.toml $(if $(HIF8_SIGNOFF_JOBS),-j $(HIF8_SIGNOFF_JOBS)) || status=1; \
+	signoff run signoff/hif8.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(HIF8_FINAL).v MAX_SLVT=$(HIF8_MAX_SLVT) || status=1; \

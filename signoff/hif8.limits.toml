@@ -90,3 +90,8 @@ min = 1.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 46% starting utilization of the frozen netlist, die 536.058 x 136.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 72947

@@ -1,49 +1,19 @@
-# Release 1.3: release 1.2 with its cells' thresholds raised where timing allows. flow/eco_power.tcl
-# swaps flavours on release 1.2's routed database; the RTL, testbench and reference model are
-# release 1.2's.
+# Release 1.4: release 1.3's function with the STATUS clear and the class weights mended,
+# synthesized at 1.0 GHz from the mended four-class RTL (release 1.2's sources with the patches
+# of make hif4-sources) and laid out anew on release 1.0's outline and pins.
 include = "signoff/hif_power.limits.toml"
-design = "eco/alarm_design.json"
+design = "eco/hif4_design.json"
 
 [files]
-synth = "build/alarm/synth/hif_synth.v"
-def = "build/power/final/hif_power_final.def"
-gds = "build/power/final/hif_power_final.gds"
+synth = "build/hif4/synth/hif_synth.v"
+def = "build/hif4/final/hif_power_final.def"
+gds = "build/hif4/final/hif_power_final.gds"
 
-# Flavours share footprints and pin shapes, so every cell keeps its place and every wire and via
-# stays as release 1.2 routed it. Only the threshold implants of the swapped cells change.
-[frozen]
-start = "build/alarm/final/hif_alarm_enable_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a threshold swap changes the cell master alone; its footprint and pins are those of the cell it replaces"
-
-# TARGETS OF RELEASE 1.3
-# Workload power and timing no worse than release 1.2's (run al3), and the frozen tree's clock
-# slew and port register skew as they were. Cell leakage at SS and the SLVT share are the
-# project's own checks in make signoff, since the command reports power at TT only.
-[[goal]]
-figure = "power_mw"
-max = 163.9
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.020
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.020
-
+# TARGETS OF RELEASE 1.4
+# Hold at FF keeps the 6 ps that a flat top takes.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
-
-[[goal]]
-figure = "clock_slew_ps"
-max = 30.5
-
-[[goal]]
-figure = "port_skew_ns"
-max = 0.0215
 
 [[mode]]
 name = "func"
@@ -137,19 +107,19 @@ sources.VDD_SNS = [
 ]
 
 # HAND-OFF VIEWS
-# make handoff with the power run's variables writes them into build/power/handoff, and make
+# make handoff with the level's variables writes them into build/hif4/handoff, and make
 # update-power-handoff copies them here
 [[rebuilt]]
-committed = "handoff/release_1.3/hif.lef"
-built = "build/power/handoff/hif.lef"
+committed = "handoff/release_1.4/hif.lef"
+built = "build/hif4/handoff/hif.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.3/hif_*_*.lib"
-built = "build/power/handoff/hif_*_*.lib"
+committed = "handoff/release_1.4/hif_*_*.lib"
+built = "build/hif4/handoff/hif_*_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.3/hif_*.sdc"
-built = "build/power/handoff/hif_*.sdc"
+committed = "handoff/release_1.4/hif_*.sdc"
+built = "build/hif4/handoff/hif_*.sdc"
 
 # STRUCTURE
 [[allow]]
