@@ -36,11 +36,11 @@
 +            waiting[c] = data_ready[c] || setup[c];
              share[c] = signed'({3'd0, weight[c] == 8'd0 ? 8'd1 : weight[c]});
              refilled[c] = (positive[c] ? 11'sd0 : deficit[c]) + share[c];
-+            fresh[c] = refilled[c] > 11'sd0;
++            fresh[c] = refilled[c] > 11'sd0 && deficit[c] != -DEBT_LIMIT;
          end
  
          // priority: the open write, then the completion, then round robin
-@@ -249,34 +253,36 @@
+@@ -249,34 +253,37 @@
  
          // deficit round robin, searching from the class granted last
          hungry = {data_ready & positive, data_ready & positive};
@@ -72,7 +72,8 @@
 -        refill = round_try && !hungry_found && !(|holding) && ready_found;
 -        round_pick = round_try && (hungry_found || ready_found);
 +        // A class with deficit left goes first. Otherwise a ready class may borrow against its next share,
-+        // but only while that share leaves it deficit, so no class runs more than one round ahead. A new
++        // but only while that share leaves it deficit and its debt is short of the limit, so no class runs
++        // more than one round ahead. A new
 +        // round starts in any cycle in which no ready class has deficit left, none with deficit left is
 +        // loading its next write or waiting for issue room, and some class is ready or loading. Weights
 +        // below a TLP's beats then add up over cycles without a grant.
