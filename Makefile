@@ -47,6 +47,7 @@ ci:
 # target prints at the end. The flows keep their pinned thread count, and each sign-off run takes
 # SIGNOFF_THREADS cores, so that the three stay within the machine's cores and memory.
 SIGNOFF_THREADS ?= 5
+# SIGNOFF_FLAGS adds options to each product's sign-off run, such as --record
 
 signoff:
 	mkdir -p $(BUILD)
@@ -221,13 +222,13 @@ hif4-recovery:
 HIF4_SIGNOFF_VARS = $(HIF4_FINAL_RUN_VARS)
 HIF4_MAX_SLVT = 25
 
-.PHONY: signoff-power update-power-handoff hif4-mtbf
+.PHONY: signoff-power hif4-handoff update-power-handoff hif4-mtbf
 
 signoff-power:
 	$(MAKE) hif4
 	status=0; \
 	$(MAKE) handoff $(HIF4_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif_power.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	signoff run signoff/hif_power.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(HIF4_FINAL).v SIM_DIR=build/hif4/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(HIF4_FINAL).v SIM_DIR=build/hif4/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(HIF4_FINAL).v MAX_SLVT=$(HIF4_MAX_SLVT) || status=1; \
@@ -247,6 +248,9 @@ hif4-mtbf:
 	$(MAKE) synchronizer-slack $(HIF4_SIGNOFF_VARS)
 	$(PYTHON) scripts/synchronizer_mtbf.py build/hif4/mtbf --slack $(HIF4_REPORTS)/synchronizer_slack.csv \
 		--clock-period clk=1000 --clock-period pclk=10000
+
+hif4-handoff:
+	$(MAKE) handoff $(HIF4_SIGNOFF_VARS)
 
 update-power-handoff:
 	$(MAKE) update-handoff $(HIF4_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.4
@@ -301,13 +305,13 @@ fast-recovery:
 FAST_SIGNOFF_VARS = $(FAST_FINAL_RUN_VARS)
 FAST_MAX_SLVT = 25
 
-.PHONY: signoff-fast update-fast-handoff synchronizer-mtbf
+.PHONY: signoff-fast fast-handoff update-fast-handoff synchronizer-mtbf
 
 signoff-fast:
 	$(MAKE) fast
 	status=0; \
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif_fast.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	signoff run signoff/hif_fast.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(FAST_FINAL).v SIM_DIR=build/fast/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(FAST_FINAL).v MAX_SLVT=$(FAST_MAX_SLVT) || status=1; \
@@ -330,8 +334,11 @@ synchronizer-mtbf:
 	$(PYTHON) scripts/synchronizer_mtbf.py build/fast/mtbf --slack $(FAST_REPORTS)/synchronizer_slack.csv \
 		--clock-period clk=833 --clock-period pclk=10000
 
+fast-handoff:
+	$(MAKE) handoff $(FAST_SIGNOFF_VARS)
+
 update-fast-handoff:
-	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.0
+	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.1
 
 # RELEASE 3.0 (hif8): the eight-class derivative
 # A new base layout of release 1.3's function at NUM_CLASSES = 8 and 1.0 GHz, in the outline that
@@ -393,7 +400,7 @@ signoff-hif8:
 	$(MAKE) hif8
 	status=0; \
 	$(MAKE) handoff $(HIF8_SIGNOFF_VARS) || status=1; \
-	signoff run signoff/hif8.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	signoff run signoff/hif8.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(HIF8_FINAL).v MAX_SLVT=$(HIF8_MAX_SLVT) || status=1; \
@@ -420,4 +427,4 @@ hif8-handoff:
 	$(MAKE) handoff $(HIF8_SIGNOFF_VARS)
 
 update-hif8-handoff:
-	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.0
+	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.1
