@@ -166,8 +166,8 @@ clock-report: $(SYNTH_RESULTS)
 	cat $(REPORTS)/clock_trees.rpt
 
 # HAND-OFF VIEWS
-# GDS, netlist and parasitics of the final layout; its abstract; stand-alone constraints for each
-# mode; and a timing model for each mode and corner, each written in a session of its own.
+# GDS, netlist and parasitics of the final layout; its abstract; stand-alone constraints and a
+# timing model for each mode and corner, each written in a session of its own.
 # HANDOFF_DRIVER=1 writes the models with the inputs' driving cells left in, and HANDOFF_SOURCE
 # names an earlier database of the run to write them from (4_cts, say).
 HANDOFF         ?= $(ROOT)/build/handoff
@@ -184,11 +184,11 @@ handoff: $(SYNTH_RESULTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
 	for mode in $(HANDOFF_MODES); do \
-		$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_$$mode HIF_HANDOFF_MODE=$$mode \
-			CORNERS=slow > /dev/null || { tail -20 $(LOGS)/6_handoff_$$mode.log; exit 1; }; \
-		$(PYTHON) $(ROOT)/scripts/handoff_views.py sdc --raw $(HANDOFF_WORK)/hif_$$mode.sdc --source $(SDC) \
-			--mode $$mode --out $(HANDOFF)/hif_$$mode.sdc || exit 1; \
 		for corner in $(HANDOFF_CORNERS); do \
+			$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_$${mode}_$${corner}_sdc \
+				HIF_HANDOFF_MODE=$$mode CORNERS=$$corner > /dev/null || { tail -20 $(LOGS)/6_handoff_$${mode}_$${corner}_sdc.log; exit 1; }; \
+			$(PYTHON) $(ROOT)/scripts/handoff_views.py sdc --raw $(HANDOFF_WORK)/hif_$${mode}_$$corner.sdc --source $(SDC) \
+				--mode $$mode --corner $$corner --out $(HANDOFF)/hif_$${mode}_$$corner.sdc || exit 1; \
 			$(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$${mode}_$$corner HIF_HANDOFF_MODE=$$mode \
 				CORNERS=$$corner > /dev/null || { tail -20 $(LOGS)/6_handoff_$${mode}_$$corner.log; exit 1; }; \
 			$(PYTHON) $(ROOT)/scripts/handoff_views.py lib --raw $(HANDOFF_WORK)/hif_$${mode}_$$corner.lib \
@@ -207,13 +207,10 @@ handoff: $(SYNTH_RESULTS)
 
 # HAND-OFF CONSTRAINTS READ BACK
 # The final netlist and parasitics at SS and FF, under the project's constraints and under the
-# hand-off file of each mode: the same warnings, and worst slack within 1 ps at SS. The project's
-# constraints take the register nearest each corner's mean clock arrival as the reference pin,
-# and the hand-off file keeps the one of SS. At FF, port slack then moves by a few ps (up to 7 in
-# setup, 3 in hold) with the clock path that the reference shares with the launching register,
-# so FF is held to 10 ps in setup and 4 ps in hold.
+# hand-off file of each mode and corner: the same warnings, and worst slack within 1 ps. The
+# project's constraints take the register nearest each corner's mean clock arrival as the
+# reference pin of the port delays, and each hand-off file keeps the one of its corner.
 SDC_CHECK_CORNERS ?= slow fast
-SDC_CHECK_WIDE_SETUP_TOLERANCE ?= 10.0
 
 check-handoff-sdc:
 	for mode in $(HANDOFF_MODES); do for corner in $(SDC_CHECK_CORNERS); do for constraints in project handoff; do \
@@ -222,8 +219,7 @@ check-handoff-sdc:
 			|| { tail -20 $(LOGS)/6_handoff_check_$${mode}_$${corner}_$$constraints.log; exit 1; }; \
 	done; done; done
 	$(PYTHON) $(ROOT)/scripts/check_handoff.py sdc --folder $(HANDOFF_WORK) --modes $(HANDOFF_MODES) \
-		--corners $(SDC_CHECK_CORNERS) --tolerance 1.0 --wide-corners fast --wide-tolerance $(SDC_CHECK_WIDE_SETUP_TOLERANCE) \
-		--wide-hold-tolerance 4.0
+		--corners $(SDC_CHECK_CORNERS) --tolerance 1.0
 
 # TEST TOP
 # Registers on both sides of every port group, timed at SS, TT and FF in each mode with the block as
@@ -246,7 +242,7 @@ check-test-top:
 # The abstract, models and constraints are committed, and sign-off checks them against a rebuild.
 update-handoff:
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(HANDOFF)/hif.lef $(HANDOFF)/hif_func.sdc $(HANDOFF)/hif_shift.sdc $(HANDOFF)/hif_*_*.lib $(COMMITTED_VIEWS)/
+	cp $(HANDOFF)/hif.lef $(HANDOFF)/hif_*_*.sdc $(HANDOFF)/hif_*_*.lib $(COMMITTED_VIEWS)/
 
 clean-run:
 	rm -rf $(WORK)
