@@ -1,6 +1,6 @@
 # HAND-OFF CONSTRAINTS READ BACK
 # The final netlist and parasitics at one corner, under either the project's constraints in one
-# mode or the hand-off file written for that mode.
+# mode or the hand-off file written for that mode and corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -20,7 +20,7 @@ if {$constraints eq "project"} {
   set ::clock_tree_built 1
   read_sdc $::env(HIF_SDC_PATH)
 } else {
-  read_sdc $::env(HIF_HANDOFF_DIR)/hif_$mode.sdc
+  read_sdc $::env(HIF_HANDOFF_DIR)/hif_${mode}_$corner.sdc
 }
 
 set stem $::env(HIF_HANDOFF_WORK)/check_${mode}_${corner}_$constraints

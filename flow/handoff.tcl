@@ -16,7 +16,7 @@ file mkdir $work
 # latencies below would count the clock port's driver (14 ps at SS). HIF_HANDOFF_DRIVER=1
 # keeps them.
 set lines {}
-set source [open $folder/hif_$mode.sdc]
+set source [open $folder/hif_${mode}_$::env(CORNERS).sdc]
 foreach line [split [read $source] "\n"] {
   if {[string match "set_driving_cell *" $line] && !$::env(HIF_HANDOFF_DRIVER)} {
     continue

@@ -1,7 +1,7 @@
 # HAND-OFF CONSTRAINTS
-# Written with the slow corner alone loaded, as sign-off times setup there. The register chosen
-# as the reference pin of the port delays is then the one that sign-off takes at that corner,
-# and slack at SS is the same under both files.
+# Written with one corner loaded, so that the register chosen as the reference pin of the port
+# delays is the one that sign-off takes at that corner, and slack there is the same under both
+# files. A register near the mean at SS can lie 10 ps from it at FF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -13,4 +13,4 @@ set ::clock_tree_built 1
 read_sdc $::env(HIF_SDC_PATH)
 
 file mkdir $::env(HIF_HANDOFF_WORK)
-write_sdc -digits 4 $::env(HIF_HANDOFF_WORK)/hif_$::HIF_MODE.sdc
+write_sdc -digits 4 $::env(HIF_HANDOFF_WORK)/hif_${::HIF_MODE}_$::env(CORNERS).sdc

@@ -105,7 +105,8 @@ def sdc(arguments):
         return None
 
     constraints = "constraints/" + os.path.basename(arguments.source)
-    output = [f"# Written by {WRITER.format('flow/handoff_sdc.tcl')} from {constraints}, {arguments.mode} mode."]
+    output = [f"# Written by {WRITER.format('flow/handoff_sdc.tcl')} from {constraints}, {arguments.mode} mode, "
+              f"{arguments.corner} corner."]
     lines = written.split("\n")
     last_exception = None
     last_reason = None
@@ -267,6 +268,7 @@ def main():
     constraints.add_argument("--raw", required=True)
     constraints.add_argument("--source", required=True)
     constraints.add_argument("--mode", required=True)
+    constraints.add_argument("--corner", required=True)
     constraints.add_argument("--out", required=True)
     model = views.add_parser("lib")
     model.add_argument("--raw", required=True)
