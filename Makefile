@@ -18,8 +18,9 @@ include eco/fast.mk
 include eco/hif8.mk
 
 # SIGN-OFF CHECKS
-bench:
-	signoff run signoff/hif.toml --only lock,design,bench
+bench: hif4-sources hif8-sources
+	signoff run signoff/hif_power.toml --only lock,design,bench --out $(BUILD)/signoff/hif_power_bench
+	signoff run signoff/hif8.toml --only lock,design,bench --out $(BUILD)/signoff/hif8_bench
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/hif.toml --early $<
@@ -244,10 +245,12 @@ signoff-power:
 	$(MAKE) power-breakdown LEVEL=hif_power BREAKDOWN_MAX_LEAKAGE_SS=$(POWER_MAX_LEAKAGE_SS) || status=1; \
 	exit $$status
 
+# The flow gave the core side's weight request synchronizer an SDFHx2, whose Liberty tables start at
+# 1.44 fF, so every first stage is characterized at that load.
 hif4-mtbf:
 	$(MAKE) synchronizer-slack $(HIF4_SIGNOFF_VARS)
 	$(PYTHON) scripts/synchronizer_mtbf.py build/hif4/mtbf --slack $(HIF4_REPORTS)/synchronizer_slack.csv \
-		--clock-period clk=1000 --clock-period pclk=10000
+		--clock-period clk=1000 --clock-period pclk=10000 --load-ff 1.44
 
 hif4-handoff:
 	$(MAKE) handoff $(HIF4_SIGNOFF_VARS)
@@ -328,11 +331,12 @@ signoff-fast:
 	exit $$status
 
 # Resolution time from the layout's slack, and the flops' time constant from the kit's
-# transistor models at each corner
+# transistor models at each corner. The flow gave the weight request synchronizer an SDFHx2, whose
+# Liberty tables start at 1.44 fF, so every first stage is characterized at that load.
 synchronizer-mtbf:
 	$(MAKE) synchronizer-slack $(FAST_SIGNOFF_VARS)
 	$(PYTHON) scripts/synchronizer_mtbf.py build/fast/mtbf --slack $(FAST_REPORTS)/synchronizer_slack.csv \
-		--clock-period clk=833 --clock-period pclk=10000
+		--clock-period clk=833 --clock-period pclk=10000 --load-ff 1.44
 
 fast-handoff:
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS)
