@@ -94,6 +94,19 @@ h8f1   3cbfc0b  ECO sign-off   +15.6     0    +8.88      --        0    62,727  
 h8pw1  3ae2d4f  power report   --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
 h8r1   41b9189  release run    +15.6     0    +8.88      --        0    62,727  14,008    release bars: SIGNOFF PASS [28]
 rel9   8e33b1f  GDS, sign-off  +15.6     0    +8.88      0 [3]     0    62,727  14,008    seven levels, clean rebuild [30]
+m4l1   af4c460  GDS            --        --   --         --        0    50,841  --        first mend, three products [31]
+m4l2   778eb54  GDS            --        --   --         --        0    51,118  --        1.4 base after debt mend [31]
+m4f1   98e7049  sign-off       +29.6     0    +9.12      --        0    51,118  11,389    release 1.4: SIGNOFF PASS [31]
+m4c1   b80c41b  project checks --        --   --         --        --   51,118  11,389    1.4: every check passes [31]
+m4pw1  98e7049  power report   --        --   --         --        --   51,118  11,389    161.1 mW, 333 uW SS [31]
+mfl2   778eb54  GDS            --        --   --         --        0    50,694  --        2.1 base, 833 ps [31]
+mff1   98e7049  sign-off       +10.2     0    +9.77      --        0    50,694  11,345    release 2.1: SIGNOFF PASS [31]
+mfc1   b80c41b  project checks --        --   --         --        --   50,694  11,345    2.1: read-back per corner [31]
+mfpw1  98e7049  power report   --        --   --         --        --   50,694  11,345    192.3 mW, 417 uW SS [31]
+m8l2   778eb54  GDS            --        --   --         --        0    62,997  --        3.1 base, eight classes [31]
+m8f1   98e7049  sign-off       +3.9      0    +9.83      --        0    62,997  13,820    release 3.1: SIGNOFF PASS [31]
+m8c1   b80c41b  project checks --        --   --         --        --   62,997  13,820    3.1: read-back per corner [31]
+m8pw1  98e7049  power report   --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -301,3 +314,13 @@ derivative's hand-off read-back at FF, as in run h8c1, so the target ends
 with an error (runs/rel9_make_signoff.txt). The row's figures are the
 derivative's.
 
+[31] Record m_mends.rst. Releases 1.4, 2.1 and 3.1: the STATUS clear and
+the class weights mended by patch, and each product laid out anew from the
+mended RTL. The first layouts of the three products (run m4l1 and its
+twins) were laid out again after the debt-limit mend (runs m4l2, mfl2 and
+m8l2, each with release 1.3's threshold raise as its last stage). The
+m*f1 rows are the sign-off runs with ``--record``
+(runs/m4f1_signoff_report.txt, mff1_signoff_report.txt,
+m8f1_signoff_report.txt); their cell counts are those of synthesis. The
+m*c1 rows are the project checks, with the hand-off constraints written for
+each corner.
