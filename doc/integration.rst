@@ -168,7 +168,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout to ``build/handoff/``.
-The abstract, the timing models and the two constraint files are also
+The abstract, the timing models and the constraint files are also
 committed in ``handoff/``, and sign-off checks that a rebuild gives the same
 files.
 
@@ -178,8 +178,10 @@ file                      contents
 ``hif.gds``               routed and merged layout, SRAMs and sensor as abstracts
 ``hif.v``                 final netlist, with scan, clock tree and repair cells
 ``hif.spef``              parasitics of the final layout
-``hif_func.sdc``          stand-alone constraints of function mode
-``hif_shift.sdc``         stand-alone constraints of scan shift
+``hif_func_slow.sdc``     stand-alone constraints, function mode, SS (and ``_typical``,
+                          ``_fast``; up to release 3.0 one file, ``hif_func.sdc``)
+``hif_shift_slow.sdc``    stand-alone constraints, scan shift, SS (and ``_typical``,
+                          ``_fast``; up to release 3.0 ``hif_shift.sdc``)
 ``hif.lef``               abstract: signal pins, supply pads, obstructions
 ``hif_func_slow.lib``     timing model, function mode, SS (and ``_typical``, ``_fast``)
 ``hif_shift_slow.lib``    timing model, shift mode, SS (and ``_typical``, ``_fast``)
@@ -635,3 +637,47 @@ workload's states and 460.5 uW with the timer's default activity (release
 the bumps, is 2.24 % on VDD and 2.44 % on VSS against 3 %, and 9.96 mV at
 the sensor's pins against 14 mV (run h8f1). A chip top supplies about
 2.3 mW more than for release 1.3 from the same bumps.
+
+
+Releases 1.4, 2.1 and 3.1
+-------------------------
+
+Releases 1.4, 2.1 and 3.1 take the STATUS clear and the class weights
+mended, each as a new base layout (runs m4f1, mff1 and m8f1). Their views
+are in ``handoff/release_1.4/``, ``handoff/release_2.1/`` and
+``handoff/release_3.1/``. Release 1.4 replaces release 1.3, release 2.1
+replaces 2.0 and release 3.1 replaces 3.0, on the same outline, pins,
+bumps and sensor place as the release it replaces. The ports, registers
+and their timing budgets are unchanged.
+
+What a chip top changes:
+
+- Every view is new: netlist, parasitics, GDS, the timing models and the
+  port latencies. The abstracts keep their pins and obstructions.
+- The stand-alone constraints come in a file for each mode and corner
+  (``hif_func_slow.sdc``, ``hif_func_typical.sdc``, ``hif_func_fast.sdc``
+  and the same for ``shift``), and a top takes the file of the corner that
+  it times. Each file takes as the reference pin of the port delays the
+  register nearest the mean clock arrival at its own corner, as the
+  project's constraints do. ``make check-handoff-sdc`` reads each back with
+  the same warnings and the same worst slack as the project's constraints,
+  at SS and at FF.
+- Software that programs WEIGHT gets shares of output beats by weight for
+  every TLP size, and a STATUS write of zeros is harmless at any time.
+
+Figures of the sign-off runs at TT with the workload's activity (power, IR
+and the sensor supply rest on the SRAMs' abstract views and are
+estimates):
+
+===============================  ============  ============  ============
+figure                           release 1.4   release 2.1   release 3.1
+===============================  ============  ============  ============
+workload power, idle             161.1, 132.9  192.2, 158.8  164.1, 135.6
+                                 mW            mW            mW
+cell leakage at SS (default)     333 uW        417 uW        455 uW
+static IR drop, sensor supply    2.12%,        2.53%,        2.41%,
+                                 10.26 mV      11.36 mV      10.03 mV
+port register skew, clock slew   34.8, 24.9    31.2, 27.1    22.7, 26.3
+                                 ps            ps            ps
+synchronizer MTBF at SS, least   1.3e11 years  3.6e5 years   1.3e12 years
+===============================  ============  ============  ============

@@ -22,11 +22,15 @@ release  level             release commit  sign-off runs                   clean
                                            (5fcbc97)
 3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     rel9           ``handoff/release_3.0/``
                                            h8r1 (41b9189)
+1.4      hif_power         86b3c4e     m4f1 (98e7049)                  rel10          ``handoff/release_1.4/``
+2.1      hif_fast          86b3c4e     mff1 (98e7049)                  rel10          ``handoff/release_2.1/``
+3.1      hif8              86b3c4e     m8f1 (98e7049)                  rel10          ``handoff/release_3.1/``
 =======  ================  ==============  ==============================  =============  ========================
 
-The RTL was frozen at commit 36179d8, and one change followed with its
-reason (commit 32e172c, the class bank balance, see Release 1.0). The
-outline has not grown since the freeze.
+The RTL was frozen at commit 36179d8. Changes followed with their reasons:
+the class bank balance (commit 32e172c, see Release 1.0), and the STATUS
+clear and class-weight mends of releases 1.4, 2.1 and 3.1 (commits 97e5af4
+and 778eb54). No outline has grown since its freeze.
 
 The testbench was fixed for core clocks other than 1.0 ns, at the cause of
 each fault, and the benches of releases 1.0 to 1.2 pass at every period
@@ -39,11 +43,11 @@ byte to that of its recorded run. Each level gave SIGNOFF PASS (30, 31, 30,
 check passed, the benches at every period and the planted faults among
 them.
 
-``make signoff`` runs the levels in the order of the sections below:
-``make signoff`` itself does release 1.0 and then calls
-``signoff-fmask``, ``signoff-spares``, ``signoff-alarm``, ``signoff-power``
-and ``signoff-fast``. Every step runs, and the target fails if any of them
-failed.
+``make signoff`` builds the three products of releases 1.4, 2.1 and 3.1
+side by side (``signoff-power``, ``signoff-fast`` and ``signoff-hif8``) and
+then runs their benches at every period. Every step runs, and the target
+fails if any of them failed. The earlier releases rebuild at their own
+release commits.
 
 
 Release 1.0
@@ -696,4 +700,77 @@ Open:
   writes, and the input then runs at 0.70 beat per cycle.
 - The bench prints no count for the deficit refill, the balance rule or
   writes per class, and six sweep checks never run.
+
+
+Releases 1.4, 2.1 and 3.1
+-------------------------
+
+Releases 1.4, 2.1 and 3.1 mend two faults of release 1.2's RTL that every
+earlier product shared, and lay each product out once as a new base
+layout. The mends are patches after release 1.2's, which every product
+applies after its own (``eco/mend.mk``):
+
+- ``eco/status_clear_rtl.patch``: only a STATUS write that clears a bit
+  starts, blocks or ends a clear. A write of zeros in the cycles around a
+  clear's acknowledge had kept the cleared bit hidden for good.
+- ``eco/weights_rtl.patch``: a ready class without deficit may borrow
+  against its next share only while its deficit plus its weight is above 0
+  and its debt is short of the limit, and a new round may start in any
+  cycle. The arbiter had granted such a class whenever a class with
+  deficit was loading (so the light class took about every other grant),
+  and at a new round it had granted the class granted last even when no
+  class had deficit (so weights below a TLP's beats had no effect).
+- ``eco/mend_tb.patch``: the testbench cases for both faults and for the
+  two eight-class survivors of release 3.0.
+
+The specification's Credit loop section states the mended rules. The two-
+cycle credit loop, one beat per cycle and the release latency of 8 cycles
+are unchanged.
+
+- Release 1.4 (level ``hif_power``) is the mended four-class RTL at
+  1.0 GHz on release 1.0's outline and pins, laid out with release 2.0's
+  settings (``flow/fast_config.mk``) and release 1.3's threshold raise as
+  the last stage. It replaces the ECO chain of releases 1.0 to 1.3.
+  ``make signoff-power`` builds it (targets ``hif4-*``).
+- Release 2.1 (level ``hif_fast``) is the same RTL at 833 ps with release
+  2.0's flow, outline and pins.
+- Release 3.1 (level ``hif8``) is the mended RTL at eight classes with
+  release 3.0's flow and outline. Its limits now hold the outline as a goal
+  (die area at most 72,947 um²).
+
+``make signoff`` builds the three side by side. The ECO levels of releases
+1.0 to 1.3 and the spare-cell level stay in the tree outside it and run as
+released at commit 8e33b1f.
+
+==========================================  ===================  ===================  ===================
+figure                                      release 1.4 (m4f1)   release 2.1 (mff1)   release 3.1 (m8f1)
+==========================================  ===================  ===================  ===================
+sign-off                                    PASS, 29 checks      PASS, 29 checks      PASS, 29 checks
+setup at SS (function, shift)               +29.6, +4,708 ps     +10.2, +4,619 ps     +3.9, +4,773 ps
+hold at FF                                  +9.12 ps             +9.77 ps             +9.83 ps
+throughput, release latency                 1.000, 8 cycles      1.000, 8 cycles      1.000, 8 cycles
+coverage lines, branches                    99.7%, 99.1%         99.7%, 99.1%         99.8%, 99.1%
+mutants caught (all, control)               29 of 30, 19 of 20   29 of 30, 19 of 20   29 of 30, 19 of 20
+cells at synthesis, placed                  51,118, 71,472       50,694, 70,236       62,997, 86,176
+hold cells                                  9,344                7,744                8,753
+SLVT share                                  1.1%                 2.9%                 2.2%
+cell leakage at SS, default activity        333 uW               417 uW               455 uW
+workload power at TT (estimate)             161.1 mW             192.2 mW             164.1 mW, idle 135.6 mW
+IR drop, sensor supply (estimate)           2.12%, 10.26 mV      2.53%, 11.36 mV      2.41%, 10.03 mV
+clock slew at TT, port register skew        24.9, 34.8 ps        27.1, 31.2 ps        26.3, 22.7 ps
+synchronizer MTBF at SS, least              1.3e11 years         3.6e5 years           1.3e12 years
+hand-off read-back                          pass                 FAIL at FF (below)   pass
+==========================================  ===================  ===================  ===================
+
+The runs are recorded in ``runs/m_mends.rst``, with the layout picture
+``runs/m8f1_final.png``.
+
+Open in releases 1.4, 2.1 and 3.1:
+
+- Setup at SS keeps +3.9 ps in release 3.1 and +10.2 ps in release 2.1,
+  against +15.6 and +19.7 ps in releases 3.0 and 2.0. Both meet the bar.
+- Release 2.1's synchronizer MTBF at SS is at least 3.6e5 years, against
+  8.3e5 years in release 2.0.
+- A held class with one-beat writes slows the input to 0.91 beat per cycle
+  at four classes and 0.74 at eight.
 

@@ -802,8 +802,8 @@ The self-checking testbench is written from the interface specification. It
 compares every TLP with what it expects from the writes that it sent, checks
 the port and register rules in every cycle, and is run once for each
 ``+test`` value below (``random`` with three seeds in one run). It reads the
-class count from CONFIG. Every run passes at four classes, and on the RTL of
-run h2 also at eight (a build with ``NUM_CLASSES`` = 8).
+class count from CONFIG. Every run passes at four and at eight classes
+(``NUM_CLASSES`` = 8).
 
 ===============  ==============================================================
 run              what it drives and checks
@@ -815,7 +815,9 @@ run              what it drives and checks
                  ``FIGURE release_latency_cycles`` (at most 12)
 ``order``        one class alone at one beat per cycle, unaligned 1 KB writes
                  of two classes, credit pauses, weighted shares, a sequence gap
-                 and step back, and the tag-distance stall
+                 and step back, the tag-distance stall, and a completion
+                 behind a write of its class held open by its credits while
+                 earlier writes of that class are in flight
 ``held``         one class without credits while three stream, until the
                  buffer is full (see Held class and the balance rule),
                  ``FIGURE held_class_input_beats_per_cycle`` and
@@ -823,7 +825,9 @@ run              what it drives and checks
 ``credits``      each class starved to exactly one TLP's header or data
                  credits, completions and interrupts of one class, completions
                  on a small pool that must stay whole, one class without
-                 credits while the others stream
+                 credits while the others stream, beat shares against the
+                 weights (below), and a header-bound pool on the last class
+                 with a completion swept across a data grant of its class
 ``msix``         held interrupts whose vector is rewritten, masked and
                  unmasked, also after release and before the grant and while
                  the entry is read, an unmask swept across the drop to the
@@ -840,8 +844,9 @@ run              what it drives and checks
                  cutting a table write that waits for the initialisation,
                  scan-mode resets
 ``apb``          every register, unmapped addresses, STATUS and ALARM clears,
-                 STATUS across an APB reset, sensor samples, table and PBA
-                 accesses
+                 two STATUS writes 0 to 5 ``pclk`` apart whose second clears
+                 nothing followed by a new event, STATUS across an APB reset,
+                 sensor samples, table and PBA accesses
 ``random``       mixed traffic with random credits, ready, bubbles, reserved
                  kinds, sequence glitches and APB traffic
 ``cases``        two directed cases written by the reference model (lanes and
@@ -859,6 +864,29 @@ some data TLPs leave out of arrival order. The figure is the lower of beats
 in and beats out per cycle over a window of 8,000 cycles, stretched until
 the staged beats are back at their level at its start.
 
+The weight cases stage every class's writes before any credit is
+returned, then give each class the credits of its whole backlog in one
+return with ``tx_ready`` high, and count output beats per class until the
+first class runs dry:
+
+=============================================  ===========================
+weights and writes                             checks
+=============================================  ===========================
+4, 8, 16, 32, 28 writes of one 256-byte TLP    shares by weight
+1 and 255, 50 such writes each                 shares by weight
+every weight 1, then every weight 0, 7 writes  equal shares
+of two TLPs per class
+192 with 4 KB writes, 32 with one-TLP writes   no borrowing at the debt
+                                               limit
+=============================================  ===========================
+
+Each count must lie within two weights plus the larger of the class's own
+write and one write of every class scaled by its weight share, of the
+class's share of all counted beats. That follows from the rules of the
+Credit loop section: every class starts with its weight as deficit, and
+after *R* refills a class has sent between *R* and *R* + 2 weights plus one
+write.
+
 A class whose credits are withheld while the input runs at one beat per
 cycle makes output idle unavoidable, so that scenario belongs to the order
 run. There one class at a time has its returns held for 400 of every 600
@@ -866,8 +894,9 @@ cycles while three classes stream, and the run checks that nothing is lost
 and that the input never refuses beats for two cycles in a row while the
 buffer has room.
 
-Sign-off's mutant check runs on these runs. Two mutants survive (runs r3
-and h2):
+Sign-off's mutant check runs on these runs. Two mutants survive at four
+classes (mutants 21 and 98) and the same two at eight (mutants 26 and 102 of
+that draw):
 
 - Mutant 21 inverts ``deferred_write_ahead`` in the completion unit's
   request. An interrupt released from its pending bit then leaves one
@@ -881,6 +910,11 @@ and h2):
 - Mutant 98 holds ``table_start`` at 1 on the table word's select, so the
   word is loaded again in every cycle. It is read only while an access runs,
   and its inputs do not change then, so the mutant is equivalent.
+
+Two mutants that exist only at eight classes are killed by directed cases:
+bit 4 of the last class's header count stuck at 1 in the completion check
+(the header-bound pool in ``credits``), and bit 1 of the last class's read
+pointer of issued tags stuck at 0 (the held-open write in ``order``).
 
 
 
