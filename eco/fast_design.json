@@ -48,8 +48,8 @@
       "models/fakeram7_64x256.sv",
       "models/hif_sensor_stim.sv",
       "models/hif_sensor.sv",
-      "build/alarm/src/tb/hif_tb_pkg.sv",
-      "build/alarm/src/tb/hif_tb.sv"
+      "build/fast/src/tb/hif_tb_pkg.sv",
+      "build/fast/src/tb/hif_tb.sv"
     ],
     "inc": [],
     "data": [
