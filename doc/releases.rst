@@ -22,9 +22,12 @@ release  level             release commit  sign-off runs                   clean
                                            (5fcbc97)
 3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     rel9           ``handoff/release_3.0/``
                                            h8r1 (41b9189)
-1.4      hif_power         86b3c4e     m4f1 (98e7049)                  rel10          ``handoff/release_1.4/``
-2.1      hif_fast          86b3c4e     mff1 (98e7049)                  rel10          ``handoff/release_2.1/``
-3.1      hif8              86b3c4e     m8f1 (98e7049)                  rel10          ``handoff/release_3.1/``
+1.4      hif_power         ea677da         m4f1 (98e7049), release run in  rel10          ``handoff/release_1.4/``
+                                           rel10
+2.1      hif_fast          ea677da         mff1 (98e7049), release run in  rel10          ``handoff/release_2.1/``
+                                           rel10
+3.1      hif8              ea677da         m8f1 (98e7049), release run in  rel10          ``handoff/release_3.1/``
+                                           rel10
 =======  ================  ==============  ==============================  =============  ========================
 
 The RTL was frozen at commit 36179d8. Changes followed with their reasons:

@@ -79,6 +79,14 @@ stage times both corners in one session, and its hold at FF read +5.26 ps
 on release 2.1, where the FF corner loaded alone gave +9.76 ps on the same
 database and sign-off gave +9.77 ps.
 
+Run mff1 ran release 1.2's testbench cases, not the mended ones, on the
+grade's RTL: the grade's design file still took release 1.2's testbench
+copy, as release 2.0 had. It now takes the grade's own copy (commit
+ea677da), whose twelve runs pass at 833 ps with the mends' cases (16 of
+16 bench items, and the same runs at four classes in CI at 0.833 ns). The
+recorded figures come from the workload and held-class runs, which the
+testbench patch leaves as they were.
+
 Three record runs were stopped and run again: release 3.1's first one
 failed the bench while its testbench patch was still being written, and
 the others were made before the debt-limit mend.

@@ -15,7 +15,7 @@ the STATUS clear and the class weights mended: release 1.4 (level
 1.2 GHz grade of the same function on the same outline and pins) and
 release 3.1 (level `hif8`, eight traffic classes at 1.0 GHz in its own
 outline, plan in [doc/derivative.rst](doc/derivative.rst)), declared at
-commit 86b3c4e. The history of every release is in
+commit ea677da. The history of every release is in
 [doc/releases.rst](doc/releases.rst).
 
 ![Layout overview of release 3.1 (run m8f1): SRAMs by unit, the sensor with its keep-out, the pins of each edge](runs/m8f1_overview.png)
