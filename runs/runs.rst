@@ -107,6 +107,7 @@ m8l2   778eb54  GDS            --        --   --         --        0    62,997  
 m8f1   98e7049  sign-off       +3.9      0    +9.83      --        0    62,997  13,820    release 3.1: SIGNOFF PASS [31]
 m8c1   b80c41b  project checks --        --   --         --        --   62,997  13,820    3.1: read-back per corner [31]
 m8pw1  98e7049  power report   --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
+rel10  ea677da  release run    +29.6     0    +9.12      --        0    51,118  11,389    1.4, 2.1 release bars pass [32]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -324,3 +325,16 @@ m*f1 rows are the sign-off runs with ``--record``
 m8f1_signoff_report.txt); their cell counts are those of synthesis. The
 m*c1 rows are the project checks, with the hand-off constraints written for
 each corner.
+
+[32] ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+ea677da, the release commit of releases 1.4, 2.1 and 3.1, with the three
+products side by side. Releases 1.4 and 2.1 give SIGNOFF PASS with the
+release bars (30 checks each, the record at its figures, the committed
+views rebuilt, 13 of 13), and every project check of both passes, the
+hand-off read-back for each corner among them. The benches at every period
+pass at four and eight classes (98 of 98 each), and the planted faults are
+caught (7 of 7). Release 3.1 was still in its sign-off run when the excerpt
+was taken (28 checks passed, none failed), so its verdict and checks are
+not in this record (runs/rel10_make_signoff.txt). The row's figures are
+release 1.4's.
+

@@ -92,7 +92,9 @@ Open:
 - Release 2.1's synchronizer MTBF at SS is at least 3.6e5 years (the
   weight request synchronizer), against 8.3e5 years in release 2.0.
 - The clean rebuild of the release commit with the release bars (run
-  rel10) is recorded in [runs/runs.rst](runs/runs.rst) once it has run.
+  rel10) gave SIGNOFF PASS and passed every project check on releases 1.4
+  and 2.1, and the benches at every period. Release 3.1 was still in its
+  sign-off run (28 checks passed, none failed) when the record was taken.
 - A held class with one-beat writes slows the input to 0.91 beat per cycle
   at four classes and 0.74 at eight, where the class fills its
   256-entry window after about 252 writes.
