@@ -22,12 +22,12 @@ release  level             release commit  sign-off runs                   clean
                                            (5fcbc97)
 3.0      hif8              8e33b1f         h8f1 (3cbfc0b), release run     rel9           ``handoff/release_3.0/``
                                            h8r1 (41b9189)
-1.4      hif_power         ea677da         m4f1 (98e7049), release run in  rel10          ``handoff/release_1.4/``
-                                           rel10
-2.1      hif_fast          ea677da         mff1 (98e7049), release run in  rel10          ``handoff/release_2.1/``
-                                           rel10
-3.1      hif8              ea677da         m8f1 (98e7049), release run in  rel10          ``handoff/release_3.1/``
-                                           rel10
+1.4      hif_power         ea677da         m4f1 (98e7049), release run     rel11          ``handoff/release_1.4/``
+                                           rel11 (4fd67b5)
+2.1      hif_fast          ea677da         mff1 (98e7049), release run     rel11          ``handoff/release_2.1/``
+                                           rel11 (4fd67b5)
+3.1      hif8              ea677da         m8f1 (98e7049), release run     rel11          ``handoff/release_3.1/``
+                                           rel11 (4fd67b5)
 =======  ================  ==============  ==============================  =============  ========================
 
 The RTL was frozen at commit 36179d8. Changes followed with their reasons:
@@ -743,7 +743,14 @@ are unchanged.
 
 ``make signoff`` builds the three side by side. The ECO levels of releases
 1.0 to 1.3 and the spare-cell level stay in the tree outside it and run as
-released at commit 8e33b1f.
+released at commit 8e33b1f. Run rel11, a clean ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 4fd67b5 (the release commit with
+documents and run records added; 114 minutes), rebuilt the three products
+with every final DEF equal byte for byte to that of its recorded run. Each
+gave SIGNOFF PASS with the release bars (30 checks, the record at its
+figures, the committed views rebuilt), every project check passed, and so
+did the benches at every period and the planted faults
+(``runs/rel11_make_signoff.txt``).
 
 ==========================================  ===================  ===================  ===================
 figure                                      release 1.4 (m4f1)   release 2.1 (mff1)   release 3.1 (m8f1)
@@ -762,7 +769,7 @@ workload power at TT (estimate)             161.1 mW             192.2 mW       
 IR drop, sensor supply (estimate)           2.12%, 10.26 mV      2.53%, 11.36 mV      2.41%, 10.03 mV
 clock slew at TT, port register skew        24.9, 34.8 ps        27.1, 31.2 ps        26.3, 22.7 ps
 synchronizer MTBF at SS, least              1.3e11 years         3.6e5 years           1.3e12 years
-hand-off read-back                          pass                 FAIL at FF (below)   pass
+hand-off read-back                          pass                 pass                 pass
 ==========================================  ===================  ===================  ===================
 
 The runs are recorded in ``runs/m_mends.rst``, with the layout picture

@@ -143,5 +143,6 @@ Open
   release 2.0, for the weight request synchronizer at 833 ps.
 - The run records' sign-off views (``--record``) were written before the
   hand-off constraints went to one file a corner, so their ``rebuilt``
-  check compared the earlier views. The release run of the rebuild (rel10)
-  compares the committed ones.
+  check compared the earlier views. The release runs of the clean rebuild
+  (rel11, all three products; rel10 stopped before release 3.1's verdict)
+  compare the committed ones, 13 of 13.

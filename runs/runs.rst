@@ -108,6 +108,7 @@ m8f1   98e7049  sign-off       +3.9      0    +9.83      --        0    62,997  
 m8c1   b80c41b  project checks --        --   --         --        --   62,997  13,820    3.1: read-back per corner [31]
 m8pw1  98e7049  power report   --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
 rel10  ea677da  release run    +29.6     0    +9.12      --        0    51,118  11,389    1.4, 2.1 release bars pass [32]
+rel11  4fd67b5  release run    +3.9      0    +9.12      --        0    62,997  13,820    all three release bars pass [33]
 =====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -338,3 +339,14 @@ was taken (28 checks passed, none failed), so its verdict and checks are
 not in this record (runs/rel10_make_signoff.txt). The row's figures are
 release 1.4's.
 
+[33] ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+4fd67b5, which differs from the release commit ea677da only in documents
+and run records, with the three products side by side (114 minutes).
+Releases 1.4, 2.1 and 3.1 each give SIGNOFF PASS with the release bars (30
+checks each, the record at its figures, the committed views rebuilt, 13 of
+13), and every project check of each passes. The benches at every period
+pass at four and eight classes (98 of 98 each), and the planted faults are
+caught (7 of 7). Every final DEF is byte-identical to that of the recorded
+layout runs, and the MTBF tables equal those of runs m4c1, mfc1 and m8c1
+(runs/rel11_make_signoff.txt). The row's slack and cells are release
+3.1's, its hold release 1.4's: the least of the three.

@@ -24,7 +24,7 @@ commit ea677da. The history of every release is in
 
 | target | specification | release 1.4 (`hif_power`) | release 2.1 (`hif_fast`) | release 3.1 (`hif8`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing open | PASS, 29 checks (m4f1) | PASS, 29 checks (mff1) | PASS, 29 checks (m8f1) |
+| sign-off | SIGNOFF PASS, nothing open | PASS, 29 checks (m4f1, commit 98e7049); release bars, 30 (rel11, 4fd67b5) | PASS, 29 checks (mff1, 98e7049); release bars, 30 (rel11, 4fd67b5) | PASS, 29 checks (m8f1, 98e7049); release bars, 30 (rel11, 4fd67b5) |
 | `clk` at SS 0.63 V 100 C, both modes, every corner | 1.0 GHz (2.1: 1.2 GHz) | 1,000 ps, setup +29.6 ps | 833 ps, setup +10.2 ps | 1,000 ps, setup +3.9 ps |
 | hold at FF | closed, 6 ps for a flat top | +9.12 ps | +9.77 ps | +9.83 ps |
 | ports and clocks | APB 100 MHz asynchronous; port budgets 400, 450 ps, APB 5 ns | met; crossings pass | met at 833 ps; crossings pass | met; crossings pass |
@@ -44,7 +44,7 @@ commit ea677da. The history of every release is in
 | workload power, TT | | 161.1 mW, idle 132.9 mW | 192.2 mW, idle 158.8 mW | 164.1 mW, idle 135.6 mW |
 | cell leakage at SS | 1.3: at most 660 uW | 333 uW | 417 uW | 455 uW |
 | hand-off views | GDS, netlist, SPEF, LEF, Liberty, SDC, sensor views, pin orders | `handoff/release_1.4/` | `handoff/release_2.1/` | `handoff/release_3.1/` |
-| source | | runs m4l2, m4f1, m4c1, m4pw1 | runs mfl2, mff1, mfc1, mfpw1 | runs m8l2, m8f1, m8c1, m8pw1 |
+| source | | runs m4l2, m4f1, m4c1, m4pw1, rel11 | runs mfl2, mff1, mfc1, mfpw1, rel11 | runs m8l2, m8f1, m8c1, m8pw1, rel11 |
 
 Power, IR and sensor figures are estimates on the SRAMs' abstract models.
 Cell leakage is with the timer's default activity. Every run is in
@@ -83,6 +83,11 @@ Closed:
 - Cell leakage at SS: 333 uW (1.4), 417 uW (2.1) and 455 uW (3.1).
 - Synchronizer MTBF at SS: at least 1.3e11 years (1.4), 3.6e5 years (2.1) and
   1.3e12 years (3.1), without local variation.
+- A clean `make signoff SIGNOFF_FLAGS=--release` (run rel11, commit
+  4fd67b5, which adds only documents and run records to ea677da) rebuilt
+  the three products with every final DEF equal to its recorded run's,
+  gave SIGNOFF PASS with the release bars on each (30 checks), and passed
+  every project check, the benches at every period and the planted faults.
 
 Open:
 
@@ -91,10 +96,6 @@ Open:
   the bar, with less margin for a later ECO.
 - Release 2.1's synchronizer MTBF at SS is at least 3.6e5 years (the
   weight request synchronizer), against 8.3e5 years in release 2.0.
-- The clean rebuild of the release commit with the release bars (run
-  rel10) gave SIGNOFF PASS and passed every project check on releases 1.4
-  and 2.1, and the benches at every period. Release 3.1 was still in its
-  sign-off run (28 checks passed, none failed) when the record was taken.
 - A held class with one-beat writes slows the input to 0.91 beat per cycle
   at four classes and 0.74 at eight, where the class fills its
   256-entry window after about 252 writes.
