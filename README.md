@@ -74,9 +74,8 @@ Closed:
   later) and the second is equivalent (specification, Testbench).
 - The hand-off constraints come in a file for each mode and corner, and
   read back with the project's slack within 1 ps at SS and at FF on all
-  three products (at FF the single file had missed its bound on releases
-  3.0 and 2.1).
-- Release 3.1 is signed off with its outline in the locked limits (die
+  three products.
+- Release 3.1 is signed off with its outline among the specification's limits (die
   area 72,946.8 um2, goal at most 72,947).
 - CI runs the function checks with coverage and mutants at four and at
   eight classes.
