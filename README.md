@@ -113,6 +113,14 @@ Open:
   the router's model writer leaves out.
 - The flow leaves `test_mode` free, so its repair sees a path from `rst_n`
   to the outputs that sign-off holds off.
+- The router's timer, which the flow, the power report and the hand-off
+  read-back use, reads output-port setup at SS tighter than sign-off does:
+  on release 2.1, `tx_data[280]` against the reference register
+  `u_tlp.read_op[30]` (clock at 283.1 to 329.9 ps, early to late) has
+  11.0 ps there and 45.5 ps in sign-off (run rel11's layout). The flow is
+  thereby conservative at the outputs, and the power report's least slack
+  (3.6 ps on release 2.1) is not a sign-off figure. Why the two timers
+  differ on this check was not traced.
 
 Releases 1.0 to 1.3, 2.0 and 3.0 stand at their release commits (in
 [doc/releases.rst](doc/releases.rst)). The ECO levels of releases 1.0 to
