@@ -11,105 +11,105 @@ sign-off command's worst over both modes, and hold is at FF. DRC counts markers 
 stock blocks do not break. Figures that involve the
 SRAMs rest on their abstract models and are estimates.
 
-=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-run    commit   stage reached  WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
-=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
-s1     -- [1]   synthesis      +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
-s2     -- [1]   synthesis      --        --   --         --        --   61,853  10,095    clock gating kept
-s3     -- [1]   synthesis      --        --   --         --        --   49,342  8,190     four classes; sizing record
-s4     -- [1]   synthesis      --        --   --         --        --   54,903  9,161     six classes, for the sizing
-p1     -- [1]   placement      +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
-p2     -- [1]   placement      +26.4     0    --         580       --   61,853  10,095    clock gating places and times
-p3     331a7ae  placement      +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
-p4     ae21bd8  placement      +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
-r1     0d39940  GDS, sign-off  +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
-r8     2b22aa1  GDS, sign-off  +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
-r2     d8e1b47  GDS, sign-off  +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
-r3     459f602  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
-rel    e2902ff  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
-r4     5b4b55f  GDS, sign-off  +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
-h1     4cc6efc  testbench      --        --   --         --        --   --      --        held class fails (F3) [5]
-h2     32e172c  testbench      --        --   --         --        --   --      --        class bank balance passes [5]
-r5     9854470  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
-r6     2231e2c  release run    +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
-rel1   8bad462  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
-rel2   96ee13d  GDS, sign-off  +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
-e1     bc53b35  ECO sign-off   --        --   --         --        --   --      --        a cell and a net shared a name [10]
-e2     -- [11]  ECO sign-off   +26.7     0    -24.4      --        --   50,982  --        no pclk flop at a chain end [10]
-e3     8ab26db  ECO sign-off   +27.5     0    +6.4       --        --   50,982  11,572    chain splice, decode hold [10]
-e4     0d8b21d  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
-e5     -- [12]  ECO sign-off   +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
-e6     f29072e  ECO sign-off   +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
-rel3   5115bbf  GDS, sign-off  +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
-sp1    -- [15]  ECO layout     --        --   --         --        --   50,982  --        spare flops only near a leaf [14]
-sp2    9fbbff3  ECO sign-off   +27.5     0    +6.45      --        0    50,982  11,636    spare cells: SIGNOFF PASS [14]
-sp3    -- [15]  ECO layout     --        --   --         --        --   50,982  --        spares keep incremental route [14]
-al1    -- [15]  ECO layout     --        --   --         --        --   50,874  --        changed nets routed whole [16]
-al2    -- [15]  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
-al3    993b612  ECO sign-off   +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
-rel4   992d439  GDS, sign-off  +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
-pa1    f87180f  power report   --        --   --         --        --   50,874  11,636    release 1.2 breakdown [18]
-pw1    -- [15]  ECO timing     +24.7     0    +9.1       --        --   50,874  11,636    timer names; rounds put back [18]
-pw2    f87180f  ECO sign-off   +22.4     0    +9.32      --        0    50,874  11,636    PASS; views' clk over 1 ns [18]
-pa2    d56a113  power report   --        --   --         --        --   50,874  11,636    pw2: 334 uW at SS [18]
-pw3    -- [15]  ECO layout     --        --   --         --        --   50,874  --        side inputs' slew [18]
-pw4    8563aa5  ECO sign-off   +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
-pa3    8563aa5  power report   --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
-pw5    b277656  release run    +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
-rel5   fbdb7ab  GDS, sign-off  +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
-fs0    ca85f15  synthesis      0 [2]     0    --         --        --   50,873  8,498     grade: synthesis at 833 ps [20]
-fa1    ca85f15  GDS, sign-off  +14.7     0    +9.0       0 [3]     0    50,873  --        grade: 833 ps met; IR 3.016% [20]
-fa2    -- [21]  global route   --        --   --         11%       --   50,873  --        whole-run leaf order overflows [20]
-fa3    -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        leaf windows: 12,904 hold cells [20]
-fa4    -- [21]  GDS            --        --   --         0 [3]     --   50,873  --        hold on routes: 13,937 [20]
-fa5    -- [21]  GDS, slack     +17.7     0    -0.8       0 [3]     90   50,873  --        wide M8 on old pitch [20]
-fa6    -- [21]  GDS, slack     +20.3     0    +8.2       0 [3]     90   50,873  --        delay cells: 7,946 hold [20]
-fa7    -- [21]  GDS            --        --   --         0 [3]     90   50,873  --        spares by the flow [20]
-fa8    -- [21]  GDS report     --        --   --         --        --   50,873  --        9 um pitch cuts sensor VSS [20]
-fa9    -- [21]  IR, slack      +18.0     0    -10.3      0 [3]     0    50,873  --        IR 2.48%; removal, sensor [20]
-fa10   -- [21]  GDS, slack     +20.0     0    +7.5       0 [3]     0    50,873  --        reset synchronizer delay [20]
-fa11   5fcbc97  GDS            --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
-fr1    5fcbc97  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
-fp1    5fcbc97  power report   --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
-rel6   b14ef2d  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
-frel   574b008  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
-mt1    6329456  MTBF estimate  --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
-mt2    6329456  MTBF estimate  --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
-rel7   de5a202  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    rebuild with the MTBF step [24]
-bp0    fd5ffd9  testbench      --        --   --         --        --   --      --        old bench: 9 and 13 misses [25]
-bp1    9cbb459  testbench      --        --   --         --        --   --      --        fixed bench: 0.80-1.0 ns pass [25]
-bw1    9cbb459  testbench      --        --   --         --        --   --      --        0.01 ns steps, 5 seeds pass [25]
-bf1    c3a71f9  testbench      --        --   --         --        --   --      --        4 planted faults caught [25]
-fr2    66fceeb  ECO sign-off   +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: SIGNOFF PASS [26]
-frel2  66fceeb  release run    +19.7     0    +9.35      --        0    50,873  11,446    release bars: SIGNOFF PASS [26]
-rel8   3d577a5  GDS, sign-off  +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [27]
-h8s1   7e3ab17  synthesis      +3.9 [2]  0    --         --        --   62,727  10,411    eight classes: freeze [28]
-h8p0   7e3ab17  placement      --        --   --         --        --   62,727  --        spare count of release 1.2 [28]
-h8p1   6107db8  placement      -45.7     --   --         --        --   62,727  10,411    outline, pins, early pass [28]
-h8b1   7e3ab17  testbench      --        --   --         --        --   --      --        98 of 98 at eight classes [29]
-h8m1   7e3ab17  model          --        --   --         --        --   --      --        45 tests at eight classes [29]
-h8l1   6107db8  GDS            --        --   --         0 [3]     0    62,727  --        base layout routes clean [28]
-h8x1   6107db8  sign-off part  +15.3     0    +9.5       0 [3]     --   62,727  --        base meets 1.0 GHz [28]
-h8f1   3cbfc0b  ECO sign-off   +15.6     0    +8.88      --        0    62,727  14,008    release 3.0: SIGNOFF PASS [28]
-h8pw1  3ae2d4f  power report   --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
-h8r1   41b9189  release run    +15.6     0    +8.88      --        0    62,727  14,008    release bars: SIGNOFF PASS [28]
-rel9   8e33b1f  GDS, sign-off  +15.6     0    +8.88      0 [3]     0    62,727  14,008    seven levels, clean rebuild [30]
-m4l1   af4c460  GDS            --        --   --         --        0    50,841  --        first mend, three products [31]
-m4l2   778eb54  GDS            --        --   --         --        0    51,118  --        1.4 base after debt mend [31]
-m4f1   98e7049  sign-off       +29.6     0    +9.12      --        0    51,118  11,389    release 1.4: SIGNOFF PASS [31]
-m4c1   b80c41b  project checks --        --   --         --        --   51,118  11,389    1.4: every check passes [31]
-m4pw1  98e7049  power report   --        --   --         --        --   51,118  11,389    161.1 mW, 333 uW SS [31]
-mfl2   778eb54  GDS            --        --   --         --        0    50,694  --        2.1 base, 833 ps [31]
-mff1   98e7049  sign-off       +10.2     0    +9.77      --        0    50,694  11,345    release 2.1: SIGNOFF PASS [31]
-mfc1   b80c41b  project checks --        --   --         --        --   50,694  11,345    2.1: read-back per corner [31]
-mfpw1  98e7049  power report   --        --   --         --        --   50,694  11,345    192.3 mW, 417 uW SS [31]
-m8l2   778eb54  GDS            --        --   --         --        0    62,997  --        3.1 base, eight classes [31]
-m8f1   98e7049  sign-off       +3.9      0    +9.83      --        0    62,997  13,820    release 3.1: SIGNOFF PASS [31]
-m8c1   b80c41b  project checks --        --   --         --        --   62,997  13,820    3.1: read-back per corner [31]
-m8pw1  98e7049  power report   --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
-rel10  ea677da  release run    +29.6     0    +9.12      --        0    51,118  11,389    1.4, 2.1 release bars pass [32]
-rel11  4fd67b5  release run    +3.9      0    +9.12      --        0    62,997  13,820    all three release bars pass [33]
-=====  =======  =============  ========  ===  =========  ========  ===  ======  ========  ===============================
+=====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
+run    commit   stage reached   WNS (ps)  TNS  hold (ps)  overflow  DRC  cells   area um2  decided
+=====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
+s1     -- [1]   synthesis       +4 [2]    0    --         --        --   77,022  11,285    hold multiplexers: clock gating
+s2     -- [1]   synthesis       --        --   --         --        --   61,853  10,095    clock gating kept
+s3     -- [1]   synthesis       --        --   --         --        --   49,342  8,190     four classes; sizing record
+s4     -- [1]   synthesis       --        --   --         --        --   54,903  9,161     six classes, for the sizing
+p1     -- [1]   placement       +41.1     0    -10.2      637       --   77,022  11,285    floorplan and density 0.40
+p2     -- [1]   placement       +26.4     0    --         580       --   61,853  10,095    clock gating places and times
+p3     331a7ae  placement       +42.2     0    --         1,425     --   48,604  8,196     outline and placed timing
+p4     ae21bd8  placement       +141.4    0    --         1,845     --   48,900  8,182     scan and reset checks pass
+r1     0d39940  GDS, sign-off   +30.6     0    -6.4       --        20   50,528  11,506    first full pass (r1 record)
+r8     2b22aa1  GDS, sign-off   +8.1      0    +9.2       0 [3]     0    50,528  11,572    grid and routed repair (r3 record)
+r2     d8e1b47  GDS, sign-off   +114.1    0    +4.7       0 [3]     0    50,014  11,357    reset selection; SIGNOFF PASS
+r3     459f602  GDS, sign-off   +25.8     0    +9.5       0 [3]     0    50,014  11,594    frozen outline; SIGNOFF PASS
+rel    e2902ff  GDS, sign-off   +25.8     0    +9.5       0 [3]     0    50,014  11,594    clean rebuild equals r3 [4]
+r4     5b4b55f  GDS, sign-off   +25.8     0    +9.5       0 [3]     0    50,014  11,594    r3 under the outline goal
+h1     4cc6efc  testbench       --        --   --         --        --   --      --        held class fails (F3) [5]
+h2     32e172c  testbench       --        --   --         --        --   --      --        class bank balance passes [5]
+r5     9854470  GDS, sign-off   +27.5     0    +6.5       0 [3]     0    50,938  11,564    balance RTL; SIGNOFF PASS [6]
+r6     2231e2c  release run     +27.5     0    +6.5       0 [3]     0    50,938  11,564    release bars: SIGNOFF PASS [7]
+rel1   8bad462  GDS, sign-off   +27.5     0    +6.5       0 [3]     0    50,938  11,564    clean rebuild equals r5 [8]
+rel2   96ee13d  GDS, sign-off   +27.5     0    +6.5       0 [3]     0    50,938  11,564    release 1.0, clean rebuild [9]
+e1     bc53b35  ECO sign-off    --        --   --         --        --   --      --        a cell and a net shared a name [10]
+e2     -- [11]  ECO sign-off    +26.7     0    -24.4      --        --   50,982  --        no pclk flop at a chain end [10]
+e3     8ab26db  ECO sign-off    +27.5     0    +6.4       --        --   50,982  11,572    chain splice, decode hold [10]
+e4     0d8b21d  ECO sign-off    +27.5     0    +6.4       --        0    50,982  11,573    review G1, G2; flag slew 40.5 [10]
+e5     -- [12]  ECO sign-off    +27.5     0    +0.3       --        0    50,982  11,572    flops at their clock leaf [10]
+e6     f29072e  ECO sign-off    +27.5     0    +6.4       --        0    50,982  11,572    release 1.1: SIGNOFF PASS [10]
+rel3   5115bbf  GDS, sign-off   +27.5     0    +6.4       0 [3]     0    50,982  11,572    release 1.1, clean rebuild [13]
+sp1    -- [15]  ECO layout      --        --   --         --        --   50,982  --        spare flops only near a leaf [14]
+sp2    9fbbff3  ECO sign-off    +27.5     0    +6.45      --        0    50,982  11,636    spare cells: SIGNOFF PASS [14]
+sp3    -- [15]  ECO layout      --        --   --         --        --   50,982  --        spares keep incremental route [14]
+al1    -- [15]  ECO layout      --        --   --         --        --   50,874  --        changed nets routed whole [16]
+al2    -- [15]  ECO sign-off    +27.5     0    +6.45      --        0    50,874  11,636    decode slew, port buffer [16]
+al3    993b612  ECO sign-off    +27.5     0    +6.45      --        0    50,874  11,636    release 1.2: SIGNOFF PASS [16]
+rel4   992d439  GDS, sign-off   +27.5     0    +6.45      0 [3]     0    50,874  11,636    release 1.2, clean rebuild [17]
+pa1    f87180f  power report    --        --   --         --        --   50,874  11,636    release 1.2 breakdown [18]
+pw1    -- [15]  ECO timing      +24.7     0    +9.1       --        --   50,874  11,636    timer names; rounds put back [18]
+pw2    f87180f  ECO sign-off    +22.4     0    +9.32      --        0    50,874  11,636    PASS; views' clk over 1 ns [18]
+pa2    d56a113  power report    --        --   --         --        --   50,874  11,636    pw2: 334 uW at SS [18]
+pw3    -- [15]  ECO layout      --        --   --         --        --   50,874  --        side inputs' slew [18]
+pw4    8563aa5  ECO sign-off    +22.1     0    +8.98      --        0    50,874  11,636    release 1.3: SIGNOFF PASS [18]
+pa3    8563aa5  power report    --        --   --         --        --   50,874  11,636    pw4: 343 uW at SS [18]
+pw5    b277656  release run     +22.1     0    +8.98      --        0    50,874  11,636    release bars: SIGNOFF PASS [18]
+rel5   fbdb7ab  GDS, sign-off   +22.1     0    +8.98      0 [3]     0    50,874  11,636    release 1.3, clean rebuild [19]
+fs0    ca85f15  synthesis       0 [2]     0    --         --        --   50,873  8,498     grade: synthesis at 833 ps [20]
+fa1    ca85f15  GDS, sign-off   +14.7     0    +9.0       0 [3]     0    50,873  --        grade: 833 ps met; IR 3.016% [20]
+fa2    -- [21]  global route    --        --   --         11%       --   50,873  --        whole-run leaf order overflows [20]
+fa3    -- [21]  GDS             --        --   --         0 [3]     --   50,873  --        leaf windows: 12,904 hold cells [20]
+fa4    -- [21]  GDS             --        --   --         0 [3]     --   50,873  --        hold on routes: 13,937 [20]
+fa5    -- [21]  GDS, slack      +17.7     0    -0.8       0 [3]     90   50,873  --        wide M8 on old pitch [20]
+fa6    -- [21]  GDS, slack      +20.3     0    +8.2       0 [3]     90   50,873  --        delay cells: 7,946 hold [20]
+fa7    -- [21]  GDS             --        --   --         0 [3]     90   50,873  --        spares by the flow [20]
+fa8    -- [21]  GDS report      --        --   --         --        --   50,873  --        9 um pitch cuts sensor VSS [20]
+fa9    -- [21]  IR, slack       +18.0     0    -10.3      0 [3]     0    50,873  --        IR 2.48%; removal, sensor [20]
+fa10   -- [21]  GDS, slack      +20.0     0    +7.5       0 [3]     0    50,873  --        reset synchronizer delay [20]
+fa11   5fcbc97  GDS             --        --   --         0 [3]     0    50,873  --        base of release 2.0 [20]
+fr1    5fcbc97  ECO sign-off    +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: all but bench [20]
+fp1    5fcbc97  power report    --        --   --         --        --   50,873  11,446    fr1: 494 uW at SS [20]
+rel6   b14ef2d  GDS, sign-off   +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [22]
+frel   574b008  release run     +19.7     0    +9.35      --        0    50,873  11,446    release bars: 4 checks fail [23]
+mt1    6329456  MTBF estimate   --        --   --         --        --   50,873  11,446    grade: 8.3e5 years at SS [23]
+mt2    6329456  MTBF estimate   --        --   --         --        --   50,874  11,636    release 1.3: 9.3e10 years [23]
+rel7   de5a202  GDS, sign-off   +19.7     0    +9.35      0 [3]     0    50,873  11,446    rebuild with the MTBF step [24]
+bp0    fd5ffd9  testbench       --        --   --         --        --   --      --        old bench: 9 and 13 misses [25]
+bp1    9cbb459  testbench       --        --   --         --        --   --      --        fixed bench: 0.80-1.0 ns pass [25]
+bw1    9cbb459  testbench       --        --   --         --        --   --      --        0.01 ns steps, 5 seeds pass [25]
+bf1    c3a71f9  testbench       --        --   --         --        --   --      --        4 planted faults caught [25]
+fr2    66fceeb  ECO sign-off    +19.7     0    +9.35      --        0    50,873  11,446    release 2.0: SIGNOFF PASS [26]
+frel2  66fceeb  release run     +19.7     0    +9.35      --        0    50,873  11,446    release bars: SIGNOFF PASS [26]
+rel8   3d577a5  GDS, sign-off   +19.7     0    +9.35      0 [3]     0    50,873  11,446    release 2.0, clean rebuild [27]
+h8s1   7e3ab17  synthesis       +3.9 [2]  0    --         --        --   62,727  10,411    eight classes: freeze [28]
+h8p0   7e3ab17  placement       --        --   --         --        --   62,727  --        spare count of release 1.2 [28]
+h8p1   6107db8  placement       -45.7     --   --         --        --   62,727  10,411    outline, pins, early pass [28]
+h8b1   7e3ab17  testbench       --        --   --         --        --   --      --        98 of 98 at eight classes [29]
+h8m1   7e3ab17  model           --        --   --         --        --   --      --        45 tests at eight classes [29]
+h8l1   6107db8  GDS             --        --   --         0 [3]     0    62,727  --        base layout routes clean [28]
+h8x1   6107db8  sign-off part   +15.3     0    +9.5       0 [3]     --   62,727  --        base meets 1.0 GHz [28]
+h8f1   3cbfc0b  ECO sign-off    +15.6     0    +8.88      --        0    62,727  14,008    release 3.0: SIGNOFF PASS [28]
+h8pw1  3ae2d4f  power report    --        --   --         --        --   62,727  14,008    h8f1: 164.7 mW, 491 uW SS [28]
+h8r1   41b9189  release run     +15.6     0    +8.88      --        0    62,727  14,008    release bars: SIGNOFF PASS [28]
+rel9   8e33b1f  GDS, sign-off   +15.6     0    +8.88      0 [3]     0    62,727  14,008    seven levels, clean rebuild [30]
+m4l1   af4c460  GDS             --        --   --         --        0    50,841  --        first mend, three products [31]
+m4l2   778eb54  GDS             --        --   --         --        0    51,118  --        1.4 base after debt mend [31]
+m4f1   98e7049  sign-off        +29.6     0    +9.12      --        0    51,118  11,389    release 1.4: SIGNOFF PASS [31]
+m4c1   b80c41b  project checks  --        --   --         --        --   51,118  11,389    1.4: every check passes [31]
+m4pw1  98e7049  power report    --        --   --         --        --   51,118  11,389    161.1 mW, 333 uW SS [31]
+mfl2   778eb54  GDS             --        --   --         --        0    50,694  --        2.1 base, 833 ps [31]
+mff1   98e7049  sign-off        +10.2     0    +9.77      --        0    50,694  11,345    release 2.1: SIGNOFF PASS [31]
+mfc1   b80c41b  project checks  --        --   --         --        --   50,694  11,345    2.1: read-back per corner [31]
+mfpw1  98e7049  power report    --        --   --         --        --   50,694  11,345    192.3 mW, 417 uW SS [31]
+m8l2   778eb54  GDS             --        --   --         --        0    62,997  --        3.1 base, eight classes [31]
+m8f1   98e7049  sign-off        +3.9      0    +9.83      --        0    62,997  13,820    release 3.1: SIGNOFF PASS [31]
+m8c1   b80c41b  project checks  --        --   --         --        --   62,997  13,820    3.1: read-back per corner [31]
+m8pw1  98e7049  power report    --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
+rel10  ea677da  release run     +29.6     0    +9.12      --        0    51,118  11,389    1.4, 2.1 release bars pass [32]
+rel11  4fd67b5  release run     +3.9      0    +9.12      --        0    62,997  13,820    all three release bars pass [33]
+=====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
 committed versions differ in fixes found by the bench, not in structure.
