@@ -160,12 +160,18 @@ all of the following hold:
 
 - the reader is reading and the beat would commit in this cycle
 - the bank left to the writer has fewer than 64 free lines
+- the beat's class waits for credits: the arbiter flags, one cycle late,
+  each class whose write at the window head or open in the arbiter is not
+  covered by its credits
 - the beat's class already has 16 or more beats more in that bank than in
   the other
 - the reader's bank has a free line
 
-A class that streams holds fewer than 20 beats in the buffer, so it never
-reaches the limit, and a read waits only while some class has many beats
+A class that is being sent needs no such help, because the reader takes
+its beats out of both banks. After a controller pause it can hold hundreds
+of beats with both banks low, and a yield would then cost an output cycle
+for every beat that it skews, while the input goes on at one beat per
+cycle. So a read waits only while a class without credits has many beats
 staged. The output then has cycles to spare, because the held class takes
 input cycles without giving the reader work. The yield is decided from
 registered counts and flags and the skid head, and only masks the read
@@ -182,7 +188,12 @@ the buffer) for the other classes' beats between their write and the release
 of their slot. The other classes never held more than 19. In every cycle with
 room the input must take the offered beat, and the other classes must send
 their share of a full-rate input, less those 64 beats. The figures are
-counted in windows of the held share of the buffer.
+counted in windows of the held share of the buffer. Trials 14 to 21 repeat
+each fixed interleave below with every held write 64-byte aligned and of
+full length, because the mix of aligned and unaligned writes can miss an
+interleave that lines up with the reader's banks. The interleave of 3-beat
+held writes among 4-beat writes runs three times, since whether it lines up
+depends on the drawn classes and 4 KB cuts.
 
 On the RTL as frozen (commit 36179d8, run h1), with the reader's bank always
 first and the free-line counts steering only idle cycles, five of the ten
@@ -249,9 +260,17 @@ searching from the class granted last. A new round starts in any cycle in
 which no ready class has deficit left, no class with deficit left is loading
 its next write or waiting only for issue room, and some class is ready or
 loading. Every class then adds its weight (0 acts as 1), and a class that
-kept deficit without being ready starts again from its weight. Weights below
-a TLP's beats add up over several rounds, in cycles without a grant. Four
-rules keep the shares fair and the output busy:
+kept deficit without being ready starts again from its weight.
+
+A refill may add several rounds at once. Let 2^j be the fewest rounds, j
+from 0 to 8, after which some ready class would have deficit left. For j of
+2 or more the refill adds 2^(j-1) rounds, which leave every ready class
+still without deficit. The result is that of as many refills in a row,
+except that a class that is not ready and gets deficit back only in the
+last of them starts from its weight. Debt of up to 128 beats at weight 1 is
+thus paid off in at most seven refill cycles instead of up to 128, and the
+class is granted in the cycle after.
+Four rules keep the shares fair and the output busy:
 
 - A ready class without deficit left may be granted against its next share,
   but only while its deficit plus its weight is above 0, so no class runs
@@ -269,7 +288,10 @@ rules keep the shares fair and the output busy:
 While every class stays backlogged, each class's output beats after *R*
 rounds lie within its weight plus one write's beats of *R* times its weight.
 The later TLPs of a write are granted without a deficit check, so a class
-of long writes builds debt that later rounds pay off.
+of long writes builds debt that later rounds pay off. Because a refill of
+several rounds changes no share, a ready class with credits waits no longer
+than those few refill cycles while no class with deficit left is ready or
+holds the round open, and the grant queue covers them.
 
 In every cycle the counters subtract the debit register and add the return
 register. Stage A subtracts the debit register as well, so every grant sees
@@ -809,7 +831,12 @@ class count from CONFIG. Every run passes at four and at eight classes
 run              what it drives and checks
 ===============  ==============================================================
 ``workload``     the sustained workload defined below, ``FIGURE
-                 sustained_beats_per_cycle`` (at least 1.0)
+                 sustained_beats_per_cycle`` (at least 1.0), then one class
+                 of 512-byte writes and the workload again, each after
+                 ``tx_ready`` is held low for 400 cycles with the input
+                 running, ``FIGURE pause_one_class_beats_per_cycle`` and
+                 ``pause_workload_beats_per_cycle`` (at least 1.0 over 8,000
+                 cycles)
 ``latency``      24 trials of one or two held data writes with a completion or
                  interrupt behind them, credits given so that nothing contends,
                  ``FIGURE release_latency_cycles`` (at most 12)
@@ -821,13 +848,15 @@ run              what it drives and checks
 ``held``         one class without credits while three stream, until the
                  buffer is full (see Held class and the balance rule),
                  ``FIGURE held_class_input_beats_per_cycle`` and
-                 ``held_class_output_beats_per_cycle``
+                 ``held_class_output_beats_per_cycle``, and for the aligned
+                 trials ``held_class_aligned_input_beats_per_cycle``
 ``credits``      each class starved to exactly one TLP's header or data
                  credits, completions and interrupts of one class, completions
                  on a small pool that must stay whole, one class without
                  credits while the others stream, beat shares against the
-                 weights (below), and a header-bound pool on the last class
-                 with a completion swept across a data grant of its class
+                 weights (below), a header-bound pool on the last class
+                 with a completion swept across a data grant of its class,
+                 and the rate at small weights (below)
 ``msix``         held interrupts whose vector is rewritten, masked and
                  unmasked, also after release and before the grant and while
                  the entry is read, an unmask swept across the drop to the
@@ -886,6 +915,17 @@ class's share of all counted beats. That follows from the rules of the
 Credit loop section: every class starts with its weight as deficit, and
 after *R* refills a class has sent between *R* and *R* + 2 weights plus one
 write.
+
+Weights must not set the rate. The credits run stages, at every weight 1
+and with ``tx_ready`` low, a 4 KB write of one class, a 256-byte write of
+another and a second 4 KB write of the first. Once ``tx_ready`` rises the
+132 beats must leave with at most 2 idle cycles between the first and the
+last (``FIGURE weight_one_burst_idle_cycles``). It then streams 4 KB and
+256-byte writes, each aligned to its size, of random classes without a
+gap, with the credits of the sustained workload, at every weight 1 and at
+every weight 4. Each is measured like the sustained workload and must reach
+one beat per cycle (``FIGURE weight_one_mix_beats_per_cycle`` and
+``weight_four_mix_beats_per_cycle``).
 
 A class whose credits are withheld while the input runs at one beat per
 cycle makes output idle unavoidable, so that scenario belongs to the order
