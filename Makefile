@@ -63,8 +63,8 @@ signoff:
 	exit $$status
 
 # TESTBENCH AT EVERY CORE PERIOD
-# The products' benches at core periods from 0.80 to 1.0 ns (the four-class one serves releases 1.4
-# and 2.1), and the planted faults that release 1.2's bench must catch.
+# The products' benches at core periods from 0.80 to 1.0 ns (the four-class one serves releases 1.5
+# and 2.2), and the planted faults that release 1.2's bench must catch.
 .PHONY: bench-all-periods
 
 bench-all-periods: hif4-sources hif8-sources alarm-sources
@@ -168,7 +168,7 @@ signoff-alarm:
 update-alarm-handoff:
 	$(MAKE) update-handoff $(ALARM_RUN_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.2
 
-# RELEASE 1.4 (hif_power)
+# RELEASE 1.5 (hif_power)
 # A new base layout of the mended four-class RTL at 1.0 GHz on release 1.0's outline and pins, with
 # release 2.0's settings (flow/fast_config.mk). Its last stage raises thresholds as release 1.3
 # did, timed with sign-off's parasitics of the base layout, which the sign-off command extracts
@@ -256,10 +256,10 @@ hif4-handoff:
 	$(MAKE) handoff $(HIF4_SIGNOFF_VARS)
 
 update-power-handoff:
-	$(MAKE) update-handoff $(HIF4_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.4
+	$(MAKE) update-handoff $(HIF4_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_1.5
 
-# RELEASE 2.0 (hif_fast): the 1.2 GHz grade
-# A new base layout of release 1.2's function at 833 ps on release 1.0's outline and pins, with
+# RELEASE 2.2 (hif_fast): the 1.2 GHz grade
+# A new base layout of the mended four-class RTL at 833 ps on release 1.0's outline and pins, with
 # the grade's settings in flow/fast_config.mk. Its last stage raises thresholds as release 1.3
 # did, timed with sign-off's parasitics of the base layout, which the sign-off command extracts
 # from the base layout first.
@@ -342,10 +342,10 @@ fast-handoff:
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS)
 
 update-fast-handoff:
-	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.1
+	$(MAKE) update-handoff $(FAST_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_2.2
 
-# RELEASE 3.0 (hif8): the eight-class derivative
-# A new base layout of release 1.3's function at NUM_CLASSES = 8 and 1.0 GHz, in the outline that
+# RELEASE 3.2 (hif8): the eight-class derivative
+# A new base layout of the mended RTL at NUM_CLASSES = 8 and 1.0 GHz, in the outline that
 # the outline script drew from its frozen netlist, with the settings of flow/hif8_config.mk. Its
 # last stage raises thresholds as release 1.3 did, timed with sign-off's parasitics of the base
 # layout, which the sign-off command extracts from the base layout first.
@@ -431,4 +431,4 @@ hif8-handoff:
 	$(MAKE) handoff $(HIF8_SIGNOFF_VARS)
 
 update-hif8-handoff:
-	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.1
+	$(MAKE) update-handoff $(HIF8_SIGNOFF_VARS) COMMITTED_VIEWS=$(CURDIR)/handoff/release_3.2

@@ -1,5 +1,5 @@
-# RELEASE 3.0 (hif8): THE EIGHT-CLASS DERIVATIVE
-# Release 1.3's function (release 1.2's RTL, with the function mask and the alarm enable) at
+# RELEASE 3.2 (hif8): THE EIGHT-CLASS DERIVATIVE
+# The mended RTL (release 1.2's, with the function mask, the alarm enable and the mends) at
 # NUM_CLASSES = 8, laid out anew in an outline of its own. Its sources are release 1.2's (release
 # 1.1's and 1.2's patches on rtl/, tb/ and model/) with the derivative's patches applied after
 # them, the first of which sets the class count at the top, so that rtl/ and every earlier

@@ -47,7 +47,7 @@ for design in eco/hif4_design.json eco/hif8_design.json; do
         BENCH_PERIODS="0.833 1.0" THREADS="${THREADS}"
 done
 
-# RELEASE 1.4: FLOW THROUGH GLOBAL PLACEMENT
+# RELEASE 1.5: FLOW THROUGH GLOBAL PLACEMENT
 hif4_placed=build/flow/hif4/results/asap7/hif/base/3_place
 hif4_run=(RUN=hif4 NETLIST="${PWD}/build/hif4/synth/hif_synth.v" FLOW_CONFIG="${PWD}/flow/fast_config.mk")
 step synthesis-power make hif4-synth THREADS="${THREADS}"
@@ -61,11 +61,11 @@ step vt-mix make check-vt NETLIST="${hif4_placed}.v"
 step scan-shift make scan-shift NETLIST="${hif4_placed}.v" SIM_DIR=build/hif4/sim_ci
 step reset-xcheck make reset-xcheck NETLIST="${hif4_placed}.v" SIM_DIR=build/hif4/sim_ci
 
-# RELEASE 2.1: the grade's constraints hold on its synthesis at 833 ps
+# RELEASE 2.2: the grade's constraints hold on its synthesis at 833 ps
 step synthesis-fast make fast-synth THREADS="${THREADS}"
 step signoff-early-fast signoff run signoff/hif_fast.toml --early build/fast/synth/hif_synth.v
 
-# RELEASE 3.1: the derivative's constraints hold on its placed design, and that design keeps the
+# RELEASE 3.2: the derivative's constraints hold on its placed design, and that design keeps the
 # floorplan and scan targets in the derivative's own outline
 step synthesis-hif8 make hif8-synth THREADS="${THREADS}"
 step placement-hif8 make hif8-place THREADS="${THREADS}"

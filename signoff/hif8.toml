@@ -1,4 +1,4 @@
-# Release 3.1: the eight-class derivative. Release 1.4's function at NUM_CLASSES = 8, synthesized
+# Release 3.2: the eight-class derivative. Release 1.5's function at NUM_CLASSES = 8, synthesized
 # at 1.0 GHz from the derivative's RTL (release 1.2's sources with the patches of make
 # hif8-sources) and laid out anew in an outline of its own.
 include = "signoff/hif8.limits.toml"
@@ -9,7 +9,7 @@ synth = "build/hif8/synth/hif_synth.v"
 def = "build/hif8/final/hif8_final.def"
 gds = "build/hif8/final/hif8_final.gds"
 
-# TARGETS OF RELEASE 3.1
+# TARGETS OF RELEASE 3.2
 # Hold at FF keeps the 6 ps that a flat top takes.
 [[goal]]
 figure = "hold_slack_ns"
@@ -110,15 +110,15 @@ sources.VDD_SNS = [
 # make handoff with the derivative's variables writes them into build/hif8/handoff, and make
 # update-hif8-handoff copies them here
 [[rebuilt]]
-committed = "handoff/release_3.1/hif.lef"
+committed = "handoff/release_3.2/hif.lef"
 built = "build/hif8/handoff/hif.lef"
 
 [[rebuilt]]
-committed = "handoff/release_3.1/hif_*_*.lib"
+committed = "handoff/release_3.2/hif_*_*.lib"
 built = "build/hif8/handoff/hif_*_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_3.1/hif_*.sdc"
+committed = "handoff/release_3.2/hif_*.sdc"
 built = "build/hif8/handoff/hif_*.sdc"
 
 # STRUCTURE

@@ -1,4 +1,4 @@
-# Release 2.1: the 1.2 GHz grade of release 1.4's function, synthesized at 833 ps from the mended
+# Release 2.2: the 1.2 GHz grade of release 1.5's function, synthesized at 833 ps from the mended
 # four-class RTL (release 1.2's sources with the patches of make fast-sources) and laid out anew on
 # release 1.0's outline and pins.
 include = "signoff/hif_fast.limits.toml"
@@ -9,7 +9,7 @@ synth = "build/fast/synth/hif_synth.v"
 def = "build/fast/final/hif_fast_final.def"
 gds = "build/fast/final/hif_fast_final.gds"
 
-# TARGETS OF RELEASE 2.1
+# TARGETS OF RELEASE 2.2
 # Hold at FF keeps the 6 ps that a flat top takes, and the port registers stay within 5% of the
 # period (41.7 ps) of the mean arrival.
 [[goal]]
@@ -115,15 +115,15 @@ sources.VDD_SNS = [
 # make handoff with the grade's variables writes them into build/fast/handoff, and make
 # update-fast-handoff copies them here
 [[rebuilt]]
-committed = "handoff/release_2.1/hif.lef"
+committed = "handoff/release_2.2/hif.lef"
 built = "build/fast/handoff/hif.lef"
 
 [[rebuilt]]
-committed = "handoff/release_2.1/hif_*_*.lib"
+committed = "handoff/release_2.2/hif_*_*.lib"
 built = "build/fast/handoff/hif_*_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_2.1/hif_*.sdc"
+committed = "handoff/release_2.2/hif_*.sdc"
 built = "build/fast/handoff/hif_*.sdc"
 
 # STRUCTURE

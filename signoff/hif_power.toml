@@ -1,4 +1,4 @@
-# Release 1.4: release 1.3's function with the STATUS clear and the class weights mended,
+# Release 1.5: release 1.3's function with the STATUS clear, the class weights and the rate mended,
 # synthesized at 1.0 GHz from the mended four-class RTL (release 1.2's sources with the patches
 # of make hif4-sources) and laid out anew on release 1.0's outline and pins.
 include = "signoff/hif_power.limits.toml"
@@ -9,7 +9,7 @@ synth = "build/hif4/synth/hif_synth.v"
 def = "build/hif4/final/hif_power_final.def"
 gds = "build/hif4/final/hif_power_final.gds"
 
-# TARGETS OF RELEASE 1.4
+# TARGETS OF RELEASE 1.5
 # Hold at FF keeps the 6 ps that a flat top takes.
 [[goal]]
 figure = "hold_slack_ns"
@@ -110,15 +110,15 @@ sources.VDD_SNS = [
 # make handoff with the level's variables writes them into build/hif4/handoff, and make
 # update-power-handoff copies them here
 [[rebuilt]]
-committed = "handoff/release_1.4/hif.lef"
+committed = "handoff/release_1.5/hif.lef"
 built = "build/hif4/handoff/hif.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.4/hif_*_*.lib"
+committed = "handoff/release_1.5/hif_*_*.lib"
 built = "build/hif4/handoff/hif_*_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.4/hif_*.sdc"
+committed = "handoff/release_1.5/hif_*.sdc"
 built = "build/hif4/handoff/hif_*.sdc"
 
 # STRUCTURE
