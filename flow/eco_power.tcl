@@ -112,7 +112,17 @@ foreach scene $scenes {
 # CANDIDATES
 # Left as they are: macros; fill, taps, decaps and tie cells, which have no timing arc; the frozen
 # clock tree with its gates (every driver of a clock net); the synchronizer flops, whose
-# resolution time sets the MTBF; and the spares of doc/spares.rst.
+# resolution time sets the MTBF; the spares of doc/spares.rst; and the cells from the north and
+# south inputs to their first registers. This timer takes the port delays from another reference
+# register than sign-off does. It read input paths at SS looser than sign-off on releases 2.2 and
+# 3.2 (by 8.4 ps or more from fc_pd[0] on 2.2), and cells raised there missed setup in sign-off.
+set input_cells [dict create]
+foreach cell [get_fanout -from [get_ports -filter "direction == input" {pkt_* tx_* fc_*}] -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set input_cells [$inst getName] 1
+  }
+}
 set clock_drivers [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -134,7 +144,7 @@ proc higher_flavour {master} {
   return ""
 }
 set candidates {}
-set kept [dict create clock 0 synchronizer 0 spare 0 physical 0 macro 0 top 0]
+set kept [dict create clock 0 synchronizer 0 spare 0 input 0 physical 0 macro 0 top 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -148,6 +158,8 @@ foreach inst [$block getInsts] {
     dict incr kept synchronizer
   } elseif {[string match spare_* $name]} {
     dict incr kept spare
+  } elseif {[dict exists $input_cells $name]} {
+    dict incr kept input
   } elseif {[higher_flavour [$master getName]] eq ""} {
     dict incr kept top
   } else {
@@ -156,6 +168,7 @@ foreach inst [$block getInsts] {
 }
 puts $report "candidates [llength $candidates]; kept [dict get $kept clock] clock tree cells,\
   [dict get $kept synchronizer] synchronizer flops, [dict get $kept spare] spares,\
+  [dict get $kept input] cells of input paths,\
   [dict get $kept macro] macros, [dict get $kept physical] fill, tap, decap and tie cells,\
   [dict get $kept top] RVT cells"
 
