@@ -934,9 +934,17 @@ cycles while three classes stream, and the run checks that nothing is lost
 and that the input never refuses beats for two cycles in a row while the
 buffer has room.
 
-Sign-off's mutant check runs on these runs. Two mutants survive at four
-classes (mutants 21 and 98) and the same two at eight (mutants 26 and 102 of
-that draw):
+Sign-off's mutant check runs on these runs. Three mutants survive at four
+classes (mutants 5, 21 and 98), and at eight the last two (mutants 26 and
+102 of that draw), for which no test can be written:
+
+- Mutant 5 holds bit 0 of the weight at 0 in the arbiter's one-round sum
+  ``after_rounds[c][0]``. That sum is read only through its sign
+  (``reach[c][0]``), and the refill's choice reads that only OR'ed with the
+  two-round reach, which every class with one-round reach also has, since
+  its weight is at least 1. So the mutant changes no output. This rests on
+  the reasoning here, and sign-off's own proof did not decide it within
+  its time.
 
 - Mutant 21 inverts ``deferred_write_ahead`` in the completion unit's
   request. An interrupt released from its pending bit then leaves one
