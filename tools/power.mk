@@ -3,7 +3,7 @@
 # estimate at TT, leakage at SS, TT and FF, and each cell's worst setup slack at SS, all in function
 # mode. The tables go to build/power_analysis/LEVEL and scripts/power_breakdown.py reads them into
 # breakdown.txt there. LEVEL picks the layout's run folder and the sign-off outputs, so release
-# 1.4 is made by make power-breakdown LEVEL=hif_power BREAKDOWN_RUN=NAME. BREAKDOWN_MAX_LEAKAGE_SS
+# 1.5 is made by make power-breakdown LEVEL=hif_power BREAKDOWN_RUN=NAME. BREAKDOWN_MAX_LEAKAGE_SS
 # bounds the cell leakage at SS with the timer's default activity, in uW.
 LEVEL ?= hif_power
 

@@ -80,7 +80,7 @@ POWER_FINAL_NETLIST ?= build/flow/power/results/asap7/hif/base/6_final.v
 power-equivalence:
 	$(MAKE) alarm-equivalence ALARM_FINAL_NETLIST=$(POWER_FINAL_NETLIST) ALARM_EQCHECK_DIR=build/power/eqcheck
 
-# RELEASE 2.0: synthesis of the grade's RTL at 833 ps, with SLVT priced for the grade's
+# RELEASE 2.2: synthesis of the grade's RTL at 833 ps, with SLVT priced for the grade's
 # specification share (25%) rather than for the 1.0 GHz releases' few percent
 FAST_SYNTH_DIR ?= build/fast/synth
 FAST_SYNTH_NETLIST := $(FAST_SYNTH_DIR)/hif_synth.v
@@ -101,7 +101,7 @@ fast-equivalence:
 	python3 tools/eqcheck/run.py --netlist $(FAST_FINAL_NETLIST) --stages $(FAST_SYNTH_DIR)/stages --work $(FAST_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/fast/src/rtl/*.sv | sort)
 
-# RELEASE 3.0: synthesis of the eight-class derivative's RTL at 1.0 GHz, with release 1.2's settings
+# RELEASE 3.2: synthesis of the eight-class derivative's RTL at 1.0 GHz, with release 1.2's settings
 HIF8_SYNTH_DIR ?= build/hif8/synth
 HIF8_SYNTH_NETLIST := $(HIF8_SYNTH_DIR)/hif_synth.v
 
@@ -120,7 +120,7 @@ hif8-equivalence:
 	python3 tools/eqcheck/run.py --netlist $(HIF8_FINAL_NETLIST) --stages $(HIF8_SYNTH_DIR)/stages --work $(HIF8_EQCHECK_DIR) \
 		--threads $(THREADS) --sources $$(ls build/hif8/src/rtl/*.sv | sort)
 
-# RELEASE 1.4: synthesis of the mended four-class RTL at 1.0 GHz, with release 1.2's settings
+# RELEASE 1.5: synthesis of the mended four-class RTL at 1.0 GHz, with release 1.2's settings
 HIF4_SYNTH_DIR ?= build/hif4/synth
 HIF4_SYNTH_NETLIST := $(HIF4_SYNTH_DIR)/hif_synth.v
 
