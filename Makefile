@@ -332,11 +332,12 @@ signoff-fast:
 
 # Resolution time from the layout's slack, and the flops' time constant from the kit's
 # transistor models at each corner. The flow gave the weight request synchronizer an SDFHx2, whose
-# Liberty tables start at 1.44 fF, so every first stage is characterized at that load.
+# Liberty tables start at 1.44 fF, so every first stage is characterized at that load. The core
+# reset state's synchronizer got an SDFHx4, whose tables start at 2.88 fF, and takes that load.
 synchronizer-mtbf:
 	$(MAKE) synchronizer-slack $(FAST_SIGNOFF_VARS)
 	$(PYTHON) scripts/synchronizer_mtbf.py build/fast/mtbf --slack $(FAST_REPORTS)/synchronizer_slack.csv \
-		--clock-period clk=833 --clock-period pclk=10000 --load-ff 1.44
+		--clock-period clk=833 --clock-period pclk=10000 --load-ff 1.44 --cell-load SDFHx4_ASAP7_75t_SL=2.88
 
 fast-handoff:
 	$(MAKE) handoff $(FAST_SIGNOFF_VARS)

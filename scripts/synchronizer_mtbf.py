@@ -328,7 +328,7 @@ v{input_node} {input_node} 0 {source(edge)}
 
 * CELL UNDER TEST
 xcell {nodes} {self.cell}
-cload qn 0 {self.settings.load_ff}f
+cload qn 0 {self.settings.cell_loads.get(self.cell, self.settings.load_ff)}f
 
 .tran 1p {end:.6e}
 .control
@@ -494,6 +494,19 @@ wrdata {name}.txt v(qn)
 
 
 # SLACK TABLE
+def parse_cell_loads(values):
+    loads = {}
+    for value in values:
+        cell, _, number = value.partition("=")
+        try:
+            loads[cell.strip()] = float(number)
+        except ValueError:
+            raise CheckError(f"--cell-load {value}: expected CELL=FEMTOFARADS")
+        if not cell.strip() or loads[cell.strip()] <= 0:
+            raise CheckError(f"--cell-load {value}: a cell and a positive load are needed")
+    return loads
+
+
 def parse_assignments(values):
     periods = {}
     for value in values:
@@ -616,6 +629,8 @@ def main():
                         help="minimum reset length; reset synchronizers toggle at 1/(2 x length)")
     parser.add_argument("--slew-ps", type=float, default=20.0, help="clock and data slew, 10 to 90 percent")
     parser.add_argument("--load-ff", type=float, default=1.0, help="capacitance on QN")
+    parser.add_argument("--cell-load", action="append", metavar="CELL=FF",
+                        help="capacitance on QN for one cell whose Liberty tables start above --load-ff")
     parser.add_argument("--window-ps", type=float, default=1000.0, help="simulated time after the test edge")
     parser.add_argument("--sweep-from-ps", type=float, default=300.0,
                         help="lead of the D or RESETN edge over the clock at the captured end of the bisection")
@@ -650,6 +665,7 @@ def main():
             if not os.path.isfile(required):
                 raise CheckError(f"missing model file {required}")
         periods = parse_assignments(settings.clock_period or ["clk=833", "pclk=10000"])
+        settings.cell_loads = parse_cell_loads(settings.cell_load or [])
         slack_rows = read_slack(settings.slack, settings.cells, settings.corners, periods)
         if not settings.cells:
             settings.cells = sorted({row["first_cell"] for row in slack_rows})
@@ -672,7 +688,8 @@ def main():
         for cell in settings.cells:
             for corner in settings.corners:
                 name, cell_text = liberty_cell(settings.liberty_dir, cell, corner)
-                delay = liberty_clock_to_output(name, cell, cell_text, settings.slew_ps, settings.load_ff)
+                delay = liberty_clock_to_output(name, cell, cell_text, settings.slew_ps,
+                                                settings.cell_loads.get(cell, settings.load_ff))
                 for event in netlists[cell][2]:
                     pin, lead_check, lag_check = EVENTS[event]["liberty"]
                     lead = liberty_constraint(name, cell, cell_text, pin, lead_check, settings.slew_ps)
@@ -704,7 +721,8 @@ def main():
         results = {(job.cell, job.corner, job.event): job for job in jobs}
 
         # RESULTS
-        print(f"\nSettings: clock and input slew {settings.slew_ps:g} ps (10 to 90 percent), load on QN {settings.load_ff:g} fF, "
+        loads = "".join(f" ({cell} {load:g} fF)" for cell, load in sorted(settings.cell_loads.items()))
+        print(f"\nSettings: clock and input slew {settings.slew_ps:g} ps (10 to 90 percent), load on QN {settings.load_ff:g} fF{loads}, "
               f"kit netlists with extracted parasitics, resistors under {SHORT_BELOW_OHM:g} ohm merged. "
               "Data event: D rises with SE, SI low (SDFHx1) or SETN, RESETN high (DFFASRHQNx1). "
               "Reset release event (DFFASRHQNx1): D and SETN high, RESETN low from the start and rising. "
