@@ -681,3 +681,43 @@ port register skew, clock slew   34.8, 24.9    31.2, 27.1    22.7, 26.3
                                  ps            ps            ps
 synchronizer MTBF at SS, least   1.3e11 years  3.6e5 years   1.3e12 years
 ===============================  ============  ============  ============
+
+
+Releases 1.5, 2.2 and 3.2
+-------------------------
+
+Releases 1.5, 2.2 and 3.2 take the rate mend, each as a new base layout
+(run rel12). Release 3.2 is not signed off: one gate-level run of its
+synthesized netlist fails (``doc/releases.rst``). Their views are in ``handoff/release_1.5/``,
+``handoff/release_2.2/`` and ``handoff/release_3.2/``. Release 1.5
+replaces release 1.4, release 2.2 replaces 2.1 and release 3.2 replaces
+3.1, on the same outline, pins, bumps and sensor place. The ports,
+registers and their timing budgets are unchanged, and so are the files and
+their form.
+
+What a chip top changes:
+
+- Every view is new: netlist, parasitics, GDS, the timing models, the
+  constraints and the port latencies. The abstracts keep their pins and
+  obstructions.
+- With credits to spare and ``tx_ready`` high, the block sends one beat per
+  cycle at any WEIGHT setting and after any pause of ``tx_ready``. Weights
+  still set the order between classes and their shares of output beats.
+
+Figures of the sign-off runs at TT with the workload's activity (power, IR
+and the sensor supply rest on the SRAMs' abstract views and are
+estimates):
+
+===============================  ============  ============  ============
+figure                           release 1.5   release 2.2   release 3.2
+===============================  ============  ============  ============
+workload power, idle             158.8, 132.5  191.7, 159.4  162.7, 135.1
+                                 mW            mW            mW
+cell leakage at SS (default)     389 uW        518 uW        619 uW
+static IR drop, sensor supply    2.07%,        2.52%,        2.50%,
+                                 10.12 mV      11.26 mV      9.86 mV
+port register skew, clock slew   38.3, 26.3    22.7, 23.7    38.6, 26.8
+                                 ps            ps            ps
+synchronizer MTBF at SS, least   1.5e12 years  2.2e7 years   1.5e12 years
+===============================  ============  ============  ============
+

@@ -28,12 +28,19 @@ release  level             release commit  sign-off runs                   clean
                                            rel11 (4fd67b5)
 3.1      hif8              ea677da         m8f1 (98e7049), release run     rel11          ``handoff/release_3.1/``
                                            rel11 (4fd67b5)
+1.5      hif_power         b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_1.5/``
+                                           ``--record``)
+2.2      hif_fast          b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_2.2/``
+                                           ``--record``)
+3.2      hif8              b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_3.2/``
+                                           ``--record``)
 =======  ================  ==============  ==============================  =============  ========================
 
 The RTL was frozen at commit 36179d8. Changes followed with their reasons:
 the class bank balance (commit 32e172c, see Release 1.0), and the STATUS
 clear and class-weight mends of releases 1.4, 2.1 and 3.1 (commits 97e5af4
-and 778eb54). No outline has grown since its freeze.
+and 778eb54), and the rate mend of releases 1.5, 2.2 and 3.2 (commit
+eb5c72d). No outline has grown since its freeze.
 
 The testbench was fixed for core clocks other than 1.0 ns, at the cause of
 each fault, and the benches of releases 1.0 to 1.2 pass at every period
@@ -46,7 +53,7 @@ byte to that of its recorded run. Each level gave SIGNOFF PASS (30, 31, 30,
 check passed, the benches at every period and the planted faults among
 them.
 
-``make signoff`` builds the three products of releases 1.4, 2.1 and 3.1
+``make signoff`` builds the three products of releases 1.5, 2.2 and 3.2
 side by side (``signoff-power``, ``signoff-fast`` and ``signoff-hif8``) and
 then runs their benches at every period. Every step runs, and the target
 fails if any of them failed. The earlier releases rebuild at their own
@@ -784,3 +791,80 @@ Open in releases 1.4, 2.1 and 3.1:
 - A held class with one-beat writes slows the input to 0.91 beat per cycle
   at four classes and 0.74 at eight.
 
+
+Releases 1.5, 2.2 and 3.2
+-------------------------
+
+Releases 1.5, 2.2 and 3.2 keep one beat per cycle in and out where
+releases 1.4, 2.1 and 3.1 fell below it with credits to spare and
+``tx_ready`` high, and lay each product out once more as a new base
+layout. The mend is one more patch after the others (``eco/mend.mk``):
+
+- ``eco/rate_rtl.patch``: a refill adds several rounds at once, as many as
+  leave every ready class without deficit, so a class deep in debt after a
+  long write waits at most seven cycles instead of about one per beat of
+  debt. The arbiter also registers for each class whether its head write
+  lacks credits, and the balance rule makes a read wait only for the beats
+  of such a class, so a class that streams after a controller pause no
+  longer loses output cycles to it.
+- ``eco/rate_tb.patch``: the burst and the mixes at every weight 1 and 4 in
+  the credits run, the two pause cases in the workload run and the aligned
+  held trials, each new case failing on releases 1.4 to 3.1's RTL.
+
+The specification's Credit loop and Held class sections state the mended
+rules, and its Testbench section the new cases. The threshold recovery now
+leaves the cells of the north and south input paths at their flavour,
+because the router's timer read some of those paths looser than sign-off
+did and the first sign-off runs of releases 2.2 and 3.2 missed setup there
+by 1.1 and 2.5 ps (``flow/eco_power.tcl``).
+
+Run rel12, a clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
+5a8cabd, rebuilt the three products and recorded their figures, with every
+final DEF equal byte for byte to that of runs w4l2, wfl2 and w8l2. Releases
+1.5 and 2.2 gave SIGNOFF PASS (29 checks each). Release 3.2's sign-off was
+ended by the kernel's out-of-memory killer while a CI run ran beside it,
+and its sign-off and project checks ran again in the same clone
+(``make signoff-hif8 SIGNOFF_FLAGS=--record``): 28 of 29 checks pass, and
+gatesim fails the apb run of the synthesized netlist, where pclk's
+registers take the next APB transfer's setup values at an edge where the
+testbench changes them. That item stands in ``signoff/pending`` as the
+gate-level simulation's, so release 3.2 is not signed off. Release 2.2's MTBF step stopped on a first stage whose Liberty
+tables start at 2.88 fF, and passed again with the per-cell load of commit
+7272cfa, which the release commit holds. Every other project check passed,
+and so did the benches at every period and the planted faults
+(``runs/rel12_make_signoff.txt``).
+
+==========================================  ===================  ===================  ===================
+figure                                      release 1.5          release 2.2          release 3.2
+==========================================  ===================  ===================  ===================
+sign-off (run rel12)                        PASS, 29 checks      PASS, 29 checks      FAIL, 28 of 29
+setup at SS (function, shift)               +21.0, +4,691 ps     +7.5, +4,665 ps      +5.2, +4,794 ps
+hold at FF                                  +9.61 ps             +8.81 ps             +9.07 ps
+throughput, release latency                 1.000, 8 cycles      1.000, 8 cycles      1.000, 8 cycles
+idle cycles in the weight-1 burst           0                    0                    0
+coverage lines, branches                    99.7%, 99.1%         99.7%, 99.1%         99.9%, 99.1%
+mutants caught (all, control)               28 of 30, 19 of 20   28 of 30, 19 of 20   29 of 30, 19 of 20
+cells at synthesis, placed                  52,853, 71,385       52,941, 73,129       67,965, 90,942
+hold cells                                  7,922                7,960                9,616
+SLVT share                                  1.7%                 3.6%                 4.6%
+cell leakage at SS, default activity        389 uW               518 uW               619 uW
+workload power at TT (estimate)             158.8 mW             191.7 mW             162.7 mW
+IR drop, sensor supply (estimate)           2.07%, 10.12 mV      2.52%, 11.26 mV      2.50%, 9.86 mV
+clock slew at TT, port register skew        26.3, 38.3 ps        23.7, 22.7 ps        26.8, 38.6 ps
+synchronizer MTBF at SS, least              1.5e12 years         2.2e7 years          1.5e12 years
+hand-off read-back                          pass                 pass                 pass
+==========================================  ===================  ===================  ===================
+
+The runs are recorded in ``runs/w_rate.rst``, with the layout pictures
+``runs/w4l2_final.png``, ``runs/wfl2_final.png`` and ``runs/w8l2_final.png``.
+
+Open in releases 1.5, 2.2 and 3.2:
+
+- Release 3.2 fails one gate-level run of its synthesized netlist (above),
+  which stands in ``signoff/pending``.
+- Setup at SS keeps +7.5 ps in release 2.2 and +5.2 ps in release 3.2.
+  Both meet the bar.
+- Cell leakage at SS rose to 389, 518 and 619 uW.
+- The rate mend adds 1,735 cells at four classes and 4,968 at eight.
+- A held class with one-beat writes slows the input to 0.91 beat per cycle
+  at four classes and 0.74 at eight.

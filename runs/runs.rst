@@ -109,6 +109,20 @@ m8c1   b80c41b  project checks  --        --   --         --        --   62,997 
 m8pw1  98e7049  power report    --        --   --         --        --   62,997  13,820    164.1 mW, 455 uW SS [31]
 rel10  ea677da  release run     +29.6     0    +9.12      --        0    51,118  11,389    1.4, 2.1 release bars pass [32]
 rel11  4fd67b5  release run     +3.9      0    +9.12      --        0    62,997  13,820    all three release bars pass [33]
+wt0    -- [36]  testbench       --        --   --         --        --   --      --        five new cases fail [34]
+wt1    eb5c72d  testbench       --        --   --         --        --   --      --        rate mend passes them [34]
+w4l0   -- [35]  GDS             -34.9     --   --         --        --   --      --        first refill form misses [34]
+w8l0   -- [35]  GDS             -9.1      --   --         --        --   --      --        grant path with hold cells [34]
+w4l1   224e74a  GDS             --        --   --         --        0    52,853  --        1.5 base, rate mend [34]
+wfl1   224e74a  GDS             --        --   --         --        0    52,941  --        2.2 base, 833 ps [34]
+w8l1   224e74a  GDS             --        --   --         --        0    67,965  --        3.2 base, eight classes [34]
+wff0   224e74a  sign-off part   -1.1      -2   --         --        --   52,941  --        input path raised, misses [34]
+w8f0   224e74a  sign-off part   -2.5      -3   --         --        --   67,965  --        input path raised, misses [34]
+w4l2   f8f5a97  GDS             --        --   --         --        0    52,853  --        input paths kept [34]
+w4s1   f8f5a97  sign-off part   +21.0     0    +9.61      --        --   52,853  --        1.5 timing passes [34]
+wfs1   f8f5a97  sign-off part   +7.5      0    +8.81      --        --   52,941  --        2.2 timing passes [34]
+w8s1   f8f5a97  sign-off part   +5.2      0    +9.07      --        --   67,965  --        3.2 timing passes [34]
+rel12  5a8cabd  GDS, sign-off   +5.2      0    +8.81      --        0    67,965  14,262    1.5, 2.2 pass; 3.2 one miss [37]
 =====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -350,3 +364,32 @@ caught (7 of 7). Every final DEF is byte-identical to that of the recorded
 layout runs, and the MTBF tables equal those of runs m4c1, mfc1 and m8c1
 (runs/rel11_make_signoff.txt). The row's slack and cells are release
 3.1's, its hold release 1.4's: the least of the three.
+
+[34] Record w_rate.rst. Releases 1.5, 2.2 and 3.2: the rate mend by
+patch, and each product laid out anew from the mended RTL. The w*l1 rows
+are the first base layouts with the threshold raise as their last stage.
+Their sign-off runs with ``--record`` (w4f0 and the two rows above) were
+stopped after the slack check: release 1.5 passed it, and the two rows give
+the misses. The w*l2 rows redo the raise with the input paths kept, and the
+w*s1 rows are sign-off's parasitics and slack on them. Cell counts are
+those of synthesis.
+
+[35] RTL of a form that was changed before it was committed. The slack is
+the threshold recovery stage's, with sign-off's parasitics.
+
+[36] The testbench of commit eb5c72d on release 1.4's RTL (commit
+2c37ae2).
+
+[37] ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+5a8cabd, the three products side by side at 5 threads each. Releases 1.5
+and 2.2 give SIGNOFF PASS (29 checks each, the committed views rebuilt, 13
+of 13) and record their figures. Release 3.2's sign-off was ended by the
+out-of-memory killer while a CI run ran beside it, and its sign-off and
+project checks ran again in the same clone: 28 of 29 checks pass, and
+gatesim fails the apb run of the synthesized netlist (w_rate.rst).
+Release 2.2's MTBF step ran again with the per-cell load of commit 7272cfa.
+Every other project check passes, and so do the benches at every period
+(98 of 98 at each class count) and the planted faults (7 of 7). Every final
+DEF is byte-identical to that of runs w4l2, wfl2 and w8l2
+(runs/rel12_make_signoff.txt). The row's slack and cells are release 3.2's,
+its hold release 2.2's: the least of the three.
