@@ -6,7 +6,7 @@ SCAN_CHAINS ?= 20
 # scan-shift takes the placed netlist of RUN unless NETLIST is given
 SCAN_NETLIST = $(if $(filter command% environment%,$(origin NETLIST)),$(NETLIST),$(RESULTS)/3_place.v)
 
-.PHONY: scan-shift reset-xcheck bench-sim bench-periods bench-faults
+.PHONY: scan-shift reset-xcheck bench-sim bench-gates bench-periods bench-faults
 
 # SCAN SHIFT
 # CUT_CHAIN=N runs on a copy with chain N cut in its middle, which must fail.
@@ -28,6 +28,15 @@ reset-xcheck:
 # simulator.
 bench-sim:
 	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --design $(abspath $(BENCH_DESIGN)) --work $(SIM_DIR)/bench --timeout $(SIM_TIMEOUT)
+
+# TESTBENCH ON A NETLIST
+# Runs of BENCH_DESIGN's bench with NETLIST in place of the RTL, in the four-state simulator with
+# the kit's cell models, whose flops switch 10 ps after the clock.
+BENCH_GATE_TESTS ?= apb
+
+bench-gates:
+	$(PYTHON) $(ROOT)/tools/bench_sim/run.py --design $(abspath $(BENCH_DESIGN)) --netlist $(NETLIST) \
+		--tests $(BENCH_GATE_TESTS) --work $(SIM_DIR)/bench_gates --timeout $(SIM_TIMEOUT)
 
 # TESTBENCH AT SEVERAL CLOCK PERIODS
 # One build of BENCH_DESIGN's bench in the simulator's Verilator mode, then every run at each

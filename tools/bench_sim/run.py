@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--netlist", help="a gate-level netlist of the top that stands in for the design's RTL")
+    parser.add_argument("--tests", nargs="+", help="the +test values to run, of the design's runs")
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
@@ -31,7 +33,8 @@ def main():
     cell_models.write(kit, cells)
 
     # FILE LIST
-    files = [cells] + [os.path.join(ROOT, name) for name in design["files"] + bench["files"]]
+    sources = [os.path.realpath(args.netlist)] if args.netlist else [os.path.join(ROOT, name) for name in design["files"]]
+    files = [cells] + sources + [os.path.join(ROOT, name) for name in bench["files"]]
     file_list = os.path.join(work, "bench.f")
     with open(file_list, "w") as handle:
         handle.write(f"--timescale {bench.get('timescale', '1ns/1ps')}\n")
@@ -41,7 +44,13 @@ def main():
     period = design["clocks"][0]["period_ns"]
     passed = 0
     failed = 0
-    for plusargs in bench["plusargs"]:
+    runs = bench["plusargs"]
+    if args.tests:
+        runs = [plusargs for plusargs in runs if any(word in [f"+test={test}" for test in args.tests] for word in plusargs.split())]
+        if len(runs) != len(args.tests):
+            print(f"bench in the simulator: the design has no run for some of {' '.join(args.tests)}")
+            sys.exit(1)
+    for plusargs in runs:
         words = [word for word in plusargs.split() if not word.startswith("+verilator+")]
         name = ",".join(word.lstrip("+") for word in words)
         log = os.path.join(work, name.replace("=", "_") + ".log")
