@@ -395,7 +395,9 @@ hif8-recovery:
 
 # The derivative's sign-off: the layout and its recovery, its hand-off views, the whole sign-off,
 # and the project's checks on its layout, with its own equivalence proof against the derivative's
-# RTL, its hold-cell report, the synchronizers' MTBF and its power breakdown.
+# RTL, its hold-cell report, the synchronizers' MTBF and its power breakdown. The APB run of the
+# bench on the synthesized netlist, in the four-state simulator, stands in for sign-off's gate-level
+# run of that netlist, which signoff/pending holds.
 HIF8_SIGNOFF_VARS = $(HIF8_FINAL_RUN_VARS)
 HIF8_MAX_SLVT = 25
 
@@ -408,6 +410,8 @@ signoff-hif8:
 	signoff run signoff/hif8.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(HIF8_FINAL).v SIM_DIR=build/hif8/sim || status=1; \
+	$(MAKE) bench-gates BENCH_DESIGN=eco/hif8_design.json NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v \
+		SIM_DIR=build/hif8/sim || status=1; \
 	$(MAKE) check-vt NETLIST=$(HIF8_FINAL).v MAX_SLVT=$(HIF8_MAX_SLVT) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(HIF8_FINAL).def NETLIST=$(CURDIR)/build/hif8/synth/hif_synth.v OUTLINE_MK=$(HIF8_OUTLINE) || status=1; \
 	$(MAKE) clock-report $(HIF8_SIGNOFF_VARS) || status=1; \

@@ -208,6 +208,13 @@ registers thus take inputs that the testbench changes with non-blocking
 assignments at the same edge. The item stands in ``signoff/pending`` as
 the gate-level simulation's, and release 3.2 is not signed off.
 
+``make bench-gates`` (commit f769bed) stands in for it. It runs the apb
+test on the synthesized netlist in the four-state simulator with the kit's
+cell models, whose flops switch 10 ps after the clock. On rel12's netlist
+it passes (4 s), and on a copy with the D input of
+``u_regs.sensor_alarm`` tied to 0 it fails, as a check must. It ran by hand
+after run rel12 and is now a step of ``make signoff-hif8``.
+
 Open
 ----
 

@@ -108,7 +108,10 @@ Open:
   and sensor_alarm then differs from the edge model at 25,480 ns. The RTL
   run and the final netlist's run of the same test pass, and the
   netlists are proved equal to the RTL. The item stands in
-  `signoff/pending` with a reason that names the gate-level simulation.
+  `signoff/pending` with a reason that names the gate-level simulation,
+  and `make bench-gates` stands in for it: the same run on the
+  synthesized netlist in the four-state simulator passes (and fails with
+  sensor_alarm's D input tied to 0). `make signoff-hif8` runs it.
 - Cell leakage at SS rose to 389, 518 and 619 uW (333, 417 and 455 uW in
   releases 1.4, 2.1 and 3.1): the threshold recovery leaves the input
   paths at their flavour, and the refill adds cells.
