@@ -28,11 +28,11 @@ release  level             release commit  sign-off runs                   clean
                                            rel11 (4fd67b5)
 3.1      hif8              ea677da         m8f1 (98e7049), release run     rel11          ``handoff/release_3.1/``
                                            rel11 (4fd67b5)
-1.5      hif_power         b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_1.5/``
+1.5      hif_power         64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_1.5/``
                                            ``--record``)
-2.2      hif_fast          b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_2.2/``
+2.2      hif_fast          64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_2.2/``
                                            ``--record``)
-3.2      hif8              b8fa6ce         rel12 (5a8cabd, with            rel12          ``handoff/release_3.2/``
+3.2      hif8              64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_3.2/``
                                            ``--record``)
 =======  ================  ==============  ==============================  =============  ========================
 

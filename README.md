@@ -15,7 +15,7 @@ the STATUS clear, the class weights and the rate mended: release 1.5 (level
 1.2 GHz grade of the same function on the same outline and pins) and
 release 3.2 (level `hif8`, eight traffic classes at 1.0 GHz in its own
 outline, plan in [doc/derivative.rst](doc/derivative.rst)), declared at
-commit b8fa6ce. The history of every release is in
+commit 64e9748. The history of every release is in
 [doc/releases.rst](doc/releases.rst).
 
 ![Layout overview of release 3.2 (run w8l2): SRAMs by unit, the sensor with its keep-out, the pins of each edge](runs/w8l2_overview.png)
