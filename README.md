@@ -116,7 +116,14 @@ Open:
   releases 1.4, 2.1 and 3.1): the threshold recovery leaves the input
   paths at their flavour, and the refill adds cells.
 - A clean `make signoff` of the release commit in one run, with nothing
-  run again, was not made.
+  run again, was not made. `make signoff` runs the three sign-offs side by
+  side at 5 threads each, and on the 47 GB build machine the kernel's
+  out-of-memory killer ended release 3.2's sign-off in run rel12, with a
+  CI run beside it, and again in run rel13 (commit 64e9748), with nothing
+  beside it, where release 1.5 gave SIGNOFF PASS with 30 checks. Release
+  3.2's sign-off then ran again by itself in the same clone
+  (`make signoff-hif8`). Running at most two sign-offs at once was not
+  tried.
 - Setup at SS keeps +7.5 ps in release 2.2 and +5.2 ps in release 3.2
   (+21.0 ps in release 1.5). All three meet the bar, with little margin for
   a later ECO on the first two.
