@@ -123,6 +123,7 @@ w4s1   f8f5a97  sign-off part   +21.0     0    +9.61      --        --   52,853 
 wfs1   f8f5a97  sign-off part   +7.5      0    +8.81      --        --   52,941  --        2.2 timing passes [34]
 w8s1   f8f5a97  sign-off part   +5.2      0    +9.07      --        --   67,965  --        3.2 timing passes [34]
 rel12  5a8cabd  GDS, sign-off   +5.2      0    +8.81      --        0    67,965  14,262    1.5, 2.2 pass; 3.2 one miss [37]
+rel13  64e9748  GDS, sign-off   +7.5      0    +8.81      --        0    52,941  11,649    1.5, 2.2 pass; 3.2 ended [38]
 =====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -393,3 +394,15 @@ Every other project check passes, and so do the benches at every period
 DEF is byte-identical to that of runs w4l2, wfl2 and w8l2
 (runs/rel12_make_signoff.txt). The row's slack and cells are release 3.2's,
 its hold release 2.2's: the least of the three.
+
+[38] ``make signoff`` on a clean clone of commit 64e9748, the release
+commit of releases 1.5, 2.2 and 3.2, with nothing beside it. Releases 1.5
+and 2.2 give SIGNOFF PASS with 30 checks each (the record at 34 of 34
+figures, the committed views rebuilt, 13 of 13), and every project check
+of both passes. The benches at every period pass at four and eight classes
+(98 of 98 each), and the planted faults are caught (7 of 7). The kernel's
+out-of-memory killer ended release 3.2's sign-off after its crossings
+check, so the three sign-offs side by side exceed the machine's 47 GB;
+release 3.2's project checks that need no sign-off output passed, the APB
+run on its synthesized netlist among them (runs/rel13_make_signoff.txt).
+Every final DEF equals run rel12's. The row's figures are release 2.2's.

@@ -120,7 +120,9 @@ Open:
   side at 5 threads each, and on the 47 GB build machine the kernel's
   out-of-memory killer ended release 3.2's sign-off in run rel12, with a
   CI run beside it, and again in run rel13 (commit 64e9748), with nothing
-  beside it, where release 1.5 gave SIGNOFF PASS with 30 checks. Release
+  beside it. There releases 1.5 and 2.2 gave SIGNOFF PASS with 30 checks
+  each (the record at 34 of 34 figures) and passed every project check,
+  and the benches at every period and the planted faults passed. Release
   3.2's sign-off then ran again by itself in the same clone
   (`make signoff-hif8`). Running at most two sign-offs at once was not
   tried.
