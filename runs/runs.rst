@@ -403,6 +403,8 @@ of both passes. The benches at every period pass at four and eight classes
 (98 of 98 each), and the planted faults are caught (7 of 7). The kernel's
 out-of-memory killer ended release 3.2's sign-off after its crossings
 check, so the three sign-offs side by side exceed the machine's 47 GB;
-release 3.2's project checks that need no sign-off output passed, the APB
+run again by itself in the same clone (make signoff-hif8), release 3.2
+gives SIGNOFF OPEN with 29 checks passed (the record at 34 of 34) and only
+the pending gate-level run open, and every project check passes, the APB
 run on its synthesized netlist among them (runs/rel13_make_signoff.txt).
 Every final DEF equals run rel12's. The row's figures are release 2.2's.

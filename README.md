@@ -124,7 +124,9 @@ Open:
   each (the record at 34 of 34 figures) and passed every project check,
   and the benches at every period and the planted faults passed. Release
   3.2's sign-off then ran again by itself in the same clone
-  (`make signoff-hif8`). Running at most two sign-offs at once was not
+  (`make signoff-hif8`) and gave SIGNOFF OPEN, 29 checks passed with the
+  record at 34 of 34 and only the pending gate-level run open, and every
+  project check passed. Running at most two sign-offs at once was not
   tried.
 - Setup at SS keeps +7.5 ps in release 2.2 and +5.2 ps in release 3.2
   (+21.0 ps in release 1.5). All three meet the bar, with little margin for
