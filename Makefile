@@ -41,21 +41,25 @@ ci:
 	bash scripts/ci_checks.sh
 
 # FULL SIGN-OFF
-# From a clean checkout, the three products side by side: synthesis, the flow to GDS, the hand-off
-# views, the whole sign-off (which compares the committed views with them), and the project's own
-# checks on each final layout, then the testbenches at every core period. Every step runs, and the
-# target fails if any of them failed. The grade and the derivative write their own logs, which the
-# target prints at the end. The flows keep their pinned thread count, and each sign-off run takes
-# SIGNOFF_THREADS cores, so that the three stay within the machine's cores and memory.
+# From a clean checkout: synthesis, the flow to GDS, the hand-off views, the whole sign-off (which
+# compares the committed views with them), and the project's own checks on each final layout, for
+# the three products, then the testbenches at every core period. Every step runs, and the target
+# fails if any of them failed. The three layouts run side by side from the start, but at most two
+# sign-off runs do: three at once exceed the build machine's 47 GB. The derivative's sign-off starts
+# when release 1.5's has ended, beside the testbenches. The grade and the derivative write their own
+# logs, which the target prints at the end. The flows keep their pinned thread count, and each
+# sign-off run takes SIGNOFF_THREADS cores.
 SIGNOFF_THREADS ?= 5
 # SIGNOFF_FLAGS adds options to each product's sign-off run, such as --record
 
 signoff:
 	mkdir -p $(BUILD)
 	$(MAKE) signoff-fast SIGNOFF_JOBS=$(SIGNOFF_THREADS) > $(BUILD)/signoff_fast.log 2>&1 & grade=$$!; \
-	$(MAKE) signoff-hif8 SIGNOFF_JOBS=$(SIGNOFF_THREADS) > $(BUILD)/signoff_hif8.log 2>&1 & derivative=$$!; \
+	$(MAKE) hif8 > $(BUILD)/signoff_hif8.log 2>&1 & layout=$$!; \
 	status=0; \
 	$(MAKE) signoff-power SIGNOFF_JOBS=$(SIGNOFF_THREADS) || status=1; \
+	wait $$layout || status=1; \
+	$(MAKE) signoff-hif8 SIGNOFF_JOBS=$(SIGNOFF_THREADS) >> $(BUILD)/signoff_hif8.log 2>&1 & derivative=$$!; \
 	$(MAKE) bench-all-periods THREADS=$(SIGNOFF_THREADS) || status=1; \
 	wait $$grade || status=1; \
 	wait $$derivative || status=1; \
