@@ -124,6 +124,7 @@ wfs1   f8f5a97  sign-off part   +7.5      0    +8.81      --        --   52,941 
 w8s1   f8f5a97  sign-off part   +5.2      0    +9.07      --        --   67,965  --        3.2 timing passes [34]
 rel12  5a8cabd  GDS, sign-off   +5.2      0    +8.81      --        0    67,965  14,262    1.5, 2.2 pass; 3.2 one miss [37]
 rel13  64e9748  GDS, sign-off   +7.5      0    +8.81      --        0    52,941  11,649    1.5, 2.2 pass; 3.2 ended [38]
+gx1    64e9748  gate-level run  --        --   --         --        --   67,965  --        apb passes 1 ps late [39]
 =====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -408,3 +409,10 @@ gives SIGNOFF OPEN with 29 checks passed (the record at 34 of 34) and only
 the pending gate-level run open, and every project check passes, the APB
 run on its synthesized netlist among them (runs/rel13_make_signoff.txt).
 Every final DEF equals run rel12's. The row's figures are release 2.2's.
+
+[39] Release 3.2's apb run on its synthesized netlist, in sign-off's own
+gate-level build of run rel13, with the testbench unchanged and with a
+copy whose 16 APB assignments, which the simulator warns it runs as
+blocking ones, take effect 1 ps after the pclk edge. The unchanged
+testbench fails at 25,480 ns from every start, and the copy passes from
+all four (runs/gx1_apb_race.txt). The copy serves this run alone.

@@ -101,17 +101,24 @@ Closed:
 
 Open:
 
-- Release 3.2 is not signed off: its sign-off passes 28 of 29 checks and
-  fails gatesim in one run (run rel12). In the apb test on the synthesized
-  netlist, pclk's registers take the next APB transfer's setup values at
-  an edge where the testbench changes them, as a print at that edge shows,
-  and sensor_alarm then differs from the edge model at 25,480 ns. The RTL
-  run and the final netlist's run of the same test pass, and the
-  netlists are proved equal to the RTL. The item stands in
-  `signoff/pending` with a reason that names the gate-level simulation,
-  and `make bench-gates` stands in for it: the same run on the
-  synthesized netlist in the four-state simulator passes (and fails with
-  sensor_alarm's D input tied to 0). `make signoff-hif8` runs it.
+- Release 3.2 is not signed off: its sign-off fails gatesim in one run,
+  the apb test on the synthesized netlist (runs rel12 and rel13). The
+  sign-off's simulator runs the non-blocking assignments of the locked
+  testbench's APB master and of the locked alarm-enable patch's direct
+  writes as blocking ones, as its build log warns at all 16. At the edge
+  that ends a write followed at once by another, the registers then take
+  the next transfer's setup values, and sensor_alarm differs from the edge
+  model at 25,480 ns. With those 16 assignments 1 ps after the edge, in a
+  copy of the testbench, the same build passes from all four starts (run
+  gx1). The RTL run and the final netlist's run pass, and the netlists are
+  proved equal to the RTL. The item stands in `signoff/pending` as a
+  'tool:' row, and `make bench-gates` stands in for it: the same run on
+  the synthesized netlist in the four-state simulator passes (and fails
+  with sensor_alarm's D input tied to 0). `make signoff-hif8` runs it.
+- The gate-level runs of releases 1.5 and 2.2, and of release 3.2's final
+  netlist, build the same 16 assignments, so their passing rests on the
+  order in which the simulator runs its processes, which a new netlist can
+  change.
 - Cell leakage at SS rose to 389, 518 and 619 uW (333, 417 and 455 uW in
   releases 1.4, 2.1 and 3.1): the threshold recovery leaves the input
   paths at their flavour, and the refill adds cells.
@@ -193,7 +200,8 @@ its early sign-off and floorplan check. `.ci/run` installs what it needs
 and calls it.
 
 `make signoff` rebuilds the three products from a clean checkout side by
-side and signs off each with the project's checks (`make signoff-power`,
+side and signs off each with the project's checks, at most two sign-off
+runs at once (`make signoff-power`,
 `signoff-fast` and `signoff-hif8` run one level each; the MTBF steps need
 ngspice), then runs the benches at every core period from 0.80 to 1.0 ns
 and the planted faults. `SIGNOFF_FLAGS=--release` applies the release bars
