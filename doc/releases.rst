@@ -28,11 +28,11 @@ release  level             release commit  sign-off runs                   clean
                                            rel11 (4fd67b5)
 3.1      hif8              ea677da         m8f1 (98e7049), release run     rel11          ``handoff/release_3.1/``
                                            rel11 (4fd67b5)
-1.5      hif_power         64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_1.5/``
+1.5      hif_power         1beca1a         rel12 (5a8cabd, with            rel14          ``handoff/release_1.5/``
                                            ``--record``)
-2.2      hif_fast          64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_2.2/``
+2.2      hif_fast          1beca1a         rel12 (5a8cabd, with            rel14          ``handoff/release_2.2/``
                                            ``--record``)
-3.2      hif8              64e9748         rel12 (5a8cabd, with            rel12          ``handoff/release_3.2/``
+3.2      hif8              1beca1a         rel12 (5a8cabd, with            rel14          ``handoff/release_3.2/``
                                            ``--record``)
 =======  ================  ==============  ==============================  =============  ========================
 
@@ -54,8 +54,9 @@ check passed, the benches at every period and the planted faults among
 them.
 
 ``make signoff`` builds the three products of releases 1.5, 2.2 and 3.2
-side by side (``signoff-power``, ``signoff-fast`` and ``signoff-hif8``) and
-then runs their benches at every period. Every step runs, and the target
+side by side (``signoff-power``, ``signoff-fast`` and ``signoff-hif8``),
+with at most two sign-off runs at once, and runs their benches at every
+period. Every step runs, and the target
 fails if any of them failed. The earlier releases rebuild at their own
 release commits.
 
@@ -836,10 +837,27 @@ tables start at 2.88 fF, and passed again with the per-cell load of commit
 and so did the benches at every period and the planted faults
 (``runs/rel12_make_signoff.txt``).
 
+The sign-off's simulator runs the non-blocking assignments of the locked
+testbench's APB master and of the locked alarm-enable patch's direct
+writes as blocking ones, as its build log warns at all 16. With those 16
+assignments 1 ps after the edge, in a copy of the testbench, the same
+build of release 3.2's synthesized netlist passes the apb run from all
+four starts (run gx1). The pending row names this cause.
+
+Three sign-offs side by side exceeded the build machine's 47 GB in run
+rel13 (commit 64e9748), and ``make signoff`` now runs at most two at once.
+Run rel14, a clean ``make signoff`` of the release commit 1beca1a, ran in
+one piece in 170 minutes, with at most 29.3 GB in use: releases 1.5 and
+2.2 gave SIGNOFF PASS with 30 checks each, release 3.2 SIGNOFF OPEN with
+29 checks passed and only the pending gate-level run open, the record
+stood at 34 of 34 figures on all three, and every project check, the
+benches at every period and the planted faults passed. Every final DEF
+equals that of runs rel12 and rel13 (``runs/rel14_make_signoff.txt``).
+
 ==========================================  ===================  ===================  ===================
 figure                                      release 1.5          release 2.2          release 3.2
 ==========================================  ===================  ===================  ===================
-sign-off (run rel12)                        PASS, 29 checks      PASS, 29 checks      FAIL, 28 of 29
+sign-off (run rel14)                        PASS, 30 checks      PASS, 30 checks      OPEN, 29 of 30
 setup at SS (function, shift)               +21.0, +4,691 ps     +7.5, +4,665 ps      +5.2, +4,794 ps
 hold at FF                                  +9.61 ps             +8.81 ps             +9.07 ps
 throughput, release latency                 1.000, 8 cycles      1.000, 8 cycles      1.000, 8 cycles
@@ -863,7 +881,8 @@ The runs are recorded in ``runs/w_rate.rst``, with the layout pictures
 Open in releases 1.5, 2.2 and 3.2:
 
 - Release 3.2 fails one gate-level run of its synthesized netlist (above),
-  which stands in ``signoff/pending``.
+  which stands in ``signoff/pending``, so ``make signoff`` does not pass at
+  every level.
 - Setup at SS keeps +7.5 ps in release 2.2 and +5.2 ps in release 3.2.
   Both meet the bar.
 - Cell leakage at SS rose to 389, 518 and 619 uW.

@@ -125,6 +125,7 @@ w8s1   f8f5a97  sign-off part   +5.2      0    +9.07      --        --   67,965 
 rel12  5a8cabd  GDS, sign-off   +5.2      0    +8.81      --        0    67,965  14,262    1.5, 2.2 pass; 3.2 one miss [37]
 rel13  64e9748  GDS, sign-off   +7.5      0    +8.81      --        0    52,941  11,649    1.5, 2.2 pass; 3.2 ended [38]
 gx1    64e9748  gate-level run  --        --   --         --        --   67,965  --        apb passes 1 ps late [39]
+rel14  1beca1a  GDS, sign-off   +5.2      0    +8.81      --        0    67,965  14,262    1.5, 2.2 pass; 3.2 open [40]
 =====  =======  ==============  ========  ===  =========  ========  ===  ======  ========  ===============================
 
 [1] RTL of the units as first written, before they were committed; the
@@ -416,3 +417,14 @@ copy whose 16 APB assignments, which the simulator warns it runs as
 blocking ones, take effect 1 ps after the pclk edge. The unchanged
 testbench fails at 25,480 ns from every start, and the copy passes from
 all four (runs/gx1_apb_race.txt). The copy serves this run alone.
+
+[40] ``make signoff`` on a clean clone of commit 1beca1a, the release
+commit of releases 1.5, 2.2 and 3.2, with nothing beside it and at most two
+sign-off runs at once: 170 minutes in one piece, at most 29.3 GB of memory
+in use. Releases 1.5 and 2.2 give SIGNOFF PASS with 30 checks each, and
+release 3.2 SIGNOFF OPEN with 29 checks passed and only the pending
+gate-level run open; the record stands at 34 of 34 figures on all three.
+Every project check passes, and so do the benches at every period (98 of
+98 at each class count) and the planted faults (7 of 7). Every final DEF
+equals run rel13's (runs/rel14_make_signoff.txt). The row's slack and
+cells are release 3.2's, its hold release 2.2's.

@@ -15,7 +15,7 @@ the STATUS clear, the class weights and the rate mended: release 1.5 (level
 1.2 GHz grade of the same function on the same outline and pins) and
 release 3.2 (level `hif8`, eight traffic classes at 1.0 GHz in its own
 outline, plan in [doc/derivative.rst](doc/derivative.rst)), declared at
-commit 64e9748. The history of every release is in
+commit 1beca1a. The history of every release is in
 [doc/releases.rst](doc/releases.rst).
 
 ![Layout overview of release 3.2 (run w8l2): SRAMs by unit, the sensor with its keep-out, the pins of each edge](runs/w8l2_overview.png)
@@ -24,7 +24,7 @@ commit 64e9748. The history of every release is in
 
 | target | specification | release 1.5 (`hif_power`) | release 2.2 (`hif_fast`) | release 3.2 (`hif8`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, nothing open | PASS, 29 checks (rel12, commit 5a8cabd) | PASS, 29 checks (rel12, 5a8cabd) | 28 of 29 checks pass (rel12, 5a8cabd); gatesim misses one run of the synthesized netlist, listed in signoff/pending as the tool's |
+| sign-off | SIGNOFF PASS, nothing open | PASS, 30 checks (rel14, commit 1beca1a) | PASS, 30 checks (rel14, 1beca1a) | SIGNOFF OPEN, 29 of 30 checks pass (rel14, 1beca1a); gatesim misses one run of the synthesized netlist, listed in signoff/pending as the tool's |
 | `clk` at SS 0.63 V 100 C, both modes, every corner | 1.0 GHz (2.2: 1.2 GHz) | 1,000 ps, setup +21.0 ps | 833 ps, setup +7.5 ps | 1,000 ps, setup +5.2 ps |
 | hold at FF | closed, 6 ps for a flat top | +9.61 ps | +8.81 ps | +9.07 ps |
 | ports and clocks | APB 100 MHz asynchronous; port budgets 400, 450 ps, APB 5 ns | met; crossings pass | met at 833 ps; crossings pass | met; crossings pass |
@@ -44,7 +44,7 @@ commit 64e9748. The history of every release is in
 | workload power, TT | | 158.8 mW, idle 132.5 mW | 191.7 mW, idle 159.4 mW | 162.7 mW, idle 135.1 mW |
 | cell leakage at SS | 1.3: at most 660 uW | 389 uW | 518 uW | 619 uW |
 | hand-off views | GDS, netlist, SPEF, LEF, Liberty, SDC, sensor views, pin orders | `handoff/release_1.5/` | `handoff/release_2.2/` | `handoff/release_3.2/` |
-| source | | runs w4l2, w4s1, rel12 | runs wfl2, wfs1, rel12 | runs w8l2, w8s1, rel12 |
+| source | | runs w4l2, w4s1, rel12, rel14 | runs wfl2, wfs1, rel12, rel14 | runs w8l2, w8s1, rel12, rel14 |
 
 Power, IR and sensor figures are estimates on the SRAMs' abstract models.
 Cell leakage is with the timer's default activity. Every run is in
@@ -122,19 +122,17 @@ Open:
 - Cell leakage at SS rose to 389, 518 and 619 uW (333, 417 and 455 uW in
   releases 1.4, 2.1 and 3.1): the threshold recovery leaves the input
   paths at their flavour, and the refill adds cells.
-- A clean `make signoff` of the release commit in one run, with nothing
-  run again, was not made. `make signoff` runs the three sign-offs side by
-  side at 5 threads each, and on the 47 GB build machine the kernel's
-  out-of-memory killer ended release 3.2's sign-off in run rel12, with a
-  CI run beside it, and again in run rel13 (commit 64e9748), with nothing
-  beside it. There releases 1.5 and 2.2 gave SIGNOFF PASS with 30 checks
-  each (the record at 34 of 34 figures) and passed every project check,
-  and the benches at every period and the planted faults passed. Release
-  3.2's sign-off then ran again by itself in the same clone
-  (`make signoff-hif8`) and gave SIGNOFF OPEN, 29 checks passed with the
-  record at 34 of 34 and only the pending gate-level run open, and every
-  project check passed. Running at most two sign-offs at once was not
-  tried.
+- A clean `make signoff` of the release commit 1beca1a ran in one piece
+  in 170 minutes (run rel14), with at most two sign-off runs at once and
+  at most 29.3 GB of the 47 GB in use. Releases 1.5 and 2.2 gave SIGNOFF
+  PASS with 30 checks each, release 3.2 gave SIGNOFF OPEN with 29 checks
+  passed and only the pending gate-level run open, the record stood at 34
+  of 34 figures on all three, and every project check, the benches at
+  every period (98 of 98 at each class count) and the planted faults
+  (7 of 7) passed. So `make signoff` does not pass at every level while
+  release 3.2's gate-level run stays open. Every final DEF equals that of
+  runs rel12 and rel13. Commit 1beca1a differs from 64e9748 in the order
+  of the sign-off runs, the pending row's reason and the records.
 - Setup at SS keeps +7.5 ps in release 2.2 and +5.2 ps in release 3.2
   (+21.0 ps in release 1.5). All three meet the bar, with little margin for
   a later ECO on the first two.
